@@ -1,0 +1,200 @@
+==============================
+Darmstadtium-NPE interface
+==============================
+
+1 Cluster ports
+===============
+
+The cluster ports are listed below. Every budget counts from the mean clock
+arrival at the registers and holds in mode ``func``.
+
+===================== ===== ====== ======= ============== ===========
+Port                  Dir   Width  Clock   Edge           Budget (ps)
+===================== ===== ====== ======= ============== ===========
+``clk``               in    1              south, center
+``rst_n``             in    1      async   south
+``ingress_valid``     in    1      clk     south          333
+``ingress_keep``      in    8      clk     south          333
+``ingress_data``      in    256    clk     south          333
+``ingress_ready``     out   1      clk     south          333
+``egress_valid``      out   1      clk     south          375
+``egress_keep``       out   2      clk     south          375
+``egress_data``       out   64     clk     south          375
+``egress_ready``      in    1      clk     south          375
+``step_req``          in    1      clk     north          458
+``step_ack``          out   1      clk     north          458
+``pclk``              in    1              north
+``presetn``           in    1      async   north
+``apb_psel``          in    1      pclk    north          2500
+``apb_penable``       in    1      pclk    north          2500
+``apb_pwrite``        in    1      pclk    north          2500
+``apb_paddr``         in    16     pclk    north          2500
+``apb_pwdata``        in    32     pclk    north          2500
+``apb_prdata``        out   32     pclk    north          2500
+``apb_pready``        out   1      pclk    north          2500
+``apb_pslverr``       out   1      pclk    north          2500
+``scan_en``           in    1              north
+``scan_in``           in    18             north
+``scan_out``          out   18             north
+===================== ===== ====== ======= ============== ===========
+
+Ingress and egress are valid/ready streams. A beat moves in a cycle in which
+valid and ready are both high. The sender holds valid and the data until the
+beat moves, and ready may change in any cycle. Scan bit 4t + c is chain c of
+tile t, bit 16 the spine's ``clk`` chain and bit 17 its ``pclk`` chain.
+
+2 Tile ports
+============
+
+Every tile port is on ``clk`` and registered inside the tile. The ports sit
+on the tile's spine edge.
+
+===================== ===== ====== ==================================================
+Port                  Dir   Width  Meaning
+===================== ===== ====== ==================================================
+``clk``               in    1      core clock
+``rst_n``             in    1      synchronous reset, active low, from a spine register
+``event_valid``       in    1      event beat valid
+``event_keep``        in    4      event present, one bit a slot
+``event_data``        in    128    four events with absolute slots
+``event_mark``        in    1      step marker ahead of this beat's events
+``event_ready``       out   1      the tile takes a beat in this cycle
+``spike_valid``       out   1      spike present
+``spike_neuron``      out   10     tile-local neuron number
+``spike_ready``       in    1      the spine takes a spike in this cycle
+``cfg_req_valid``     in    1      configuration request, one cycle
+``cfg_req_write``     in    1      1 write, 0 read
+``cfg_req_addr``      in    16     tile word address
+``cfg_req_wdata``     in    32     write data
+``cfg_req_tag``       in    4      tag, returned with the response
+``cfg_rsp_valid``     out   1      response, one cycle
+``cfg_rsp_rdata``     out   32     read data
+``cfg_rsp_error``     out   1      refused or unmapped
+``cfg_rsp_tag``       out   4      tag of the request answered
+``step_start``        in    1      one-cycle pulse, all lanes start
+``step_slot``         in    3      slot of the current step
+``step_ready``        out   1      every lane has its step marker
+``step_done``         out   1      lanes finished, spike path empty
+``scan_en``           in    1      scan enable, clock-gate test enable
+``scan_in``           in    4      chain inputs
+``scan_out``          out   4      chain outputs
+===================== ===== ====== ==================================================
+
+A beat with ``event_mark`` set and no keep bit carries only the marker. The
+spine sends at most one configuration request to a tile before its response.
+The tile answers every request within 64 cycles.
+
+3 APB registers
+===============
+
+The registers below are 32 bits wide at byte addresses. Reserved bits read 0.
+An access to an unlisted address ends with ``apb_pslverr``, without effect.
+
+========== ============ ====== ==================================================
+Address    Name         Access Contents
+========== ============ ====== ==================================================
+0x0000     ID           RO     0x4E504300 plus ``LANES``
+0x0004     CTRL         RW     bit 0 RUN, bits 7:4 CLUSTER_ID
+0x0008     STATUS       RO     bit 0 CLEARING, bit 1 ARMED, bit 2 BUSY (step in
+                               progress), bit 3 ACK (``step_ack``)
+0x000C     STEP         RW     bits 15:0 step number
+0x0010     DROPS        RW     dropped events, saturating at 2^32 - 1
+0x0020     WIN_ADDR     RW     bits 15:0 tile word address, bits 17:16 tile,
+                               bit 18 BROADCAST (writes to all tiles)
+0x0024     WIN_DATA     RW     indirect access at WIN_ADDR
+========== ============ ====== ==================================================
+
+A write of ``STEP`` while BUSY is set ends with ``apb_pslverr`` and has no
+effect. A write of ``DROPS`` replaces the count, and a drop in the same cycle
+is lost. Each access of ``WIN_DATA`` performs one tile access at ``WIN_ADDR``
+and then adds one to bits 15:0 of ``WIN_ADDR``, also when the tile refuses.
+A tile's error ends the APB access with ``apb_pslverr``. A broadcast read ends
+with ``apb_pslverr``, and a broadcast write answers with the OR of the tiles'
+errors.
+
+4 Tile address map
+==================
+
+Tile addresses are 32-bit words. Fields are right-aligned, and signed
+parameters read back sign-extended.
+
+=================================== ====== ======================================
+Address                             Access Contents
+=================================== ====== ======================================
+0x0000 STATUS                       RO     bit 0 CLEARING, bit 1 BUSY (a lane
+                                           updates or fills), bit 2 READY
+                                           (``step_ready``), bit 3 DONE
+0x0001 RING_SAT                     RW     ring additions clamped at 0xFFFF
+0x0002 COND_SAT                     RW     ring inputs clamped into gE or gI
+0x0003 COMMAND                      WO     bit 0 FILL, writes the fill word into
+                                           every state entry of every lane
+0x0004 FILL_LO                      RW     fill word bits 31:0
+0x0005 FILL_HI                      RW     fill word bits 63:32
+0x0006 UPDATE_CYCLES                RW     cycles in which a lane issues an index
+0x0040 + 16p + k                    RW     parameter k of population p
+0x1000 + 0x200 l + 2i + h           RW     state word of lane l, index i,
+                                           half h (0 bits 31:0, 1 bits 63:32)
+0x2000 + 0x40 l + j                 RW     table entry j of lane l
+0x2400 + j                          WO     table entry j of every lane
+0x4000 + 0x800 l + 0x400 b + 4a + q RO     ring bank b of lane l, word a,
+                                           quarter q (bits 32q+31:32q)
+=================================== ====== ======================================
+
+A state write to half 0 is held in a staging register. A write to half 1
+writes the whole word, half 1 from the request and half 0 from the staging
+register. A read of either half reads the SRAM. Counters saturate at
+2^32 - 1, and a write replaces the count.
+
+5 Outcomes where requests meet
+==============================
+
+Where two requests meet on one address or resource, the outcome is as
+follows.
+
+======================================== ====================================================
+Case                                     Outcome
+======================================== ====================================================
+Two events to one ring word, in any      Both weights are added, each sum clamped at 0xFFFF;
+cycles                                   the word equals the events applied one at a time
+Event and the lane's read and clear of   Cannot occur: an event never targets the slot being
+the same word                            read (section 4.3 of the specification)
+Lane ring access and delivery on one     The lane goes first; delivery waits for the port
+bank in one cycle
+Pending ring write and a new event read  The write goes first
+State, table or ring access while a      Refused with ``cfg_rsp_error``, without effect
+lane updates, fills or clears
+``COMMAND``, parameter or counter write  Refused with ``cfg_rsp_error``, without effect
+while a lane updates, fills or clears
+``step_start`` while a tile access is    Cannot occur: the spine sends ``step_start`` only
+in flight                                when no configuration access is outstanding, and
+                                         holds new accesses until the lanes are idle again
+``step_req`` while disabled or not       Ignored; the barrier stays idle and ``step_ack`` low
+armed
+``step_req`` during ring clearing        Ignored, since the barrier is disarmed by the reset
+``STEP`` write while BUSY                ``apb_pslverr``, no effect
+Drop and ``DROPS`` write in one cycle    The write wins
+Counter increment and its write in one   The write wins
+cycle
+APB access to the core during core       ``apb_pslverr``, no effect
+reset or ring clearing
+APB reset during a tile access           The response is discarded by its tag; the next
+                                         access waits for it and then runs normally
+Core reset during an APB access          The access ends with ``apb_pslverr``
+======================================== ====================================================
+
+6 Integration rules
+===================
+
+The event carries no step number, so the chip's sequencer and router keep
+these rules for every cluster.
+
+1. ``step_req`` for step s + 1 rises only after every event of the step-s
+   spikes has been accepted by its cluster.
+2. No event of a step-(s + 1) spike is presented before the fourth rising
+   edge after the one at which the cluster samples ``step_req`` high for
+   step s + 1. Beats accepted at that edge and later are stamped s + 1.
+3. After a core reset of a cluster, the sequencer abandons the step in
+   progress there, drops ``step_req`` and keeps it low until software has
+   loaded the cluster and set ``CTRL.RUN``.
+4. Software loads tables, parameters and state only while STATUS.BUSY is
+   clear, and sets ``CTRL.RUN`` after loading.

@@ -1,0 +1,484 @@
+=====================================
+Darmstadtium-NPE cluster specification
+=====================================
+
+1 Design
+========
+
+Darmstadtium-NPE is a conductance-based neuron population engine. One cluster
+advances 4,096 neurons by one simulation step at a time. It contains four
+identical tiles, each a hardened partition, and a top level, the spine. The
+spine decodes synaptic events from the router onto four tile event buses,
+merges the tiles' spikes into one egress stream, runs the step barrier with
+the chip sequencer and holds the APB registers. The chip carries 16 clusters.
+
+The design is implemented in ASAP7 with the kit's fakeram macros. The core
+clock ``clk`` runs at 1.2 GHz (833 ps) at the SS corner (0.63 V, 100 C), and
+hold is also checked at FF. The APB clock ``pclk`` runs at 200 MHz and is
+asynchronous to ``clk``.
+
+The following names are fixed for RTL, constraints, sign-off and scripts.
+
+================================== ====================================
+Item                               Name
+================================== ====================================
+Top module, sign-off level         ``npe_cluster``, level ``cluster``
+Partition module, sign-off level   ``npe_tile``, level ``tile``
+Tile instances (index 0 to 3)      ``u_tile_sw``, ``u_tile_se``, ``u_tile_nw``, ``u_tile_ne``
+Core clock, APB clock              ``clk``, ``pclk``
+Resets (active low, asynchronous)  ``rst_n`` (core), ``presetn`` (APB)
+Modes                              ``func``, ``shift``
+Sizing parameter                   ``npe_pkg::LANES`` (4; 2 to 5 accepted)
+================================== ====================================
+
+``LANES`` lives in the package, so the tile is instantiated without a
+parameter override. Throughput scales with it. At ``LANES = 4`` every lane
+holds 256 neurons, a tile 1,024 and the cluster 4,096.
+
+2 Data formats
+==============
+
+2.1 Synaptic event
+------------------
+
+A synaptic event is 32 bits. An ingress beat carries eight events, slot k in
+``ingress_data[32k+31:32k]``, and a slot whose keep bit is clear carries
+nothing.
+
+========= ========== =====================================================
+Bits      Field      Meaning
+========= ========== =====================================================
+31:30     tile       target tile index
+29:20     neuron     tile-local neuron number n
+19        receptor   0 excitatory, 1 inhibitory
+18:16     delay      1 to 7 steps; 0 is illegal
+15:0      weight     unsigned conductance increment (LSB of gE and gI)
+========= ========== =====================================================
+
+Neuron n of a tile belongs to lane ``n mod LANES`` at index ``n div LANES``.
+An event with delay 0, or with a target whose index is 256 or more, is
+dropped and counted in ``DROPS``. At ``LANES = 4`` every target exists. At
+``LANES = 5`` each lane uses 205 of its 256 entries, because the 12-bit
+target addresses 4,096 neurons a cluster and the event format takes
+precedence over the 256 neurons a lane.
+
+When the spine accepts an event at step s it replaces the delay by the
+absolute ring slot ``(s + delay) mod 8``. The tile bus therefore carries the
+same layout with bits 18:16 holding the slot.
+
+2.2 Spike
+---------
+
+A spike leaves as a 32-bit address event that carries its step number, so
+time is an explicit coordinate of the event ("System-on-Chip Architectures
+for Event-Driven Computing", section 4.3.1). An egress beat carries two
+spikes, spike k in ``egress_data[32k+31:32k]`` with ``egress_keep[k]``.
+
+========= ========== =====================================================
+Bits      Field      Meaning
+========= ========== =====================================================
+31:16     step       step number in which the neuron fired
+15:12     cluster    ``CTRL.CLUSTER_ID``
+11:10     tile       tile index
+9:0       neuron     tile-local neuron number
+========= ========== =====================================================
+
+2.3 Neuron state
+----------------
+
+Each lane keeps the state of its neurons in one 256 x 64 state bank, at the
+neuron's index. The state word is laid out as follows.
+
+========= ========== =====================================================
+Bits      Field      Format
+========= ========== =====================================================
+17:0      V          membrane potential, signed 18-bit, 1/256 mV a LSB
+35:18     gE         excitatory conductance, unsigned 18-bit
+53:36     gI         inhibitory conductance, unsigned 18-bit
+61:54     refr       refractory steps remaining, unsigned 8-bit
+63:62     pop        population, selects a parameter set
+========= ========== =====================================================
+
+Reversal potentials, threshold and reset share the format of V.
+
+2.4 Population parameters
+-------------------------
+
+Each tile holds four parameter sets, one for each population. They are
+written over the configuration window (section 7) and read by every lane.
+
+=============== ======= ================ ==================================
+Parameter       Index   Format           Use
+=============== ======= ================ ==================================
+``prop_e``      0       unsigned Q0.16   gE propagator, e^(-dt/tau_E)
+``prop_i``      1       unsigned Q0.16   gI propagator, e^(-dt/tau_I)
+``g_leak``      2       unsigned 18-bit  leak conductance
+``e_leak``      3       signed 18-bit    leak reversal potential
+``e_exc``       4       signed 18-bit    excitatory reversal potential
+``e_inh``       5       signed 18-bit    inhibitory reversal potential
+``v_thresh``    6       signed 18-bit    threshold
+``v_reset``     7       signed 18-bit    reset potential
+``t_refr``      8       unsigned 8-bit   refractory period in steps
+``k_x``         9       unsigned 16-bit  conductance to table scale
+``k_v``         10      unsigned 16-bit  current to voltage scale
+=============== ======= ================ ==================================
+
+2.5 Table
+---------
+
+Each lane has a 64 x 28 table that samples phi(x) = (1 - e^-x) / x. Entry j
+holds ``phi[15:0]``, the sample in unsigned Q1.15 (0x8000 is 1.0), and
+``slope[27:16]``, the unsigned drop from entry j to entry j + 1 in the same
+LSB. Software loads the table. A sample step of 1/8 in x keeps every slope
+below 4,096.
+
+3 Neuron update
+===============
+
+3.1 Arithmetic
+--------------
+
+Every neuron is updated once a step. Let the state word hold V, gE, gI, refr
+and pop, let wE and wI be the neuron's fields of the current slot's
+excitatory and inhibitory ring words, and let the parameters be those of
+population pop. All shifts of signed values are arithmetic, so every right
+shift rounds toward minus infinity. The update is exactly the following.
+
+1. ``gE1 = min(gE + wE, 2^18 - 1)`` and ``gI1 = min(gI + wI, 2^18 - 1)``.
+   Each clamp that acts adds one to the tile's ``COND_SAT`` count.
+2. ``gE' = (gE1 * prop_e) >> 16`` and ``gI' = (gI1 * prop_i) >> 16``.
+3. ``G = g_leak + gE1 + gI1``, a 20-bit unsigned sum.
+4. ``t = min((G * k_x) >> 16, 4095)``. The table index is ``t[11:6]`` and
+   the fraction ``t[5:0]``.
+5. With entry ``T = table[t[11:6]]``,
+   ``d = (T.slope * t[5:0]) >> 6`` and ``phi = max(T.phi - d, 0)``.
+6. ``I = g_leak * (e_leak - V) + gE1 * (e_exc - V) + gI1 * (e_inh - V)``.
+   The differences are 19-bit signed, and I is exact (39 bits).
+7. ``Is = clamp(I >> 12, -2^23, 2^23 - 1)``.
+8. ``d1 = (Is * k_v) >> 16``, exact in 24 bits signed.
+9. ``d2 = (d1 * phi) >> 15``.
+10. ``Vc = clamp(V + d2, -2^17, 2^17 - 1)``.
+11. If refr is not 0, then ``V' = v_reset``, ``refr' = refr - 1`` and the
+    neuron does not fire. Otherwise, if ``Vc >= v_thresh`` (signed), then
+    ``V' = v_reset``, ``refr' = t_refr`` and the neuron fires. Otherwise
+    ``V' = Vc`` and ``refr' = 0``.
+12. The state word ``{pop, refr', gI', gE', V'}`` is written back.
+
+Steps 6 to 10 are the exponential Euler step V' = V + k I phi(x), with the
+conductances gE1 and gI1 held over the step. They are exact because the
+membrane equation is linear in V for fixed conductances.
+
+3.2 Lane schedule
+-----------------
+
+A lane updates its neurons in index order, 0 first, one index every two
+cycles. Each index takes one read and one write of the state bank. Before
+the first index of each group of eight (index bits 7:3), the lane reads both
+ring words of that group for the current slot, the excitatory one first,
+and writes each back as zero. The lane then waits for the group's ring
+words only, never for the delivery unit.
+
+When the tile's spike queue cannot take the spikes that the lane's pipeline
+may still produce, the lane issues no further index. It stops only between
+indexes, never between a read and its use, and resumes when room returns.
+
+4 Rings and event delivery
+==========================
+
+4.1 Ring organisation
+---------------------
+
+A lane owns two 256 x 128 ring banks. A ring word holds one receptor's
+weights for one slot of eight neurons, 8 x 16 bits, with the neuron of index
+i in bits ``16*i[2:0]+15:16*i[2:0]``. Index bit 3 selects the bank, so each
+bank holds half of the neuron groups, with both receptors of each group. The
+word address is ``{i[7:4], receptor, slot}``.
+
+4.2 Delivery
+------------
+
+The delivery unit of a lane takes one event a cycle from the lane queue and
+adds its weight into the neuron's field of the word at the event's slot:
+``field = min(field + weight, 0xFFFF)``. Each clamp that acts adds one to
+the tile's ``RING_SAT`` count. Weights are unsigned, so the final word does
+not depend on the order of events to it.
+
+A word update is a read, a capture of the read data in the following cycle,
+an add, and a write. Every event is compared with every older update to its
+word that has not been written yet, including writes that wait for the bank
+port, and takes the newest of those sums in place of the read data. Two
+events to one word in consecutive cycles therefore cost one read and one
+write. The outcome equals applying the events one at a time in arrival
+order.
+
+Each bank port does one access a cycle. The lane's ring reads and clears
+take precedence over delivery, pending writes over new reads.
+
+4.3 Step timing of events
+-------------------------
+
+An event accepted while the step number is s goes to slot ``(s + delay) mod
+8``. Lanes in step s read slot ``s mod 8``. An event stamped s + 1 goes to
+slots s + 2 to s + 8, so delivery never writes the slot being read, and
+the slot s + 8 is the one the lanes finished reading in step s.
+
+The step change is marked in order through every queue. The spine inserts a
+step marker into each tile queue between the last beat stamped s and the
+first beat stamped s + 1, and sends it on the tile bus with ``event_mark``.
+The tile passes the marker into each lane queue behind the events before
+it. A lane is ready for step s + 1 once its marker has left the lane queue
+and every event ahead of it has been written into the ring. A tile raises
+``step_ready`` when all its lanes are ready. When all four tiles are ready
+the spine sends ``step_start`` to every tile in the same cycle, and all lanes
+of the cluster start together. Ingress stays open throughout.
+
+5 Step barrier
+==============
+
+5.1 Handshake
+-------------
+
+The step barrier is a four-phase handshake with the chip sequencer. The
+sequencer raises ``step_req`` for step s + 1. The cluster increments its step
+number, sends the new slot and the step markers to every tile, and starts
+the lanes as described in section 4.3. The cluster raises ``step_ack`` once
+every tile reports ``step_done`` after that start and every spike of the step
+has left the egress. The sequencer then drops ``step_req``, and the cluster drops
+``step_ack`` in the cycle after it samples ``step_req`` low.
+
+Let ``step_req`` be sampled high at rising edge e while the barrier is idle
+and armed. Ingress beats accepted at edges up to e + 3 are stamped with the
+old step number, and beats accepted at edge e + 4 or later with the new one.
+The new step number also stands in ``STEP`` from edge e + 4.
+
+5.2 Run enable
+--------------
+
+The barrier is armed in any cycle in which ``CTRL.RUN`` is 1 and
+``step_req`` is sampled low. It is disarmed by a core reset and by clearing
+``CTRL.RUN``. A request is taken only while the barrier is idle and armed.
+A ``step_req`` raised before ``CTRL.RUN`` is set is therefore ignored until the
+sequencer drops it and raises it again. Clearing ``CTRL.RUN`` during a step
+lets that step finish and acknowledge.
+
+5.3 Chip rules
+--------------
+
+The event carries no step number, so the chip keeps three rules, which the
+integration notes repeat.
+
+1. The sequencer raises ``step_req`` for step s + 1 only after every event
+   of the step-s spikes has been accepted by its cluster.
+2. No event of a step-(s + 1) spike is presented to a cluster before the
+   fourth rising edge after the one at which that cluster samples its
+   ``step_req`` for step s + 1 high.
+3. After a core reset of a cluster, the sequencer abandons the step in
+   progress there, drops that cluster's ``step_req`` and keeps it low until
+   software has loaded the cluster and set ``CTRL.RUN``.
+
+6 Spine
+=======
+
+6.1 Ingress
+-----------
+
+The ingress register takes a 256-bit beat when ``ingress_valid`` and
+``ingress_ready`` are both high. The next stage drops illegal events,
+stamps the slot and writes the events of each tile into that tile's queue.
+A tile queue takes every event that a beat brings for it in the same cycle
+and drains four a cycle onto its 128-bit tile bus, so an uneven beat never
+stalls. ``ingress_ready`` drops only when some tile queue has fewer than
+eight free entries after the beats already in flight. Empty queues are
+bypassed.
+
+6.2 Egress
+----------
+
+The egress unit takes at most one spike a cycle from each tile and sends at
+most two a cycle, by round robin over the tiles that have a spike. It stamps
+each spike with the current step number and ``CTRL.CLUSTER_ID``. The order
+of spikes within a step is free. Every spike path has a ready and skid
+buffers sized for its registered round trip, so no spike is lost while
+``egress_ready`` is low.
+
+6.3 Latency
+-----------
+
+Without contention, an event accepted at edge a is written into its ring by
+edge a + 9, and a spike whose threshold result is registered at edge f is
+in the egress output register by edge f + 6. The stages are these.
+
+===== ================================ ================================
+Edge  Ingress to ring write            Threshold to egress
+===== ================================ ================================
+1     ingress register                 spike flag register
+2     decode, stamp, tile queue        tile spike queue, bypassed
+3     spine station                    tile output register
+4     tile input register              spine station
+5     lane queue, bypassed when empty  egress merge register
+6     ring read                        egress output register
+7     read data capture                spare
+8     add and forward
+9     ring write
+===== ================================ ================================
+
+Each unit asserts its share of these bounds in simulation.
+
+6.4 Registers and APB
+---------------------
+
+The APB3 slave runs on ``pclk``. A register access crosses to ``clk`` by a
+four-phase request and acknowledge handshake with two-flop synchronizers.
+The address, write data and direction stay stable in ``pclk`` registers while
+the request is high, and the read data and error stay stable in ``clk``
+registers while the acknowledge is high. The slave inserts wait states until
+the handshake returns. Every configuration and status register lives in the
+``clk`` domain. Tile registers and the tiles' SRAMs are reached through an
+indirect window over the configuration bus, one access at a time.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is synchronized into ``clk`` by two flops, and every ``clk``
+register has a synchronous reset. A core reset alone clears the ``clk``
+domain: the step number, ``CTRL``, ``DROPS``, all queues, the barrier and the
+tile registers. After it each lane writes zero into every word of both ring
+banks, one word a bank a cycle, for 256 cycles. The state banks and tables
+are not cleared. While the reset lasts and until every tile has cleared its
+rings, ``ingress_ready``, ``step_ack`` and ``egress_valid`` are low, and APB
+accesses to ``clk`` registers end at once with ``apb_pslverr``. The ``pclk``
+side learns this from a synchronized copy of the core's ready state, and an
+access whose handshake is in progress when the core enters reset ends with
+``apb_pslverr`` too.
+
+7.2 APB reset
+-------------
+
+``presetn`` is synchronized into ``pclk`` and, separately, into ``clk``. An APB
+reset alone clears the ``pclk`` side and the ``clk`` side of the handshake,
+and leaves configuration and the running step untouched. While it lasts
+``apb_pready`` is low. A tile access in flight when the ``clk`` side sees the
+APB reset is abandoned: every configuration access carries a tag that an
+APB reset advances, and a response whose tag is not the current one is
+discarded. The spine issues no new tile access until the abandoned one has
+answered.
+
+8 Floorplan
+===========
+
+8.1 Tile
+--------
+
+The first estimate of the tile is 62,000 cells at about 0.14 um2 each, or
+8,700 um2, plus 14,400 um2 of macros. At 63% utilization, counted as cells
+and macros over the core area, the core is about 36,700 um2. A lane's macros
+stack to 216 um (84 + 84 + 42 + 6), so the first tile outline is about 170 x
+222 um. The outline is fixed at RTL freeze from the scan netlist's area.
+
+Each lane's four macros stand in one column with their pins facing that
+lane's logic, and the four lanes sit side by side from the outer edge toward
+the spine. The event distribution, spike merge and parameter registers form
+a band along the spine edge, where every tile pin sits, with ``clk`` at its
+middle. Fakeram pins are on M4, so macros stand at R0 or MY only. At
+``LANES`` of 2 or 3 each stack is folded into two columns to keep the
+cluster aspect within 1.3. Tiles route on M1 to M6 and bring VDD and VSS out
+as M6 straps.
+
+8.2 Cluster
+-----------
+
+The tiles stand in two columns on either side of a vertical spine about 60
+um wide. The west tiles sit at R0 and the east tiles at MY, so both columns
+face the spine with their pins. The channel between a column's tiles is at
+most 12 um. The first outline is about 400 x 455 um, an aspect of 1.14. A
+30 x 40 um keep-out for the thermal sensor and process monitor has its
+center 8 um west of the spine's center line at 75% of the die height, and
+blocks placement and routing on M1 to M7. Ingress and egress pins sit on the
+south edge beside the router, with ``clk`` at the south center. APB, the step
+barrier and scan sit on the north edge.
+
+The spine routes signals up to M7, joins the tiles' M6 straps from M7 and
+carries the power mesh on M8 and M9. The mesh is fed from the chip's bump
+array, taken as a 16 um bump for each rail every 50 um in both directions,
+with feed points across each bump's pad.
+
+9 Clocks, scan and power
+========================
+
+9.1 Clock budget
+----------------
+
+The tile's tree reaches its flops and SRAM clock pins with a planned
+insertion of about 250 ps and at most 60 ps of skew. Within that spread the
+SRAM clock pins lead the flops that drive them by 30 to 40 ps, because every
+fakeram input has a flat 50 ps hold and a tile has over 1,500 of them. The
+tile publishes its insertion to flops and to SRAM clock pins and the spread
+between them with its port budgets.
+
+The spine's trunk leaves the south-center pin and runs up the spine east of
+the keep-out. The spine's flops near each tile are balanced to that tile's
+flops, that is to the tile pin's arrival plus the published insertion, so
+the tile clock pins are driven about 250 ps early. Insertion from the
+cluster pin is planned at about 450 ps, against a limit of 650 ps, and all
+flops and SRAM clock pins of the cluster agree within 120 ps.
+
+The following table derives the main margins.
+
+=============================== =========== ================================
+Budget                          Value       Derivation
+=============================== =========== ================================
+Clock period                    833 ps      1.2 GHz
+Setup uncertainty               25 ps       specification
+Hold uncertainty                8 ps        specification
+OCV derate                      5%          cells and nets, early and late
+Fakeram derate                  10%         typical-only views
+Skew within a tile              60 ps       specification
+Skew across the hierarchy       120 ps      specification
+SRAM clock lead                 30 to 40 ps covers the 50 ps macro hold
+Insertion from the cluster pin  450 ps      limit 650 ps
+=============================== =========== ================================
+
+9.2 Scan
+--------
+
+Scan is full, with muxed scan flops and synchronous resets only, because the
+kit's scan flops have no asynchronous reset. Each tile has four chains. The
+cluster adds one chain on ``clk`` and one on ``pclk``, with lockup latches
+where a chain would cross between domains. Clock gates are integrated
+clock-gating cells behind the wrapper ``npe_clock_gate``, with the test enable
+driven by ``scan_en``. In mode ``shift``, ``scan_en`` is 1 and both clocks run at
+10 ns. The scan ports stand in the RTL with outputs tied low, and the chains
+are stitched after placement.
+
+9.3 Power
+---------
+
+Each ring bank is taken at 6 mW, each state bank at 4 mW and each table at
+1 mW, 17 mW a lane and 272 mW for the cluster's macros, about 1.5 W/mm2. The
+static IR-drop limit of 3% per rail is shared as 0.5% inside a tile and 2.5%
+in the spine, because the drops add.
+
+10 Verification
+===============
+
+The bit-exact reference model in ``model/`` follows sections 2 to 7. The
+self-checking testbench tests the tiles where they stand and compares every
+spike and every state word read back with the model. Its sustained workload
+offers a full ingress beat every cycle over at least four steps and prints
+the following figures.
+
+=========================== ================================================
+Figure                      Definition
+=========================== ================================================
+``updates_per_cycle``       neuron updates over the cycles in which lanes
+                            update; each tile counts the cycles in which any
+                            of its lanes issues an index (``UPDATE_CYCLES``),
+                            and since every lane starts in one cycle the
+                            cluster's count is the largest tile count
+``events_per_cycle``        events accepted over all cycles from the first
+                            ``step_req`` to the last ``step_ack``
+``step_cycles``             cycles from one ``step_req`` to the next
+=========================== ================================================
