@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------
+# Makefile : build rules of the cluster and its tiles
+# ---------------------------------------------------------------
+
+include tools/tools.mk
+
+.PHONY: all check-floorplan check-floorplan-case early
+
+all: tile-place cluster-place
+
+# ===============================================================
+# Checks of the placed levels
+# ===============================================================
+
+check-floorplan: $(TILE_DIR)/6_place.odb $(CLUSTER_DIR)/6_place.odb
+	python3 scripts/check_floorplan.py tile --results $(TILE_DIR)
+	python3 scripts/check_floorplan.py cluster --results $(CLUSTER_DIR) --views $(TILE_DIR)
+
+# The check must fail on a tile whose macro is turned, whose pins leave the east edge and whose chains break
+check-floorplan-case:
+	python3 scripts/check_floorplan.py tile --placed tests/cases/floorplan_bad_tile.def \
+	    --scan tests/cases/floorplan_bad_tile.def; test $$? -eq 1
+
+early: $(TILE_DIR)/6_place.odb $(CLUSTER_DIR)/6_place.odb
+	signoff run signoff/tile.toml --early $(TILE_DIR)/6_place.def --out $(BUILD)/signoff/early-tile -j 4
+	signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/6_place.def --out $(BUILD)/signoff/early-cluster -j 4

@@ -1,0 +1,30 @@
+# ---------------------------------------------------------------
+# pdn.tcl : tile power grid with M6 straps as block pins
+# ---------------------------------------------------------------
+
+source [file dirname [info script]]/settings.tcl
+
+load_stage 1_floorplan
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, M5 columns and M6 straps; the straps are the pins that the cluster's M7 lands on
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Fakeram supplies are M4 bars across the macro; the M5 columns pass over them
+define_pdn_grid -name fakerams -macro -cells {fakeram.*} -halo [list $macro_halo $macro_gap] -voltage_domains CORE
+add_pdn_connect -grid fakerams -layers {M4 M5}
+
+pdngen
+
+save_stage 2_pdn

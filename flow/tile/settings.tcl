@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------
+# settings.tcl : tile layout settings by stage
+# ---------------------------------------------------------------
+
+set design        npe_tile
+set sdc           flow/constraints/tile_func.sdc
+set extra_lefs    {}
+set extra_libs    {}
+set mesh_layer_rc {}
+
+source [file dirname [info script]]/../common/views.tcl
+source [file dirname [info script]]/../common/cluster_shape.tcl
+
+# ===============================================================
+# Floorplan
+# ===============================================================
+
+# Standard-cell and tap area of the scan netlist in um2, as the floorplan check reports it (13,560 on
+# the first complete RTL against the plan's 8,700). The outline is refixed from it at RTL freeze.
+set cell_area     [expr {[info exists ::env(TILE_CELL_AREA)] ? $::env(TILE_CELL_AREA) : 13560}]
+set utilization   0.63
+set core_space    1.08
+
+# Lane columns: macros stacked south to north, pins facing east to the lane's logic. A lane may
+# instead fold into two columns, {ring bank, state bank} at MY and {ring bank, table} at R0, facing
+# each other across its logic; the floorplan folds where that brings the cluster nearer square.
+# Members count in the order of lane_order.
+set lane_order    {fakeram_256x128 fakeram_256x128 fakeram_256x64 fakeram7_64x28}
+set lane_pattern  {lane\D*(\d+)}
+set stacked_columns {{{0 1 2 3} MY}}
+set folded_columns  {{{0 2} MY} {{1 3} R0}}
+set macro_gap     1.08
+set macro_halo    2.16
+
+# Event distribution, spike merge and register band along the east (spine) edge
+set band_width    24.0
+
+# Pins, all on the east edge, clk at its middle
+set pin_layer     M4
+set clock_port    clk
+
+# Taps within 25 um, under the kit's 30 um limit
+set tap_distance  25
+
+# ===============================================================
+# Power grid
+# ===============================================================
+
+set rail_width    0.018
+set rail_pitch    0.54
+set m5_width      0.12
+set m5_spacing    0.072
+set m5_pitch      4.32
+set m5_offset     1.50
+set m6_width      0.288
+set m6_spacing    0.096
+set m6_pitch      4.32
+set m6_offset     1.504
+
+# ===============================================================
+# Scan
+# ===============================================================
+
+# Chains as {index {domains}}, a domain being its clock port and edge (H rising, L falling)
+set scan_chains   {{0 {{clk H}}} {1 {{clk H}}} {2 {{clk H}}} {3 {{clk H}}}}
+set scan_exclude  {*meta_q* *sync_q*}
+
+# ===============================================================
+# Placement and repair
+# ===============================================================
+
+set signal_layers M2-M6
+set clock_layers  M4-M6
+set place_density 0.65
