@@ -105,4 +105,41 @@ package npe_pkg;
   localparam int STEP_REQ_TO_STAMP = 4;
   localparam int CLEAR_CYCLES      = 256;
 
+  // ------------------------------------------------------------
+  // Neuron datapath
+  // ------------------------------------------------------------
+  localparam int NEURON_LATENCY = 10;
+
+  // ------------------------------------------------------------
+  // Spine
+  // ------------------------------------------------------------
+  localparam int TILE_QUEUE_DEPTH  = 32;
+  localparam int EGRESS_FIFO_DEPTH = 4;
+  localparam int DONE_BLANK_CYCLES = 8;
+
+  // ------------------------------------------------------------
+  // Tile
+  // ------------------------------------------------------------
+  localparam int LANE_QUEUE_ROWS   = 4;
+  localparam int SPIKE_QUEUE_DEPTH = 32;
+  localparam int RING_PENDING      = 4;
+  localparam int RESPONSE_LIMIT    = 64;
+
+  localparam logic [15:0] TREG_UPDATE_CYCLES = 16'h0006;
+
+  // Lane queue entry, a marker riding on the first entry of its beat
+  typedef struct packed {
+    logic        mark;
+    logic        has_event;
+    logic [7:0]  index;
+    logic        receptor;
+    logic [2:0]  slot;
+    logic [15:0] weight;
+  } lane_entry_t;
+
+  // Configuration access targets inside a lane
+  localparam logic [1:0] ACCESS_STATE = 2'd0;
+  localparam logic [1:0] ACCESS_TABLE = 2'd1;
+  localparam logic [1:0] ACCESS_RING  = 2'd2;
+
 endpackage
