@@ -353,27 +353,27 @@ module npe_delivery (
   // Assertions
   // ===============================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_to_pending |-> (pending_valid_q != '1))
     else $error("delivery pending writes overflow");
 
   // An event without a read must find its word in flight.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (read_valid_q && !read_issued_q) |-> (from_add_q || from_write_q || from_pending_q != '0))
     else $error("delivery lost the newest sum");
 
   // At most one delayed write a word
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid_q |-> $onehot0(from_pending_q))
     else $error("delivery holds two delayed writes of one word");
 
   // The matches made at issue agree with the read stage's neighbours
   for (genvar j = 0; j < PENDING; j++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       read_valid_q |-> (from_pending_q[j] == (pending_valid_q[j] && pending_key_q[j] == read_key_q)));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_valid_q |-> (from_add_q == (add_valid_q && add_key_q == read_key_q)
                       && from_write_q == (write_valid_q && write_key_q == read_key_q)));
 

@@ -645,23 +645,23 @@ module npe_lane #(
 
   assign probe_start = probe_single && queue_empty && delivery_empty && quiet;
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     ($past(probe_start, 4) && $past(quiet && probe_none, 3) && $past(quiet, 2) && $past(quiet, 1))
     |-> (ring_we[$past(probe_key[8], 4)] && ring_ce[$past(probe_key[8], 4)]
          && ring_addr[$past(probe_key[8], 4)] == $past(probe_key[7:0], 4)))
     else $error("lane %0d event missed its ring write budget", LANE);
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     result |-> (!write_back_valid_q || write_back_go))
     else $error("lane %0d write-back overrun", LANE);
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     issue_q == (first_q && slot_index_q));
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     step_start |-> (!updating_q && !filling_q && !clearing_q && ready_q && access_phase_q == ACCESS_IDLE));
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     (fill_start || access_start)
     |-> (!updating_q && !filling_q && !clearing_q && access_phase_q == ACCESS_IDLE));
 

@@ -459,9 +459,9 @@ module npe_neuron (
   // ============================================================
 
   // The shared multipliers and the hold registers need a free cycle between neurons
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) table_read |-> $past(in_valid, TABLE_STAGE));
-  assert property (@(posedge clk) disable iff (!rst_n) out_valid |-> $past(table_read, NEURON_LATENCY - TABLE_STAGE));
-  assert property (@(posedge clk) disable iff (!rst_n) out_spike |-> out_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |=> !in_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) table_read |-> $past(in_valid, TABLE_STAGE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_valid |-> $past(table_read, NEURON_LATENCY - TABLE_STAGE));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_spike |-> out_valid);
 
 endmodule

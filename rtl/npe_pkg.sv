@@ -120,7 +120,7 @@ package npe_pkg;
   // ------------------------------------------------------------
   // Tile
   // ------------------------------------------------------------
-  localparam int LANE_QUEUE_ROWS   = 4;
+  localparam int LANE_QUEUE_DEPTH  = 24;
   localparam int SPIKE_QUEUE_DEPTH = 32;
   localparam int RING_PENDING      = 4;
   localparam int RESPONSE_LIMIT    = 64;

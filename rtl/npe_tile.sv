@@ -250,7 +250,7 @@ module npe_tile (
   // Assertions
   // ===============================================================
 
-  assert property (@(posedge clk) disable iff (!rst_q)
+  assert property (@(posedge clk) disable iff (rst_q !== 1'b1)
     step_start |-> step_ready_q)
     else $error("step_start while the tile is not ready");
 

@@ -455,11 +455,11 @@ module npe_tile_cfg (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     32'(age_q) < RESPONSE_LIMIT)
     else $error("configuration response later than %0d cycles", RESPONSE_LIMIT);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     request_q |-> (phase_q == PHASE_IDLE))
     else $error("configuration request while one is in progress");
 

@@ -187,11 +187,11 @@ module npe_tile_spikes (
   // ===============================================================
 
   for (genvar l = 0; l < LANES; l++) begin : gen_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(lane_spike[l] && (filled_q[l] & row_write_q[l] & ~(taken_q[l] ? row_read_q[l] : '0)) != '0))
       else $error("tile spike bank %0d overflow", l);
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot(row_write_q[l]) && $onehot(row_read_q[l]));
   end
 
@@ -207,7 +207,7 @@ module npe_tile_spikes (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ($past($onehot(lane_spike) && !waiting, 2) && $past(advance, 1))
     |-> (spike_valid_q && spike_neuron_q == $past(single_neuron, 2)))
     else $error("spike missed its latency budget");
