@@ -359,8 +359,9 @@ access whose handshake is in progress when the core enters reset ends with
 
 ``presetn`` is synchronized into ``pclk`` and, separately, into ``clk``. An APB
 reset alone clears the ``pclk`` side and the ``clk`` side of the handshake,
-and leaves configuration and the running step untouched. While it lasts
-``apb_pready`` is low. A tile access in flight when the ``clk`` side sees the
+and leaves configuration and the running step untouched. From the third
+rising edge of ``pclk`` after ``presetn`` falls until it rises, ``apb_pready``
+is low, so ``presetn`` must stay low for at least three ``pclk`` cycles. A tile access in flight when the ``clk`` side sees the
 APB reset is abandoned: every configuration access carries a tag that an
 APB reset advances, and a response whose tag is not the current one is
 discarded. The spine issues no new tile access until the abandoned one has
