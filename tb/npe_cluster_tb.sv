@@ -1,0 +1,1882 @@
+// ---------------------------------------------------------------
+// npe_cluster_tb.sv : self-checking testbench of the cluster
+// ---------------------------------------------------------------
+module npe_cluster_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import npe_pkg::*;
+  import npe_model::*;
+
+  // ------------------------------------------------------------
+  // Settings
+  // ------------------------------------------------------------
+  localparam real PCLK_HALF_NS   = 2.5;
+  localparam int  STEP_TIMEOUT   = 12000;
+  localparam int  BEAT_TIMEOUT   = 4000;
+  localparam int  APB_TIMEOUT    = 4000;
+  localparam int  RESET_CYCLES   = 16;
+  localparam int  RESET_SETTLE   = 8;
+  localparam int  CLEAR_SLACK    = 64;
+  localparam int  WORKLOAD_STEPS = 5;
+  localparam int  RUN_CYCLES     = 60000;
+
+  typedef enum int {BAR_IDLE, BAR_BUSY, BAR_ACKED} barrier_t;
+  typedef enum int {CORE_DOWN, CORE_CLEARING, CORE_UP} core_t;
+
+  // ------------------------------------------------------------
+  // Ports
+  // ------------------------------------------------------------
+  logic         clk           = 1'b0;
+  logic         pclk          = 1'b0;
+  logic         rst_n         = 1'b0;
+  logic         presetn       = 1'b0;
+  logic         ingress_valid = 1'b0;
+  logic [7:0]   ingress_keep  = '0;
+  logic [255:0] ingress_data  = '0;
+  logic         ingress_ready;
+  logic         egress_valid;
+  logic [1:0]   egress_keep;
+  logic [63:0]  egress_data;
+  logic         egress_ready  = 1'b1;
+  logic         step_req      = 1'b0;
+  logic         step_ack;
+  logic         apb_psel      = 1'b0;
+  logic         apb_penable   = 1'b0;
+  logic         apb_pwrite    = 1'b0;
+  logic [15:0]  apb_paddr     = '0;
+  logic [31:0]  apb_pwdata    = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en       = 1'b0;
+  logic [17:0]  scan_in       = '0;
+  logic [17:0]  scan_out;
+
+  npe_cluster dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ingress_valid (ingress_valid),
+    .ingress_keep  (ingress_keep),
+    .ingress_data  (ingress_data),
+    .ingress_ready (ingress_ready),
+    .egress_valid  (egress_valid),
+    .egress_keep   (egress_keep),
+    .egress_data   (egress_data),
+    .egress_ready  (egress_ready),
+    .step_req      (step_req),
+    .step_ack      (step_ack),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------
+  npe_cluster_model model;
+  string            test_name;
+  int unsigned      seed      = 1;
+  real              period_ns = 0.833;
+  int               errors    = 0;
+  int               apb_count = 0;
+
+  // ------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------
+  initial begin : core_clock
+    realtime high_time, low_time;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
+    high_time = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    low_time  = period_ns - high_time;
+    forever begin
+      #(low_time) clk = 1'b1;
+      #(high_time) clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at a seed-dependent phase so that runs differ in crossing alignment.
+  initial begin : apb_clock
+    int unsigned phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) phase_seed = 1;
+    #(real'(phase_seed % 1000) / 1000.0 * 2.0 * PCLK_HALF_NS + 0.1);
+    forever #(PCLK_HALF_NS) pclk = ~pclk;
+  end
+
+  // ------------------------------------------------------------
+  // Reporting
+  // ------------------------------------------------------------
+  int unsigned cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic string spike_text(logic [31:0] word);
+    return $sformatf("%h (step %0d cluster %0d tile %0d neuron %0d)", word,
+                     word[SP_STEP_LSB +: 16], word[SP_CLUSTER_LSB +: 4], word[SP_TILE_LSB +: 2],
+                     word[SP_NEURON_LSB +: 10]);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Port monitor and checker (clk)
+  // ------------------------------------------------------------
+  core_t           core              = CORE_DOWN;
+  int unsigned     reset_fall_edge   = 0;
+  int unsigned     reset_rise_edge   = 0;
+  bit              clear_overdue     = 0;
+  barrier_t        barrier           = BAR_IDLE;
+  bit              armed             = 0;
+  bit              ctrl_run          = 0;
+  bit              step_stamped      = 0;
+  int unsigned     req_edge          = 0;
+  int unsigned     req_low_edge      = 0;
+  bit              req_low_seen      = 0;
+  bit              ack_q             = 0;
+  bit              egress_hold       = 0;
+  logic [63:0]     egress_data_q     = '0;
+  logic [1:0]      egress_keep_q     = '0;
+  bit              spike_seen [logic [31:0]];
+  int unsigned     spike_edge [logic [31:0]];
+  int unsigned     last_spike_edge   = 0;
+  int unsigned     req_edges [$];
+  int unsigned     ack_edges [$];
+  longint unsigned events_total      = 0;
+  longint unsigned events_at_req [$];
+  longint unsigned events_at_ack [$];
+  int unsigned     ingress_stalls    = 0;
+  int unsigned     ingress_idles     = 0;
+  int unsigned     beats_accepted    = 0;
+  event            beat_taken;
+  int unsigned     present_edge      = 0;
+  int              beat_wait         = 0;
+  bit              tile_busy [TILES] = '{default: 0};
+
+  function automatic void enter_core_reset();
+    model.core_reset();
+    barrier      = BAR_IDLE;
+    armed        = 0;
+    ctrl_run     = 0;
+    step_stamped = 0;
+    for (int tile = 0; tile < TILES; tile++) tile_busy[tile] = 0;
+  endfunction
+
+  function automatic void check_spike(logic [31:0] word);
+    bit open_window;
+    open_window = (barrier == BAR_BUSY && step_stamped)
+                  || (core == CORE_DOWN && cycle <= reset_fall_edge + RESET_SETTLE);
+    if ($isunknown(word))
+      fail($sformatf("spike word %h has unknown bits", word));
+    else if (!open_window)
+      fail($sformatf("spike %s outside a step", spike_text(word)));
+    else if (!spike_seen.exists(word))
+      fail($sformatf("unexpected spike %s", spike_text(word)));
+    else if (spike_seen[word])
+      fail($sformatf("duplicate spike %s", spike_text(word)));
+    else begin
+      spike_seen[word] = 1;
+      spike_edge[word] = cycle;
+      last_spike_edge  = cycle;
+    end
+  endfunction
+
+  function automatic void check_step_spikes();
+    int missing;
+    missing = 0;
+    foreach (spike_seen[word]) begin
+      if (spike_seen[word]) continue;
+      if (missing < 8) $display("  missing spike %s", spike_text(word));
+      missing++;
+    end
+    if (missing != 0)
+      fail($sformatf("step_ack of step %0d with %0d of %0d spikes missing", model.step, missing,
+                     spike_seen.num()));
+  endfunction
+
+  always @(posedge clk) begin : monitor
+    logic [31:0]     spikes [$];
+    longint unsigned events_before;
+
+    cycle++;
+    events_before = events_total;
+
+    // core reset and ring clearing
+    if (rst_n !== 1'b1 && core != CORE_DOWN) begin
+      core            = CORE_DOWN;
+      reset_fall_edge = cycle;
+      enter_core_reset();
+    end else if (rst_n === 1'b1 && core == CORE_DOWN) begin
+      core            = CORE_CLEARING;
+      reset_rise_edge = cycle;
+      clear_overdue   = 0;
+    end else if (core == CORE_CLEARING && ingress_ready === 1'b1) begin
+      if (cycle < reset_rise_edge + CLEAR_CYCLES)
+        fail($sformatf("ingress_ready %0d cycles after the core reset, before the rings are clear",
+                       cycle - reset_rise_edge));
+      core = CORE_UP;
+    end
+    if (core == CORE_CLEARING && !clear_overdue
+        && cycle > reset_rise_edge + CLEAR_CYCLES + CLEAR_SLACK) begin
+      clear_overdue = 1;
+      fail("ingress_ready still low long after the ring clearing time");
+    end
+    if (core != CORE_UP && cycle > reset_fall_edge + RESET_SETTLE) begin
+      if (ingress_ready !== 1'b0) fail("ingress_ready not low during core reset or clearing");
+      if (step_ack !== 1'b0)      fail("step_ack not low during core reset or clearing");
+      if (egress_valid !== 1'b0)  fail("egress_valid not low during core reset or clearing");
+    end
+    if (core == CORE_UP && $isunknown({ingress_ready, egress_valid, step_ack}))
+      fail("unknown value on ingress_ready, egress_valid or step_ack");
+
+    // barrier request and stamping edge
+    if (core == CORE_UP && barrier == BAR_IDLE && armed && step_req === 1'b1) begin
+      barrier      = BAR_BUSY;
+      req_edge     = cycle;
+      step_stamped = 0;
+      spike_seen.delete();
+      spike_edge.delete();
+      req_edges.push_back(cycle);
+      events_at_req.push_back(events_before);
+    end
+    if (barrier == BAR_BUSY && !step_stamped && cycle == req_edge + STEP_REQ_TO_STAMP) begin
+      spikes.delete();
+      model.advance_step(spikes);
+      foreach (spikes[i]) spike_seen[spikes[i]] = 0;
+      step_stamped = 1;
+    end
+
+    // ingress
+    if (ingress_valid === 1'b1 && ingress_ready !== 1'b1) ingress_stalls++;
+    if (ingress_valid !== 1'b1) ingress_idles++;
+    if (ingress_valid === 1'b1 && ingress_ready === 1'b1) begin
+      if (core == CORE_UP) model.accept_beat(ingress_keep, ingress_data);
+      events_total += $countones(ingress_keep);
+      beat_wait    = cycle - present_edge;
+      beats_accepted++;
+      -> beat_taken;
+    end
+
+    // egress
+    if (egress_hold && core == CORE_UP
+        && (egress_valid !== 1'b1 || egress_data !== egress_data_q || egress_keep !== egress_keep_q))
+      fail("egress beat withdrawn or changed before it moved");
+    if (egress_valid === 1'b1 && egress_ready === 1'b1) begin
+      if ($isunknown(egress_keep)) fail("egress_keep unknown on a valid beat");
+      for (int k = 0; k < 2; k++)
+        if (egress_keep[k] === 1'b1) check_spike(egress_data[32*k +: 32]);
+    end
+    egress_hold   = core == CORE_UP && egress_valid === 1'b1 && egress_ready !== 1'b1;
+    egress_data_q = egress_data;
+    egress_keep_q = egress_keep;
+
+    // step_ack
+    if (step_ack === 1'b1 && !ack_q && core == CORE_UP) begin
+      if (barrier != BAR_BUSY || !step_stamped) begin
+        fail("step_ack without a step in progress");
+      end else begin
+        check_step_spikes();
+        $display("step %0d: %0d spikes, step_ack %0d cycles after step_req", model.step,
+                 spike_seen.num(), cycle - req_edge);
+        barrier      = BAR_ACKED;
+        req_low_seen = 0;
+        ack_edges.push_back(cycle);
+        events_at_ack.push_back(events_before);
+      end
+    end
+    if (barrier == BAR_ACKED && step_req === 1'b0 && !req_low_seen) begin
+      req_low_seen = 1;
+      req_low_edge = cycle;
+    end
+    if (barrier == BAR_ACKED && step_ack === 1'b1 && req_low_seen && cycle == req_low_edge + 3)
+      fail("step_ack still high three edges after step_req was sampled low");
+    if (step_ack !== 1'b1 && ack_q && barrier == BAR_ACKED) begin
+      if (!req_low_seen) fail("step_ack dropped while step_req was high");
+      barrier = BAR_IDLE;
+    end
+    ack_q = step_ack === 1'b1;
+
+    // arming
+    if (core == CORE_UP && ctrl_run && step_req === 1'b0) armed = 1;
+  end
+
+  // ------------------------------------------------------------
+  // APB monitor (pclk)
+  // ------------------------------------------------------------
+  int unsigned preset_low_edges = 0;
+  int unsigned apb_completions  = 0;
+  int unsigned apb_aborts       = 0;
+  int unsigned apb_wait_edges   = 0;
+  event        apb_done;
+  logic [31:0] apb_rdata_q      = '0;
+  logic        apb_error_q      = 1'b0;
+
+  always @(posedge pclk) begin : apb_monitor
+    if (presetn !== 1'b1) preset_low_edges++;
+    else                  preset_low_edges = 0;
+    // two synchronizer edges and the register's own edge before pready must be low
+    if (preset_low_edges > 3 && apb_pready !== 1'b0) fail("apb_pready not low during APB reset");
+    if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      if (presetn !== 1'b1) begin
+        apb_aborts++;
+        -> apb_done;
+      end else if (apb_pready === 1'b1) begin
+        apb_rdata_q = apb_prdata;
+        apb_error_q = apb_pslverr;
+        apb_completions++;
+        apb_wait_edges = 0;
+        -> apb_done;
+      end else begin
+        apb_wait_edges++;
+        if (apb_wait_edges == APB_TIMEOUT) begin
+          fail($sformatf("APB access to %h never completed", apb_paddr));
+          apb_aborts++;
+          -> apb_done;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Watchdog
+  // ------------------------------------------------------------
+  always @(posedge clk) begin : watchdog
+    if (cycle == RUN_CYCLES) begin
+      fail($sformatf("watchdog: run %s exceeded %0d cycles", test_name, RUN_CYCLES));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // APB driver
+  // ------------------------------------------------------------
+  // Every bench drive happens on a falling edge and every sample on a rising one.
+  bit apb_release = 0;
+
+  always @(negedge pclk) begin : apb_idle_driver
+    if (apb_release) begin
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      apb_release = 0;
+    end
+  end
+
+  // Returns with aborted set when presetn falls during the access.
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output bit aborted);
+    int unsigned completions;
+    apb_release = 0;
+    aborted     = 0;
+    rdata       = 'x;
+    error       = 'x;
+    completions = apb_completions;
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(negedge pclk);
+    apb_penable    = 1'b1;
+    apb_wait_edges = 0;
+    @(apb_done);
+    if (apb_completions != completions) begin
+      rdata = apb_rdata_q;
+      error = apb_error_q;
+    end else begin
+      aborted = 1;
+    end
+    apb_release = 1;
+    apb_count++;
+  endtask
+
+  function automatic void check_outcome(string what, outcome_t expected, logic error);
+    if ($isunknown(error))
+      fail($sformatf("%s: apb_pslverr unknown", what));
+    else if (expected == OUTCOME_OK && error)
+      fail($sformatf("%s: apb_pslverr, expected success", what));
+    else if (expected == OUTCOME_ERROR && !error)
+      fail($sformatf("%s: success, expected apb_pslverr", what));
+  endfunction
+
+  function automatic logic [3:0] status_bits();
+    return {barrier == BAR_ACKED, barrier == BAR_BUSY, armed, core == CORE_CLEARING};
+  endfunction
+
+  task automatic apb_write_check(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    outcome_t    outcome;
+    apb_access(1, addr, data, rdata, error, aborted);
+    if (aborted) return;
+    outcome = model.apb_write(addr, data, barrier != BAR_IDLE, tile_busy);
+    check_outcome($sformatf("write %h of %h", addr, data), outcome, error);
+    if (addr == REG_CTRL && outcome == OUTCOME_OK) begin
+      ctrl_run = data[0];
+      if (!data[0]) armed = 0;
+    end
+  endtask
+
+  task automatic apb_read_check(input logic [15:0] addr, output logic [31:0] data);
+    logic [31:0] expected, mask, window;
+    logic        error;
+    bit          aborted;
+    outcome_t    outcome;
+    window = model.win_addr;
+    apb_access(0, addr, 32'h0, data, error, aborted);
+    if (aborted) return;
+    outcome = model.apb_read(addr, status_bits(), tile_busy, expected, mask);
+    check_outcome($sformatf("read %h (window %h)", addr, window), outcome, error);
+    if (outcome == OUTCOME_OK && error === 1'b0 && ((data ^ expected) & mask) !== 32'h0)
+      fail($sformatf("read %h (window %h): %h, expected %h (mask %h)", addr, window, data,
+                     expected, mask));
+  endtask
+
+  // ------------------------------------------------------------
+  // Window access
+  // ------------------------------------------------------------
+  task automatic window_point(int tile, bit broadcast, logic [15:0] addr);
+    logic [31:0] value;
+    value = {13'h0, broadcast, 2'(tile), addr};
+    if (model.win_addr !== value) apb_write_check(REG_WIN_ADDR, value);
+  endtask
+
+  task automatic tile_write(int tile, logic [15:0] addr, logic [31:0] data);
+    window_point(tile, 0, addr);
+    apb_write_check(REG_WIN_DATA, data);
+  endtask
+
+  task automatic broadcast_write(logic [15:0] addr, logic [31:0] data);
+    window_point(0, 1, addr);
+    apb_write_check(REG_WIN_DATA, data);
+  endtask
+
+  task automatic tile_read(int tile, logic [15:0] addr, output logic [31:0] data);
+    window_point(tile, 0, addr);
+    apb_read_check(REG_WIN_DATA, data);
+  endtask
+
+  // Raw window read for values the model does not predict.
+  task automatic tile_peek(int tile, logic [15:0] addr, output logic [31:0] data,
+                           output logic error);
+    bit aborted;
+    window_point(tile, 0, addr);
+    apb_access(0, REG_WIN_DATA, 32'h0, data, error, aborted);
+    model.win_addr[15:0] = model.win_addr[15:0] + 1;
+  endtask
+
+  function automatic logic [15:0] state_addr(int neuron, int half);
+    return TREG_STATE + 16'(16'h200 * lane_of(neuron) + 2 * index_of(neuron) + half);
+  endfunction
+
+  function automatic logic [15:0] ring_addr(int neuron, int receptor, int slot);
+    int index;
+    index = index_of(neuron);
+    return TREG_RING + 16'(16'h800 * lane_of(neuron) + 16'h400 * ring_bank(index)
+                           + 4 * ring_word(index, receptor, slot) + (index & 7) / 2);
+  endfunction
+
+  task automatic state_write(int tile, int neuron, logic [63:0] word);
+    tile_write(tile, state_addr(neuron, 0), word[31:0]);
+    tile_write(tile, state_addr(neuron, 1), word[63:32]);
+  endtask
+
+  task automatic state_check(int tile, int neuron);
+    logic [31:0] data;
+    tile_read(tile, state_addr(neuron, 0), data);
+    tile_read(tile, state_addr(neuron, 1), data);
+  endtask
+
+  // Reads the quarter of the ring word that holds the neuron's field.
+  task automatic ring_check(int tile, int neuron, int receptor, int slot);
+    logic [31:0] data;
+    tile_read(tile, ring_addr(neuron, receptor, slot), data);
+  endtask
+
+  task automatic ring_word_check(int tile, int neuron, int receptor, int slot);
+    logic [31:0] data;
+    logic [15:0] base;
+    base = ring_addr(neuron, receptor, slot) & 16'hFFFC;
+    for (int quarter = 0; quarter < 4; quarter++) tile_read(tile, base + 16'(quarter), data);
+  endtask
+
+  task automatic counters_check(int tile);
+    logic [31:0] data;
+    tile_read(tile, TREG_RING_SAT, data);
+    tile_read(tile, TREG_COND_SAT, data);
+    tile_read(tile, UPDATE_CYCLES_ADDR, data);
+  endtask
+
+  task automatic spine_check();
+    logic [31:0] data;
+    apb_read_check(REG_CTRL, data);
+    apb_read_check(REG_STEP, data);
+    apb_read_check(REG_DROPS, data);
+  endtask
+
+  // ------------------------------------------------------------
+  // Configuration content
+  // ------------------------------------------------------------
+  function automatic longint millivolts(real value);
+    return longint'($rtoi(value * 256.0 + (value < 0.0 ? -0.5 : 0.5)));
+  endfunction
+
+  function automatic int unit_q16(real value);
+    int result;
+    result = $rtoi(value * 65536.0 + 0.5);
+    return result > 32'hFFFF ? 32'hFFFF : result;
+  endfunction
+
+  function automatic pop_params_t make_params(real prop_e, real prop_i, int g_leak, real e_leak,
+                                              real e_exc, real e_inh, real v_thresh,
+                                              real v_reset, int t_refr, int k_x, int k_v);
+    pop_params_t params;
+    params.prop_e   = 16'(unit_q16(prop_e));
+    params.prop_i   = 16'(unit_q16(prop_i));
+    params.g_leak   = 18'(g_leak);
+    params.e_leak   = 18'(millivolts(e_leak));
+    params.e_exc    = 18'(millivolts(e_exc));
+    params.e_inh    = 18'(millivolts(e_inh));
+    params.v_thresh = 18'(millivolts(v_thresh));
+    params.v_reset  = 18'(millivolts(v_reset));
+    params.t_refr   = 8'(t_refr);
+    params.k_x      = 16'(k_x);
+    params.k_v      = 16'(k_v);
+    return params;
+  endfunction
+
+  // Population 3 in its extreme form drives every clamp of the update.
+  function automatic pop_params_t pop_set(int pop, bit extreme);
+    pop_params_t params;
+    case (pop)
+      0       : params = make_params(0.905, 0.951, 1000, -65.0, 0.0, -80.0, -50.0, -65.0, 4, 1678, 13422);
+      1       : params = make_params(0.800, 0.900, 2000, -64.0, 0.0, -75.0, -52.0, -60.0, 2, 1678, 13422);
+      2       : params = make_params(0.950, 0.970, 500, -70.0, 10.0, -80.0, -48.0, -70.0, 8, 839, 6711);
+      default : params = make_params(0.700, 0.850, 4000, -60.0, 0.0, -90.0, -50.0, -55.0, 1, 3355, 26843);
+    endcase
+    if (pop == 3 && extreme) begin
+      params.prop_e   = 16'hFFFF;
+      params.prop_i   = 16'h0000;
+      params.g_leak   = 18'h3FFFF;
+      params.e_leak   = 18'h20000;
+      params.e_exc    = 18'h1FFFF;
+      params.e_inh    = 18'h20000;
+      params.v_thresh = 18'h1FFFF;
+      params.v_reset  = 18'h20000;
+      params.t_refr   = 8'hFF;
+      params.k_x      = 16'hFFFF;
+      params.k_v      = 16'hFFFF;
+    end
+    return params;
+  endfunction
+
+  function automatic logic [63:0] rest_state(int pop);
+    pop_params_t params;
+    params = pop_set(pop, 0);
+    return make_state(sext18(params.e_leak), 0, 0, 0, pop);
+  endfunction
+
+  function automatic int phi_sample(int j);
+    real x;
+    if (j == 0) return 32768;
+    x = real'(j) / 8.0;
+    return $rtoi(32768.0 * (1.0 - $exp(-x)) / x + 0.5);
+  endfunction
+
+  function automatic logic [31:0] table_entry(int j);
+    int phi, next;
+    phi  = phi_sample(j);
+    next = phi_sample(j + 1);
+    return {4'h0, 12'(phi - next), 16'(phi)};
+  endfunction
+
+  task automatic load_table();
+    for (int j = 0; j < 64; j++) broadcast_write(TREG_TABLE_ALL + 16'(j), table_entry(j));
+  endtask
+
+  task automatic load_params(bit extreme);
+    for (int pop = 0; pop < 4; pop++)
+      for (int k = 0; k < PARAMS_PER_POP; k++)
+        broadcast_write(TREG_PARAMS + 16'(16 * pop + k), param_word(pop_set(pop, extreme), k));
+  endtask
+
+  task automatic fill_tile(int tile, logic [63:0] word);
+    tile_write(tile, TREG_FILL_LO, word[31:0]);
+    tile_write(tile, TREG_FILL_HI, word[63:32]);
+    tile_write(tile, TREG_COMMAND, 32'h1);
+    tile_busy[tile] = 1;
+  endtask
+
+  task automatic fill_all(logic [63:0] word);
+    broadcast_write(TREG_FILL_LO, word[31:0]);
+    broadcast_write(TREG_FILL_HI, word[63:32]);
+    broadcast_write(TREG_COMMAND, 32'h1);
+    for (int tile = 0; tile < TILES; tile++) tile_busy[tile] = 1;
+  endtask
+
+  task automatic wait_fill();
+    logic [31:0] data;
+    logic        error;
+    int          polls;
+    for (int tile = 0; tile < TILES; tile++) begin
+      polls = 0;
+      while (tile_busy[tile]) begin
+        tile_peek(tile, TREG_STATUS, data, error);
+        if (error !== 1'b0) fail($sformatf("tile %0d STATUS read refused", tile));
+        if (data[1] === 1'b0) tile_busy[tile] = 0;
+        polls++;
+        if (polls > 200) begin
+          fail($sformatf("tile %0d still busy long after FILL", tile));
+          tile_busy[tile] = 0;
+        end
+      end
+    end
+  endtask
+
+  // Table, parameters, one population a tile and RUN.
+  task automatic standard_setup(logic [3:0] cluster_id, bit extreme);
+    load_table();
+    load_params(extreme);
+    for (int tile = 0; tile < TILES; tile++) fill_tile(tile, rest_state(tile));
+    wait_fill();
+    apb_write_check(REG_CTRL, {24'h0, cluster_id, 4'h1});
+  endtask
+
+  // ------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          tries;
+    tries = 0;
+    forever begin
+      apb_access(0, REG_ID, 32'h0, data, error, aborted);
+      if (!aborted && error === 1'b0) break;
+      tries++;
+      if (tries > 400) begin
+        fail("core never answered APB after reset");
+        break;
+      end
+    end
+    if (data !== ID_VALUE + LANES) fail($sformatf("ID %h, expected %h", data, ID_VALUE + LANES));
+  endtask
+
+  task automatic bring_up();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(negedge clk);
+    presetn = 1'b1;
+    rst_n   = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // ------------------------------------------------------------
+  // Router model (ingress)
+  // ------------------------------------------------------------
+  bit traffic_on      = 0;
+  bit ingress_release = 0;
+  bit beat_given_up   = 0;
+
+  always @(negedge clk) begin : ingress_idle_driver
+    if (ingress_release) begin
+      ingress_valid   = 1'b0;
+      ingress_keep    = '0;
+      ingress_data    = '0;
+      ingress_release = 0;
+    end
+  end
+
+  always @(posedge clk) begin : ingress_timeout
+    if (ingress_valid === 1'b1 && ingress_ready !== 1'b1 && cycle - present_edge == BEAT_TIMEOUT) begin
+      fail("ingress beat never accepted");
+      beat_given_up = 1;
+      -> beat_taken;
+    end
+  end
+
+  // Returns in the timestep of the accepting edge, after the monitor has taken the beat.
+  task automatic send_beat(input logic [7:0] keep, input logic [255:0] data);
+    ingress_release = 0;
+    @(negedge clk);
+    ingress_valid = 1'b1;
+    ingress_keep  = keep;
+    ingress_data  = data;
+    present_edge  = cycle + 1;
+    if (!beat_given_up) @(beat_taken);
+    ingress_release = 1;
+  endtask
+
+  task automatic send_events(input logic [31:0] events [$]);
+    logic [255:0] data;
+    logic [7:0]   keep;
+    data = '0;
+    keep = '0;
+    foreach (events[k]) begin
+      data[32*k +: 32] = events[k];
+      keep[k]          = 1'b1;
+    end
+    send_beat(keep, data);
+  endtask
+
+  function automatic logic [15:0] random_weight(int strong_percent);
+    if ($urandom_range(99) < strong_percent) return 16'($urandom_range(16'hFFFF, 16'h4000));
+    return 16'($urandom_range(16'h1FFF));
+  endfunction
+
+  // Eight legal events with uniform targets and no ring field twice in one beat,
+  // so that RING_SAT does not depend on the order of events within a beat.
+  function automatic logic [255:0] random_beat(int strong_percent);
+    logic [255:0] data;
+    logic [31:0]  value;
+    bit           clash;
+    for (int k = 0; k < 8; k++) begin
+      do begin
+        value = make_event($urandom_range(TILES - 1), $urandom_range(TILE_NEURONS - 1),
+                           $urandom_range(1), $urandom_range(7, 1), random_weight(strong_percent));
+        clash = 0;
+        for (int other = 0; other < k; other++)
+          if (data[32*other + 16 +: 16] == value[31:16]) clash = 1;
+      end while (clash);
+      data[32*k +: 32] = value;
+    end
+    return data;
+  endfunction
+
+  task automatic router_stream(int strong_percent);
+    while (traffic_on) send_beat(8'hFF, random_beat(strong_percent));
+  endtask
+
+  // ------------------------------------------------------------
+  // Sequencer model (step barrier)
+  // ------------------------------------------------------------
+  logic step_req_next = 1'b0;
+
+  always @(negedge clk) begin : step_req_driver
+    if (step_req !== step_req_next) step_req = step_req_next;
+  end
+
+  task automatic step_complete(int timeout);
+    int waited;
+    @(posedge clk);
+    waited = 0;
+    while (step_ack !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > timeout) begin
+        fail("no step_ack");
+        step_req_next = 1'b0;
+        return;
+      end
+    end
+    step_req_next = 1'b0;
+    waited = 0;
+    while (step_ack !== 1'b0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 16) begin
+        fail("step_ack never dropped");
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_step(int timeout = STEP_TIMEOUT);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while ((barrier != BAR_IDLE || !armed) && waited < 4);
+    if (barrier != BAR_IDLE || !armed) fail("step requested while the barrier is not idle and armed");
+    step_req_next = 1'b1;
+    step_complete(timeout);
+  endtask
+
+  // Holds step_req for the given cycles and expects it to be ignored.
+  task automatic expect_ignored_request(int cycles);
+    @(posedge clk);
+    step_req_next = 1'b1;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (step_ack !== 1'b0) fail("step_ack for a request that should be ignored");
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Egress ready driver
+  // ------------------------------------------------------------
+  int egress_ready_percent = 100;
+
+  always @(negedge clk) begin : egress_driver
+    logic ready;
+    ready = egress_ready_percent >= 100 || $urandom_range(99) < egress_ready_percent;
+    if (egress_ready !== ready) egress_ready = ready;
+  end
+
+  // ------------------------------------------------------------
+  // Watched neurons
+  // ------------------------------------------------------------
+  int watch_tile [$];
+  int watch_neuron [$];
+
+  task automatic watch(int tile, int neuron);
+    watch_tile.push_back(tile);
+    watch_neuron.push_back(neuron);
+  endtask
+
+  task automatic watched_check();
+    foreach (watch_tile[i]) state_check(watch_tile[i], watch_neuron[i]);
+  endtask
+
+  function automatic logic [31:0] watched_event(bit allow_drop);
+    int pick;
+    int delay;
+    pick  = $urandom_range(watch_tile.size() - 1);
+    delay = (allow_drop && $urandom_range(9) == 0) ? 0 : $urandom_range(7, 1);
+    return make_event(watch_tile[pick], watch_neuron[pick], $urandom_range(1), delay,
+                      random_weight(40));
+  endfunction
+
+  function automatic logic [255:0] sparse_beat(output logic [7:0] keep, input bit allow_drop);
+    logic [255:0] data;
+    logic [31:0]  value;
+    bit           clash;
+    data = '0;
+    keep = '0;
+    for (int k = 0; k < 8; k++) begin
+      if ($urandom_range(1) == 0) continue;
+      do begin
+        value = watched_event(allow_drop);
+        clash = 0;
+        for (int other = 0; other < k; other++)
+          if (keep[other] && data[32*other + 16 +: 16] == value[31:16]) clash = 1;
+      end while (clash);
+      data[32*k +: 32] = value;
+      keep[k]          = 1'b1;
+    end
+    return data;
+  endfunction
+
+  task automatic send_sparse(int beats, bit allow_drop);
+    logic [255:0] data;
+    logic [7:0]   keep;
+    repeat (beats) begin
+      data = sparse_beat(keep, allow_drop);
+      send_beat(keep, data);
+      repeat ($urandom_range(3)) @(posedge clk);
+    end
+  endtask
+
+  // ============================================================
+  // Run: basic
+  // ============================================================
+  task automatic test_basic();
+    bring_up();
+    load_table();
+    tile_write(3, TREG_TABLE + 16'h40 * 3 + 63, {4'h0, 12'hFFF, 16'h0010});
+    load_params(1);
+    for (int tile = 0; tile < TILES; tile++) fill_tile(tile, rest_state(tile == 3 ? 0 : tile));
+    wait_fill();
+
+    // neurons at the limits of the update
+    state_write(3, 1023, make_state(-131072, 'h3FFFF, 0, 0, 3));
+    state_write(3, 1022, make_state(-131072, 'h3FFFF, 0, 0, 3));
+    state_write(0, 5, make_state(131071, 0, 'h3FFFF, 0, 3));
+    state_write(0, 9, make_state(0, 0, 0, 2, 1));
+    state_write(1, 12, make_state(millivolts(-48.1), 0, 0, 0, 2));
+    state_write(2, 100, make_state(millivolts(-65.0), 'h3FFF0, 0, 0, 0));
+    state_write(2, 101, make_state(millivolts(-65.0), 0, 'h3FFFF, 0, 0));
+    state_write(3, 0, make_state(millivolts(-52.0), 0, 0, 0, 1));
+    state_write(3, 513, make_state(millivolts(-60.0), 1000, 2000, 0, 2));
+    // I = 0 here, so Vc equals the threshold of population 0 exactly and the neuron fires
+    state_write(1, 901, make_state(millivolts(-50.0), 300, 0, 0, 0));
+    apb_write_check(REG_CTRL, 32'h51);
+
+    watch(3, 1023);
+    watch(3, 1022);
+    watch(0, 5);
+    watch(0, 9);
+    watch(1, 12);
+    watch(2, 100);
+    watch(2, 101);
+    watch(3, 0);
+    watch(3, 513);
+    for (int tile = 0; tile < TILES; tile++) begin
+      watch(tile, 0 * LANES + tile % LANES);
+      watch(tile, 7 * LANES + (tile + 1) % LANES);
+      watch(tile, 8 * LANES + (tile + 2) % LANES);
+      watch(tile, 255 * LANES + (tile + 3) % LANES);
+    end
+
+    for (int step = 0; step < 5; step++) begin
+      send_sparse(6, 1);
+      ring_check(watch_tile[4], watch_neuron[4], 0, (int'(model.step) + 1) % SLOTS);
+      fork
+        run_step();
+        begin
+          repeat (12) @(posedge clk);
+          send_sparse(2, 0);
+        end
+      join
+      watched_check();
+      if (step == 0) state_check(1, 901);
+    end
+    for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+    spine_check();
+  endtask
+
+  // ============================================================
+  // Run: workload
+  // ============================================================
+  task automatic test_workload();
+    logic [31:0]     data;
+    int unsigned     stalls_before, idles_before, stalls, idles;
+    int unsigned     busiest, first_req, last_ack;
+    longint unsigned window_events;
+    real             updates_per_cycle, events_per_cycle, step_cycles;
+
+    bring_up();
+    standard_setup(4'h3, 0);
+    broadcast_write(UPDATE_CYCLES_ADDR, 32'h0);
+
+    req_edges.delete();
+    ack_edges.delete();
+    events_at_req.delete();
+    events_at_ack.delete();
+    traffic_on = 1;
+    fork
+      router_stream(10);
+      begin
+        repeat (32) @(posedge clk);
+        stalls_before = ingress_stalls;
+        idles_before  = ingress_idles;
+        for (int step = 0; step < WORKLOAD_STEPS; step++) run_step();
+        stalls = ingress_stalls - stalls_before;
+        idles  = ingress_idles - idles_before;
+        traffic_on = 0;
+      end
+    join
+    $display("workload: ingress_ready low in %0d cycles, no beat offered in %0d cycles", stalls, idles);
+    repeat (32) @(posedge clk);
+
+    // figures
+    busiest = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_read(tile, UPDATE_CYCLES_ADDR, data);
+      if (data > busiest) busiest = data;
+    end
+    first_req     = req_edges[0];
+    last_ack      = ack_edges[ack_edges.size() - 1];
+    window_events = events_at_ack[events_at_ack.size() - 1] - events_at_req[0];
+    updates_per_cycle = real'(TILES * TILE_NEURONS * WORKLOAD_STEPS) / real'(busiest);
+    events_per_cycle  = real'(window_events) / real'(last_ack - first_req);
+    step_cycles       = real'(req_edges[req_edges.size() - 1] - first_req)
+                        / real'(req_edges.size() - 1);
+    $display("FIGURE updates_per_cycle %0.3f", updates_per_cycle);
+    $display("FIGURE events_per_cycle %0.3f", events_per_cycle);
+    $display("FIGURE step_cycles %0.1f", step_cycles);
+    $display("FIGURE cycles %0d", last_ack - first_req);
+
+    // correctness after the traffic
+    for (int tile = 0; tile < TILES; tile++) begin
+      counters_check(tile);
+      for (int probe = 0; probe < 4; probe++) state_check(tile, $urandom_range(TILE_NEURONS - 1));
+      ring_word_check(tile, $urandom_range(TILE_NEURONS - 1), $urandom_range(1),
+                      (int'(model.step) + 1 + $urandom_range(6)) % SLOTS);
+    end
+    spine_check();
+  endtask
+
+  // ============================================================
+  // Run: saturation
+  // ============================================================
+  task automatic test_saturation();
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'h11);
+    tile_write(1, TREG_RING_SAT, 32'hFFFF_FFFE);
+    tile_write(2, TREG_COND_SAT, 32'hFFFF_FFFE);
+    state_write(0, 40, make_state(millivolts(-65.0), 'h3FF00, 0, 0, 0));
+    state_write(0, 41, make_state(millivolts(-65.0), 0, 'h3FFF0, 0, 0));
+    state_write(0, 42, make_state(millivolts(-65.0), 'h3FFFF, 'h3FFFF, 0, 0));
+    for (int neuron = 0; neuron < 3; neuron++)
+      state_write(2, neuron, make_state(millivolts(-65.0), 'h3FFFF, 0, 0, 0));
+
+    // sums over 0xFFFF in both orders, beat by beat
+    send_events('{make_event(0, 0, 0, 1, 16'hC000)});
+    send_events('{make_event(0, 0, 0, 1, 16'h8000)});
+    send_events('{make_event(0, 1, 0, 1, 16'h8000)});
+    send_events('{make_event(0, 1, 0, 1, 16'hC000)});
+    // both orders inside one beat
+    send_events('{make_event(0, 2, 0, 1, 16'h9000), make_event(0, 2, 0, 1, 16'h8000),
+                  make_event(0, 3, 0, 1, 16'h8000), make_event(0, 3, 0, 1, 16'h9000)});
+    // a zero weight into a full field does not clamp, a weight of one does
+    send_events('{make_event(0, 0, 0, 1, 16'h0000)});
+    send_events('{make_event(0, 0, 0, 1, 16'h0001)});
+    // inhibitory ring
+    send_events('{make_event(0, 4, 1, 2, 16'hFFFF)});
+    send_events('{make_event(0, 4, 1, 2, 16'h0001)});
+    // every field of one word
+    for (int field = 0; field < 8; field++)
+      send_events('{make_event(0, (16 + field) * LANES + 2, 0, 3, 16'hF000)});
+    for (int field = 0; field < 8; field++)
+      send_events('{make_event(0, (16 + field) * LANES + 2, 0, 3, 16'h2000)});
+    // RING_SAT stops at its maximum
+    send_events('{make_event(1, 0, 0, 1, 16'hFFFF), make_event(1, 0, 0, 1, 16'h0001)});
+    send_events('{make_event(1, 0, 0, 1, 16'h0001)});
+    send_events('{make_event(1, 0, 0, 1, 16'h0001)});
+    // conductance clamps
+    send_events('{make_event(0, 40, 0, 1, 16'h0200), make_event(0, 41, 1, 1, 16'h0010),
+                  make_event(0, 42, 0, 1, 16'h0000), make_event(0, 42, 1, 1, 16'h0000),
+                  make_event(2, 0, 0, 1, 16'h0100), make_event(2, 1, 0, 1, 16'h0100),
+                  make_event(2, 2, 0, 1, 16'h0100)});
+    repeat (32) @(posedge clk);
+
+    for (int neuron = 0; neuron < 4; neuron++) ring_check(0, neuron, 0, 1);
+    ring_check(0, 4, 1, 2);
+    ring_word_check(0, 16 * LANES + 2, 0, 3);
+    ring_word_check(1, 0, 0, 1);
+    for (int tile = 0; tile < 3; tile++) counters_check(tile);
+
+    watch(0, 0);
+    watch(0, 1);
+    watch(0, 2);
+    watch(0, 3);
+    watch(0, 4);
+    watch(0, 40);
+    watch(0, 41);
+    watch(0, 42);
+    watch(0, 16 * LANES + 2);
+    watch(0, 23 * LANES + 2);
+    watch(2, 0);
+    watch(2, 2);
+    for (int step = 0; step < 3; step++) begin
+      run_step();
+      watched_check();
+      for (int tile = 0; tile < 3; tile++) counters_check(tile);
+    end
+    for (int neuron = 0; neuron < 4; neuron++) ring_check(0, neuron, 0, 1);
+    ring_word_check(0, 4, 1, 2);
+    ring_word_check(0, 16 * LANES + 2, 0, 3);
+  endtask
+
+  // ============================================================
+  // Run: late_events
+  // ============================================================
+  // Neurons fired by one strong delay-1 event show the step that stamped it.
+  function automatic logic [31:0] marker_event(int tile, int neuron);
+    return make_event(tile, neuron, 0, 1, 16'hFFFF);
+  endfunction
+
+  task automatic test_late_events();
+    logic [31:0] events [$];
+    int          base;
+
+    bring_up();
+    standard_setup(4'h4, 0);
+    for (int boundary = 0; boundary < 6; boundary++) begin
+      base = 8 + boundary * 40;
+      @(posedge clk);
+      if (boundary % 2 == 0) begin
+        // step-s events up to the edge before the request, 32 of them into one lane
+        for (int beat = 0; beat < 4; beat++) begin
+          events.delete();
+          for (int k = 0; k < 8; k++)
+            events.push_back(marker_event(boundary % TILES, (base + 8 * beat + k) * LANES));
+          send_events(events);
+        end
+        step_req_next = 1'b1;
+        repeat (STEP_REQ_TO_STAMP) @(posedge clk);
+        // step-(s + 1) events from the stamping edge on
+        for (int beat = 0; beat < 3; beat++) begin
+          send_events('{marker_event((boundary + 1) % TILES, (base + beat) * LANES + 1),
+                        marker_event((boundary + 2) % TILES, (base + beat) * LANES + 2)});
+          if (beat_wait != 0) fail("beat at the stamping edge not accepted at once");
+        end
+      end else begin
+        // a beat at every edge from the request to past the stamping edge
+        step_req_next = 1'b1;
+        for (int beat = 0; beat < STEP_REQ_TO_STAMP + 3; beat++) begin
+          send_events('{marker_event(beat % TILES, (base + beat) * LANES + 3),
+                        make_event((beat + 1) % TILES, (base + beat) * LANES, 0, 7, 16'h7000)});
+          if (beat_wait != 0)
+            fail($sformatf("beat %0d edges after the request not accepted at once", beat));
+        end
+      end
+      step_complete(STEP_TIMEOUT);
+      if (boundary % 2 == 1) begin
+        state_check(3, (base + 3) * LANES + 3);
+        state_check(0, (base + 4) * LANES + 3);
+      end
+    end
+    repeat (3) run_step();
+    state_check(2, 8 * LANES + 2);
+    state_check(1, 48 * LANES);
+  endtask
+
+  // ============================================================
+  // Run: core_reset
+  // ============================================================
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    logic [63:0] kept_state [TILES];
+    int          kept_neuron [TILES];
+    realtime     rise_time;
+
+    bring_up();
+    standard_setup(4'h6, 0);
+    broadcast_write(TREG_TABLE + 16'h40 + 16'd7, table_entry(7) ^ 32'h0000_0001);
+    traffic_on = 1;
+    fork
+      router_stream(10);
+    join_none
+    run_step();
+
+    // neurons far beyond the lanes' position at the reset keep their words
+    for (int tile = 0; tile < TILES; tile++) begin
+      kept_neuron[tile] = (200 + 13 * tile) * LANES + tile;
+      kept_state[tile]  = model.state[tile][lane_of(kept_neuron[tile])][index_of(kept_neuron[tile])];
+    end
+
+    // step 2 with a window read pending, core reset with step_req held
+    window_point(0, 0, state_addr(300, 0));
+    @(posedge clk);
+    step_req_next = 1'b1;
+    repeat (40) @(posedge clk);
+    fork
+      apb_access(0, REG_WIN_DATA, 32'h0, data, error, aborted);
+      begin
+        repeat (90) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+      end
+    join
+    if (error !== 1'b1) fail("window read around the core reset did not end with apb_pslverr");
+    @(posedge clk);
+    apb_access(0, REG_CTRL, 32'h0, data, error, aborted);
+    if (error !== 1'b1) fail("APB read during the core reset did not end with apb_pslverr");
+    traffic_on = 0;
+    repeat (RESET_CYCLES) @(posedge clk);
+
+    // access in the first pclk cycle after the reset
+    @(posedge pclk);
+    rst_n     = 1'b1;
+    rise_time = $realtime;
+    apb_access(1, REG_CTRL, 32'h0000_0061, data, error, aborted);
+    if (error !== 1'b1) fail("APB write right after the core reset did not end with apb_pslverr");
+
+    // step_req still high through the clearing
+    wait_core_ready();
+    if (($realtime - rise_time) / period_ns < real'(CLEAR_CYCLES))
+      fail($sformatf("APB answered %0.0f cycles after the core reset",
+                     ($realtime - rise_time) / period_ns));
+    repeat (64) @(posedge clk);
+    if (step_ack !== 1'b0) fail("step_ack for a step_req held across the core reset");
+    spine_check();
+    apb_read_check(REG_STATUS, data);
+    apb_read_check(REG_WIN_ADDR, data);
+    for (int tile = 0; tile < TILES; tile++) begin
+      counters_check(tile);
+      tile_read(tile, TREG_FILL_LO, data);
+      tile_read(tile, TREG_PARAMS + 16'(16 * tile + PARAM_V_THRESH), data);
+      tile_read(tile, TREG_TABLE + 16'h40 + 16'd7, data);
+      tile_read(tile, TREG_TABLE + 16'(16'h40 * (tile % LANES) + 20), data);
+      model.state[tile][lane_of(kept_neuron[tile])][index_of(kept_neuron[tile])] = kept_state[tile];
+      state_check(tile, kept_neuron[tile]);
+      ring_word_check(tile, kept_neuron[tile], 0, 3);
+      ring_word_check(tile, 5 * LANES + tile, 1, 2);
+    end
+
+    // step_req dropped and raised again before RUN
+    @(posedge clk);
+    step_req_next = 1'b0;
+    repeat (4) @(posedge clk);
+    expect_ignored_request(64);
+    load_params(0);
+    fill_all(rest_state(1));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'h61);
+    repeat (32) @(posedge clk);
+    if (step_ack !== 1'b0) fail("step_ack for a step_req raised before RUN");
+    apb_read_check(REG_STATUS, data);
+    apb_read_check(REG_STEP, data);
+    @(posedge clk);
+    step_req_next = 1'b0;
+    repeat (4) @(posedge clk);
+    apb_read_check(REG_STATUS, data);
+
+    // normal steps
+    watch(0, 3);
+    watch(1, 517);
+    watch(2, 1000);
+    watch(3, 64);
+    for (int step = 0; step < 2; step++) begin
+      send_sparse(4, 1);
+      run_step();
+      watched_check();
+    end
+    for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+    spine_check();
+  endtask
+
+  // ============================================================
+  // Run: apb_reset
+  // ============================================================
+  // Releases presetn on a rising edge, so the next access starts in the first cycle after.
+  task automatic apb_reset_pulse(int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (cycles) @(posedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] data, first_data, address;
+    logic [31:0] lo_word, hi_word;
+    logic        error;
+    bit          aborted;
+    logic [31:0] window_base;
+    int          neuron;
+
+    bring_up();
+    standard_setup(4'h7, 0);
+    watch(0, 17);
+    watch(1, 300);
+    watch(2, 511);
+    watch(3, 1021);
+    send_sparse(4, 0);
+    run_step();
+
+    // APB reset during a step with traffic
+    traffic_on = 1;
+    fork
+      router_stream(10);
+      begin
+        @(posedge clk);
+        step_req_next = 1'b1;
+        repeat (150) @(posedge clk);
+        apb_reset_pulse(4);
+        apb_read_check(REG_CTRL, data);
+        step_complete(STEP_TIMEOUT);
+        repeat (8) @(posedge clk);
+        traffic_on = 0;
+      end
+    join
+    repeat (32) @(posedge clk);
+    spine_check();
+    watched_check();
+
+    // APB reset in the middle of window reads, at several points of the handshake
+    traffic_on = 1;
+    fork
+      router_stream(0);
+    join_none
+    for (int offset = 0; offset < 6; offset++) begin
+      neuron      = 40 + 9 * offset;
+      lo_word     = model.state[offset % TILES][lane_of(neuron)][index_of(neuron)][31:0];
+      hi_word     = model.state[offset % TILES][lane_of(neuron)][index_of(neuron)][63:32];
+      window_base = {13'h0, 1'b0, 2'(offset % TILES), state_addr(neuron, 0)};
+      window_point(offset % TILES, 0, state_addr(neuron, 0));
+      fork
+        apb_access(0, REG_WIN_DATA, 32'h0, data, error, aborted);
+        begin
+          wait (apb_penable === 1'b1);
+          repeat (offset) #1.7;
+          presetn = 1'b0;
+        end
+      join
+      if (!aborted && (error !== 1'b0 || data !== lo_word))
+        fail($sformatf("window read completed before the APB reset %0d: %h, expected %h", offset,
+                       data, lo_word));
+      repeat (3) @(posedge pclk);
+      presetn = 1'b1;
+      apb_access(0, REG_WIN_DATA, 32'h0, first_data, error, aborted);
+      if (error !== 1'b0) fail("first window read after the APB reset ended with apb_pslverr");
+      apb_access(0, REG_WIN_ADDR, 32'h0, address, error, aborted);
+      if (address === window_base + 1) begin
+        if (first_data !== lo_word)
+          fail($sformatf("window read after APB reset %0d: %h, expected %h", offset, first_data, lo_word));
+      end else if (address === window_base + 2) begin
+        if (first_data !== hi_word)
+          fail($sformatf("window read after APB reset %0d: %h, expected %h", offset, first_data, hi_word));
+      end else begin
+        fail($sformatf("WIN_ADDR %h after the APB reset, expected %h or %h", address,
+                       window_base + 1, window_base + 2));
+      end
+      model.win_addr = address;
+    end
+    traffic_on = 0;
+    repeat (32) @(posedge clk);
+
+    // configuration and counters untouched
+    spine_check();
+    apb_read_check(REG_STATUS, data);
+    for (int tile = 0; tile < TILES; tile++) begin
+      counters_check(tile);
+      tile_read(tile, TREG_PARAMS + 16'(16 * tile + PARAM_E_LEAK), data);
+      tile_read(tile, TREG_TABLE + 16'(16'h40 * (tile % LANES) + 33), data);
+    end
+    send_sparse(4, 0);
+    run_step();
+    watched_check();
+  endtask
+
+  // ============================================================
+  // Run: backpressure
+  // ============================================================
+  task automatic test_backpressure();
+    logic [31:0] data;
+    logic        error;
+
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_tile(0, make_state(millivolts(10.0), 0, 0, 0, 0));
+    fill_tile(1, rest_state(1));
+    fill_tile(2, rest_state(2));
+    fill_tile(3, make_state(millivolts(-20.0), 100, 0, 0, 3));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'h81);
+
+    // every neuron of tiles 0 and 3 fires while egress_ready toggles
+    egress_ready_percent = 50;
+    run_step(40000);
+    egress_ready_percent = 30;
+    for (int neuron = 0; neuron < 64; neuron++)
+      send_events('{make_event(1, neuron * 3, 0, 1, 16'hFFFF), make_event(2, neuron * 5, 0, 1, 16'hFFFF)});
+    fork
+      run_step(40000);
+      begin
+        repeat (100) @(posedge clk);
+        egress_ready_percent = 0;
+        repeat (300) @(posedge clk);
+        egress_ready_percent = 30;
+      end
+    join
+    egress_ready_percent = 100;
+
+    // lanes that waited count at least the uncontended cycles
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_peek(tile, UPDATE_CYCLES_ADDR, data, error);
+      if (error !== 1'b0 || data < model.update_cycles[tile])
+        fail($sformatf("tile %0d UPDATE_CYCLES %0d, expected at least %0d", tile, data,
+                       model.update_cycles[tile]));
+      model.update_cycles[tile] = data;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_read(tile, TREG_RING_SAT, data);
+      tile_read(tile, TREG_COND_SAT, data);
+      state_check(tile, 0);
+      state_check(tile, 1023);
+      state_check(tile, 15 * tile + 6);
+    end
+    run_step();
+  endtask
+
+  // ============================================================
+  // Run: hazards
+  // ============================================================
+  // Lane 0 of a tile: A and A2 share a bank-0 word, B and C share a bank-1 word, D is another bank-1 word.
+  task automatic test_hazards();
+    int          a, a2, b, c, d;
+    logic [31:0] data;
+
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'h91);
+    a  = 0 * LANES;
+    a2 = 5 * LANES;
+    b  = 8 * LANES;
+    c  = 13 * LANES;
+    d  = 24 * LANES;
+
+    // patterns inside one beat, tile 0
+    send_events('{make_event(0, a, 0, 1, 16'h0101), make_event(0, a, 0, 1, 16'h0202)});
+    send_events('{make_event(0, a, 0, 1, 16'h0404), make_event(0, b, 0, 1, 16'h0808),
+                  make_event(0, a, 0, 1, 16'h1010)});
+    send_events('{make_event(0, a, 0, 1, 16'h2020), make_event(0, b, 0, 1, 16'h0001),
+                  make_event(0, c, 0, 1, 16'h0002), make_event(0, a2, 0, 1, 16'h0004)});
+    send_events('{make_event(0, a2, 0, 1, 16'h0008), make_event(0, d, 0, 1, 16'h0010),
+                  make_event(0, c, 0, 1, 16'h0020), make_event(0, a, 0, 1, 16'h0040)});
+
+    // the same patterns in back-to-back beats, tile 1
+    send_events('{make_event(1, a, 0, 1, 16'h0101)});
+    send_events('{make_event(1, a, 0, 1, 16'h0202)});
+    send_events('{make_event(1, a, 0, 1, 16'h0404)});
+    send_events('{make_event(1, b, 0, 1, 16'h0808)});
+    send_events('{make_event(1, a, 0, 1, 16'h1010)});
+    send_events('{make_event(1, a, 0, 1, 16'h2020)});
+    send_events('{make_event(1, b, 0, 1, 16'h0001)});
+    send_events('{make_event(1, c, 0, 1, 16'h0002)});
+    send_events('{make_event(1, a2, 0, 1, 16'h0004)});
+
+    // receptors alternating on one group, tile 2; saturating pair, tile 3
+    send_events('{make_event(2, a, 0, 2, 16'h3000), make_event(2, a, 1, 2, 16'h0300),
+                  make_event(2, a, 0, 2, 16'h0030), make_event(2, a, 1, 2, 16'h0003)});
+    send_events('{make_event(3, b, 0, 1, 16'hF000)});
+    send_events('{make_event(3, b, 0, 1, 16'h2000)});
+    send_events('{make_event(3, b, 0, 1, 16'h0001)});
+    repeat (32) @(posedge clk);
+
+    for (int tile = 0; tile < 2; tile++) begin
+      ring_word_check(tile, a, 0, 1);
+      ring_word_check(tile, b, 0, 1);
+      ring_word_check(tile, d, 0, 1);
+    end
+    ring_word_check(2, a, 0, 2);
+    ring_word_check(2, a, 1, 2);
+    ring_check(3, b, 0, 1);
+    tile_read(3, TREG_RING_SAT, data);
+
+    // step 1 reads slot 1; events stamped 1 land in slot 2 banks while the lanes read
+    for (int tile = 0; tile < TILES; tile++) begin
+      watch(tile, 0);
+      watch(tile, 5 * LANES);
+      watch(tile, 8 * LANES);
+      watch(tile, 13 * LANES);
+    end
+    fork
+      run_step();
+      begin
+        repeat (STEP_REQ_TO_STAMP + 2) @(posedge clk);
+        for (int beat = 0; beat < 24; beat++)
+          send_events('{make_event(0, (beat % 16) * LANES, 0, 1, 16'h0100),
+                        make_event(0, (beat % 16) * LANES, 1, 1, 16'h0011),
+                        make_event(1, (beat % 16) * LANES + 1, 0, 2, 16'h0100),
+                        make_event(1, (beat % 16) * LANES, 0, 1, 16'h0022)});
+      end
+    join
+    watched_check();
+
+    // cleared words read zero, new words hold the sums
+    for (int tile = 0; tile < 2; tile++) begin
+      ring_word_check(tile, a, 0, 1);
+      ring_word_check(tile, b, 0, 1);
+      ring_word_check(tile, d, 0, 1);
+    end
+    ring_word_check(3, b, 0, 1);
+    ring_word_check(0, a, 0, 2);
+    ring_word_check(0, a, 1, 2);
+    ring_word_check(0, b, 0, 2);
+    ring_word_check(1, a, 0, 2);
+    ring_word_check(1, 1, 0, 3);
+    run_step();
+    run_step();
+    watched_check();
+    ring_word_check(2, a, 0, 2);
+    ring_word_check(0, a, 0, 2);
+    ring_word_check(1, 1, 0, 3);
+    for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+  endtask
+
+  // ============================================================
+  // Run: uneven_beats
+  // ============================================================
+  // Eight events of one beat for one tile, spread or on one lane, no field twice.
+  function automatic logic [255:0] tile_beat(int tile, int lane, int serial);
+    logic [255:0] data;
+    int           neuron;
+    for (int k = 0; k < 8; k++) begin
+      neuron = (lane < 0) ? ((serial * 8 + k) % TILE_NEURONS)
+                          : (((serial * 8 + k) % LANE_DEPTH) * LANES + lane);
+      data[32*k +: 32] = make_event(tile, neuron, (serial / 32) % 2, 1 + (serial / 64) % 7,
+                                    (k == serial % 8) ? 16'hF000 : 16'(16'h0100 + serial));
+    end
+    return data;
+  endfunction
+
+  task automatic test_uneven_beats();
+    logic [255:0] data;
+    logic [31:0]  word;
+    logic [31:0]  probes [$];
+    int           waited;
+    int           serial;
+
+    bring_up();
+    standard_setup(4'h9, 0);
+    serial = 0;
+
+    // single uneven beats into empty queues go at once
+    for (int tile = 0; tile < TILES; tile++) begin
+      data = tile_beat(tile, -1, serial++);
+      probes.push_back(data[31:0]);
+      send_beat(8'hFF, data);
+      if (beat_wait != 0) fail("uneven beat into empty queues not accepted at once");
+      repeat (20) @(posedge clk);
+    end
+
+    // one tile a beat in rotation stays within every queue's drain rate
+    for (int beat = 0; beat < 64; beat++) begin
+      data = tile_beat(beat % TILES, -1, serial++);
+      if (beat % 9 == 0) probes.push_back(data[32 * (beat % 8) +: 32]);
+      send_beat(8'hFF, data);
+      if (beat_wait != 0) fail($sformatf("rotating uneven beat %0d stalled", beat));
+    end
+
+    // sustained beats to one lane and to one tile stall and lose nothing
+    for (int beat = 0; beat < 12; beat++) begin
+      data = tile_beat(1, 3, serial++);
+      if (beat % 4 == 0) probes.push_back(data[32 * (beat % 8) +: 32]);
+      send_beat(8'hFF, data);
+    end
+    for (int beat = 0; beat < 12; beat++) begin
+      data = tile_beat(2, -1, serial++);
+      if (beat % 4 == 1) probes.push_back(data[32 * (beat % 8) +: 32]);
+      send_beat(8'hFF, data);
+    end
+    waited = 0;
+    while (ingress_ready !== 1'b1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (ingress_ready !== 1'b1) fail("ingress_ready did not return after the queues drained");
+    repeat (64) @(posedge clk);
+
+    foreach (probes[i])
+      ring_word_check(int'(probes[i][EV_TILE_LSB +: 2]), int'(probes[i][EV_NEURON_LSB +: 10]),
+                      int'(probes[i][EV_RECEPTOR_BIT]),
+                      (int'(model.step) + int'(probes[i][EV_DELAY_LSB +: 3])) % SLOTS);
+    for (int tile = 0; tile < TILES; tile++) tile_read(tile, TREG_RING_SAT, word);
+    for (int tile = 0; tile < TILES; tile++) begin
+      watch(tile, 3);
+      watch(tile, 100 * LANES + 3);
+      watch(tile, 600);
+    end
+    for (int step = 0; step < 3; step++) run_step();
+    watched_check();
+    spine_check();
+  endtask
+
+  // ============================================================
+  // Run: window_rules
+  // ============================================================
+  // An access while the lanes update is either refused or held until they are idle.
+  int held_count    = 0;
+  int refused_count = 0;
+
+  task automatic step_window_write(int tile, logic [15:0] addr, logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    bit          idle [TILES];
+    window_point(tile, 0, addr);
+    apb_access(1, REG_WIN_DATA, wdata, rdata, error, aborted);
+    for (int other = 0; other < TILES; other++) idle[other] = 0;
+    if (error === 1'b1) begin
+      refused_count++;
+      model.win_addr[15:0] = model.win_addr[15:0] + 1;
+    end else if (error === 1'b0) begin
+      held_count++;
+      void'(model.apb_write(REG_WIN_DATA, wdata, 0, idle));
+      if (addr == TREG_COMMAND && wdata[0]) tile_busy[tile] = 1;
+    end else begin
+      fail("apb_pslverr unknown");
+    end
+  endtask
+
+  task automatic step_window_read(int tile, logic [15:0] addr);
+    logic [31:0] rdata, expected, mask;
+    logic        error;
+    bit          aborted;
+    bit          idle [TILES];
+    window_point(tile, 0, addr);
+    apb_access(0, REG_WIN_DATA, 32'h0, rdata, error, aborted);
+    for (int other = 0; other < TILES; other++) idle[other] = 0;
+    if (error === 1'b1) begin
+      refused_count++;
+      model.win_addr[15:0] = model.win_addr[15:0] + 1;
+    end else begin
+      held_count++;
+      void'(model.apb_read(REG_WIN_DATA, 4'h0, idle, expected, mask));
+      if (((rdata ^ expected) & mask) !== 32'h0)
+        fail($sformatf("held window read %h: %h, expected %h", addr, rdata, expected));
+    end
+  endtask
+
+  task automatic test_window_rules();
+    logic [31:0] data;
+    logic        error;
+    logic [15:0] unmapped_apb [$];
+    logic [15:0] unmapped_tile [$];
+
+    bring_up();
+    load_table();
+    load_params(0);
+
+    // refusals while the lanes fill, two accesses at a time within the 256 fill cycles
+    fill_all(rest_state(2));
+    tile_peek(3, TREG_STATUS, data, error);
+    if (data[1] !== 1'b1) fail("tile STATUS.BUSY clear during FILL");
+    tile_read(0, state_addr(12, 0), data);
+    wait_fill();
+    fill_all(rest_state(2));
+    tile_write(1, TREG_PARAMS + 16'h20 + 16'(PARAM_V_THRESH), 32'h0000_1234);
+    tile_write(2, TREG_RING_SAT, 32'h0000_0055);
+    wait_fill();
+    // a broadcast write that one filling tile refuses reaches the others
+    fill_tile(3, rest_state(3));
+    broadcast_write(TREG_PARAMS + 16'h30 + 16'(PARAM_T_REFR), 32'h0000_0003);
+    tile_write(3, TREG_TABLE + 16'd5, 32'h0000_4444);
+    wait_fill();
+    fill_tile(3, rest_state(3));
+    tile_write(3, TREG_COMMAND, 32'h1);
+    wait_fill();
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_read(tile, TREG_STATUS, data);
+      tile_read(tile, TREG_FILL_LO, data);
+      tile_read(tile, TREG_FILL_HI, data);
+      tile_read(tile, TREG_PARAMS + 16'h30 + 16'(PARAM_T_REFR), data);
+    end
+    tile_read(1, TREG_PARAMS + 16'h20 + 16'(PARAM_V_THRESH), data);
+    tile_read(2, TREG_RING_SAT, data);
+    tile_read(3, TREG_TABLE + 16'd5, data);
+    state_check(0, 12);
+    state_check(3, 12);
+
+    // APB map
+    apb_read_check(REG_ID, data);
+    apb_write_check(REG_ID, 32'h1234_5678);
+    apb_read_check(REG_ID, data);
+    apb_write_check(REG_CTRL, 32'hFFFF_FFFE);
+    apb_read_check(REG_CTRL, data);
+    apb_write_check(REG_WIN_ADDR, 32'hFFFF_FFFF);
+    apb_read_check(REG_WIN_ADDR, data);
+    unmapped_apb = '{16'h0006, 16'h0014, 16'h0018, 16'h001C, 16'h0028, 16'h0040, 16'h0100,
+                     16'h8000, 16'hFFFC};
+    foreach (unmapped_apb[i]) begin
+      apb_read_check(unmapped_apb[i], data);
+      apb_write_check(unmapped_apb[i], 32'hFFFF_FFFF);
+    end
+    spine_check();
+    apb_write_check(REG_CTRL, 32'hA1);
+    apb_read_check(REG_STATUS, data);
+
+    // tile map holes, WIN_ADDR advancing on refusals and wrapping in 16 bits
+    unmapped_tile = '{16'h0007, 16'h003F, 16'h004B, 16'h005F, 16'h0080, 16'h0800,
+                      16'(16'h1000 + 16'h200 * LANES), 16'(16'h2000 + 16'h40 * LANES), 16'h2440,
+                      16'h3000, 16'(16'h4000 + 16'h800 * LANES), 16'h8000, 16'hFFFE};
+    foreach (unmapped_tile[i]) begin
+      tile_read(i % TILES, unmapped_tile[i], data);
+      tile_write((i + 1) % TILES, unmapped_tile[i], 32'hFFFF_FFFF);
+    end
+    apb_read_check(REG_WIN_ADDR, data);
+    tile_read(2, 16'hFFFF, data);
+    apb_read_check(REG_WIN_ADDR, data);
+    for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+
+    // broadcast read
+    window_point(0, 1, TREG_PARAMS);
+    apb_read_check(REG_WIN_DATA, data);
+    model.win_addr = 32'hFFFF_FFFF;
+
+    // DROPS: counting, replacement and saturation
+    send_events('{make_event(0, 1, 0, 0, 16'h1), make_event(1, 2, 0, 3, 16'h1),
+                  make_event(2, 3, 1, 0, 16'h1), make_event(3, 4, 0, 0, 16'h1)});
+    repeat (16) @(posedge clk);
+    apb_read_check(REG_DROPS, data);
+    apb_write_check(REG_DROPS, 32'hFFFF_FFFD);
+    send_events('{make_event(0, 1, 0, 0, 16'h1), make_event(1, 2, 0, 0, 16'h1),
+                  make_event(2, 3, 1, 0, 16'h1), make_event(3, 4, 0, 0, 16'h1),
+                  make_event(3, 5, 0, 0, 16'h1)});
+    repeat (16) @(posedge clk);
+    apb_read_check(REG_DROPS, data);
+    apb_write_check(REG_DROPS, 32'h7);
+    apb_read_check(REG_DROPS, data);
+
+    // counters take a written value and count on from it
+    broadcast_write(UPDATE_CYCLES_ADDR, 32'h0001_0000);
+    tile_write(1, TREG_COND_SAT, 32'h0000_0100);
+
+    // step number wrap
+    apb_write_check(REG_STEP, 32'hFFFF_FFFE);
+    apb_read_check(REG_STEP, data);
+    watch(0, 44);
+    watch(1, 45);
+    watch(2, 46);
+    watch(3, 47);
+    send_events('{marker_event(0, 44), make_event(1, 45, 0, 2, 16'hFFFF),
+                  make_event(2, 46, 0, 3, 16'hFFFF), make_event(3, 47, 0, 7, 16'hFFFF)});
+    repeat (3) begin
+      run_step();
+      apb_read_check(REG_STEP, data);
+    end
+    watched_check();
+
+    // accesses while the lanes update
+    held_count    = 0;
+    refused_count = 0;
+    fork
+      run_step();
+      begin
+        repeat (STEP_REQ_TO_STAMP + 40) @(posedge clk);
+        apb_read_check(REG_STATUS, data);
+        apb_write_check(REG_STEP, 32'h0000_0100);
+        apb_read_check(REG_STEP, data);
+        step_window_write(0, state_addr(900, 0), 32'hDEAD_BEEF);
+        step_window_write(0, state_addr(900, 1), 32'h0000_0BAD);
+        step_window_write(1, TREG_TABLE + 16'd9, 32'h0ABC_DEF0);
+        step_window_write(2, TREG_PARAMS + 16'(PARAM_V_RESET), 32'h0000_0000);
+        step_window_write(2, TREG_COND_SAT, 32'h0000_0077);
+        step_window_write(3, TREG_COMMAND, 32'h1);
+        step_window_read(1, ring_addr(45, 0, 0));
+      end
+    join
+    $display("window accesses during a step: %0d refused, %0d held", refused_count, held_count);
+    wait_fill();
+    state_check(0, 900);
+    tile_read(1, TREG_TABLE + 16'd9, data);
+    tile_read(2, TREG_PARAMS + 16'(PARAM_V_RESET), data);
+    tile_read(2, TREG_COND_SAT, data);
+    state_check(3, 500);
+
+    // RUN cleared during a step lets it finish; requests then wait for RUN and a low step_req
+    fork
+      run_step();
+      begin
+        repeat (STEP_REQ_TO_STAMP + 100) @(posedge clk);
+        apb_write_check(REG_CTRL, 32'hA0);
+      end
+    join
+    apb_read_check(REG_STATUS, data);
+    expect_ignored_request(64);
+    apb_write_check(REG_CTRL, 32'hA1);
+    repeat (32) @(posedge clk);
+    if (step_ack !== 1'b0) fail("step_ack for a request raised before RUN was set");
+    step_req_next = 1'b0;
+    repeat (4) @(posedge clk);
+    apb_read_check(REG_STATUS, data);
+    run_step();
+    watched_check();
+    for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+    spine_check();
+  endtask
+
+  // ============================================================
+  // Run: latency
+  // ============================================================
+  // Indexes issue two cycles apart and a spike reaches the egress register 1 to 6 edges
+  // after its threshold register, so two uncontended spikes differ by 2 (i - j) +- 5.
+  localparam int SPIKE_SPREAD = 5;
+
+  task automatic spacing_check(string what, logic [31:0] first, logic [31:0] second, int expected);
+    int apart;
+    if (!spike_edge.exists(first) || !spike_edge.exists(second)) begin
+      fail($sformatf("%s: spike not seen", what));
+      return;
+    end
+    apart = int'(spike_edge[second]) - int'(spike_edge[first]);
+    $display("latency: %s, %0d cycles apart (schedule %0d)", what, apart, expected);
+    if (apart < expected - SPIKE_SPREAD || apart > expected + SPIKE_SPREAD)
+      fail($sformatf("%s: %0d cycles apart, expected %0d +- %0d", what, apart, expected,
+                     SPIKE_SPREAD));
+  endtask
+
+  function automatic logic [31:0] spike_word(int tile, int neuron);
+    return {model.step, model.ctrl[7:4], 2'(tile), 10'(neuron)};
+  endfunction
+
+  task automatic test_latency();
+    int unsigned first_spike;
+
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'hB1);
+
+    // single spikes at known indexes
+    send_events('{marker_event(0, 0), marker_event(0, 1 * LANES), marker_event(0, 8 * LANES),
+                  marker_event(1, 37 * LANES + 1), marker_event(2, 37 * LANES + 2),
+                  marker_event(3, 255 * LANES + 3)});
+    repeat (16) @(posedge clk);
+    step_req_next = 1'b1;
+    repeat (STEP_REQ_TO_STAMP - 1) @(posedge clk);
+    send_events('{marker_event(1, 120 * LANES + 1)});
+    if (beat_wait != 0) fail("beat at the last old-step edge not accepted at once");
+    send_events('{marker_event(2, 121 * LANES + 2)});
+    if (beat_wait != 0) fail("beat at the stamping edge not accepted at once");
+    step_complete(STEP_TIMEOUT);
+
+    spacing_check("index 0 to 1 of one lane", spike_word(0, 0), spike_word(0, 1 * LANES), 2);
+    spacing_check("index 0 to 8 across a ring group", spike_word(0, 0), spike_word(0, 8 * LANES), 16);
+    spacing_check("index 37 of two tiles", spike_word(1, 37 * LANES + 1), spike_word(2, 37 * LANES + 2), 0);
+    spacing_check("index 0 to 255", spike_word(0, 0), spike_word(3, 255 * LANES + 3), 510);
+    spacing_check("event accepted at the last old-step edge", spike_word(0, 0),
+                  spike_word(1, 120 * LANES + 1), 240);
+    if (spike_edge.exists(spike_word(2, 121 * LANES + 2)))
+      fail("event accepted at the stamping edge acted in the old step");
+    first_spike = spike_edge.exists(spike_word(0, 0)) ? spike_edge[spike_word(0, 0)] : 0;
+    if (ack_edges[ack_edges.size() - 1] <= last_spike_edge)
+      fail("step_ack not after the last spike");
+    $display("latency: request to first spike %0d cycles, last spike to step_ack %0d cycles",
+             first_spike - req_edges[req_edges.size() - 1],
+             ack_edges[ack_edges.size() - 1] - last_spike_edge);
+    $display("latency: request to step_ack %0d cycles",
+             ack_edges[ack_edges.size() - 1] - req_edges[req_edges.size() - 1]);
+
+    // the event stamped with the new step acts one step later
+    run_step();
+    if (!spike_edge.exists(spike_word(2, 121 * LANES + 2)))
+      fail("event accepted at the stamping edge did not act in the next step");
+    state_check(1, 120 * LANES + 1);
+    state_check(2, 121 * LANES + 2);
+  endtask
+
+  // ============================================================
+  // Main
+  // ============================================================
+  initial begin : main
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed * 7919 + test_name.len()));
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "basic"        : test_basic();
+      "workload"     : test_workload();
+      "saturation"   : test_saturation();
+      "late_events"  : test_late_events();
+      "core_reset"   : test_core_reset();
+      "apb_reset"    : test_apb_reset();
+      "backpressure" : test_backpressure();
+      "hazards"      : test_hazards();
+      "uneven_beats" : test_uneven_beats();
+      "window_rules" : test_window_rules();
+      "latency"      : test_latency();
+      default        : fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    repeat (8) @(posedge clk);
+    $display("run %s: %0d cycles, %0d APB accesses, %0d errors", test_name, cycle, apb_count, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
