@@ -1,6 +1,6 @@
-=============================
+=========================
 Design review of the plan
-=============================
+=========================
 
 1 Scope
 =======

@@ -1,6 +1,6 @@
-===========================================
+==================================
 Darmstadtium-NPE integration notes
-===========================================
+==================================
 
 1 Placement in the chip
 =======================
@@ -19,7 +19,7 @@ monitor.
 
 ``clk`` and ``pclk`` are asynchronous. ``rst_n`` and ``presetn`` are
 asynchronous, active low, and synchronized inside the cluster, so each must
-stay low for at least three cycles of its clock with the clock running.
+stay low for at least four cycles of its clock with the clock running.
 After ``rst_n`` rises the cluster clears its rings for 256 cycles and then
 raises ``ingress_ready``. Scan shift runs both clocks at 100 MHz with
 ``scan_en`` high.
@@ -30,8 +30,10 @@ raises ``ingress_ready``. Scan shift runs both clocks at 100 MHz with
 The event carries no step number, so the sequencer and the router keep
 these rules for every cluster.
 
-1. ``step_req`` for step s + 1 rises only after every event of the step-s
-   spikes has been accepted by its cluster.
+1. Every event of the step-s spikes is accepted by its cluster by the third
+   rising edge of ``clk`` after the one at which the cluster samples
+   ``step_req`` high for step s + 1. A sequencer that raises ``step_req``
+   only after all of them have been accepted keeps this rule with margin.
 2. No event of a step-(s + 1) spike is presented before the fourth rising
    edge of ``clk`` after the one at which the cluster samples ``step_req``
    high for step s + 1.

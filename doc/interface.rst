@@ -1,6 +1,6 @@
-==============================
+==========================
 Darmstadtium-NPE interface
-==============================
+==========================
 
 1 Cluster ports
 ===============
@@ -108,7 +108,9 @@ A write of ``STEP`` while BUSY is set ends with ``apb_pslverr`` and has no
 effect. A write of ``DROPS`` replaces the count, and a drop in the same cycle
 is lost. Each access of ``WIN_DATA`` performs one tile access at ``WIN_ADDR``
 and then adds one to bits 15:0 of ``WIN_ADDR``, also when the tile refuses.
-A tile's error ends the APB access with ``apb_pslverr``. A broadcast read ends
+A tile's error ends the APB access with ``apb_pslverr``. While STATUS.BUSY is
+set, an access of ``WIN_DATA`` is refused with ``apb_pslverr``, makes no tile
+access and leaves ``WIN_ADDR`` unchanged. A broadcast read ends
 with ``apb_pslverr``, and a broadcast write answers with the OR of the tiles'
 errors.
 
@@ -130,7 +132,8 @@ Address                             Access Contents
                                            every state entry of every lane
 0x0004 FILL_LO                      RW     fill word bits 31:0
 0x0005 FILL_HI                      RW     fill word bits 63:32
-0x0006 UPDATE_CYCLES                RW     cycles in which a lane issues an index
+0x0006 UPDATE_CYCLES                RW     both cycles of every index slot in
+                                           which a lane issues an index
 0x0040 + 16p + k                    RW     parameter k of population p
 0x1000 + 0x200 l + 2i + h           RW     state word of lane l, index i,
                                            half h (0 bits 31:0, 1 bits 63:32)
@@ -165,9 +168,10 @@ State, table or ring access while a      Refused with ``cfg_rsp_error``, without
 lane updates, fills or clears
 ``COMMAND``, parameter or counter write  Refused with ``cfg_rsp_error``, without effect
 while a lane updates, fills or clears
+``WIN_DATA`` access during a step        Refused with ``apb_pslverr``, without effect, so a
+                                         stalled egress cannot hold the APB bus
 ``step_start`` while a tile access is    Cannot occur: the spine sends ``step_start`` only
-in flight                                when no configuration access is outstanding, and
-                                         holds new accesses until the lanes are idle again
+in flight                                when no configuration access is outstanding
 ``step_req`` while disabled or not       Ignored; the barrier stays idle and ``step_ack`` low
 armed
 ``step_req`` during ring clearing        Ignored, since the barrier is disarmed by the reset
@@ -188,8 +192,9 @@ Core reset during an APB access          The access ends with ``apb_pslverr``
 The event carries no step number, so the chip's sequencer and router keep
 these rules for every cluster.
 
-1. ``step_req`` for step s + 1 rises only after every event of the step-s
-   spikes has been accepted by its cluster.
+1. Every event of the step-s spikes is accepted by its cluster by the third
+   rising edge after the one at which the cluster samples ``step_req`` high
+   for step s + 1.
 2. No event of a step-(s + 1) spike is presented before the fourth rising
    edge after the one at which the cluster samples ``step_req`` high for
    step s + 1. Beats accepted at that edge and later are stamped s + 1.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Darmstadtium-NPE cluster specification
-=====================================
+======================================
 
 1 Design
 ========
@@ -197,8 +197,8 @@ word address is ``{i[7:4], receptor, slot}``.
 4.2 Delivery
 ------------
 
-The delivery unit of a lane takes one event a cycle from the lane queue and
-adds its weight into the neuron's field of the word at the event's slot:
+The delivery unit of a lane takes one event a cycle from the lane queue, the
+events of one beat in slot order, and adds its weight into the neuron's field of the word at the event's slot:
 ``field = min(field + weight, 0xFFFF)``. Each clamp that acts adds one to
 the tile's ``RING_SAT`` count. Weights are unsigned, so the final word does
 not depend on the order of events to it.
@@ -267,8 +267,10 @@ lets that step finish and acknowledge.
 The event carries no step number, so the chip keeps three rules, which the
 integration notes repeat.
 
-1. The sequencer raises ``step_req`` for step s + 1 only after every event
-   of the step-s spikes has been accepted by its cluster.
+1. Every event of the step-s spikes is accepted by its cluster by the third
+   rising edge after the one at which that cluster samples ``step_req`` for
+   step s + 1 high. A sequencer that raises ``step_req`` only after all of
+   them have been accepted keeps this rule with margin.
 2. No event of a step-(s + 1) spike is presented to a cluster before the
    fourth rising edge after the one at which that cluster samples its
    ``step_req`` for step s + 1 high.
@@ -359,9 +361,9 @@ access whose handshake is in progress when the core enters reset ends with
 
 ``presetn`` is synchronized into ``pclk`` and, separately, into ``clk``. An APB
 reset alone clears the ``pclk`` side and the ``clk`` side of the handshake,
-and leaves configuration and the running step untouched. From the third
+and leaves configuration and the running step untouched. From the fourth
 rising edge of ``pclk`` after ``presetn`` falls until it rises, ``apb_pready``
-is low, so ``presetn`` must stay low for at least three ``pclk`` cycles. A tile access in flight when the ``clk`` side sees the
+is low, so ``presetn`` must stay low for at least four ``pclk`` cycles. A tile access in flight when the ``clk`` side sees the
 APB reset is abandoned: every configuration access carries a tag that an
 APB reset advances, and a response whose tag is not the current one is
 discarded. The spine issues no new tile access until the abandoned one has

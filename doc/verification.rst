@@ -75,7 +75,7 @@ Outputs quiet in core reset and         ``ingress_ready``, ``step_ack`` and
 clearing                                ``egress_valid`` low; ``ingress_ready``
                                         returns no earlier than 256 cycles after
                                         the reset ends
-``apb_pready`` low during APB reset     From the third ``pclk`` edge of the reset
+``apb_pready`` low during APB reset     From the fourth ``pclk`` edge of the reset
 Every checked APB access                Read data and ``apb_pslverr`` as the model
                                         predicts
 Watchdog                                60,000 cycles a run
@@ -96,8 +96,9 @@ Run             What it checks                                               Cov
 =============== ============================================================ ======================
 basic           Five steps of sparse events of every delay, both receptors   3.1, 2.1 to 2.5, 4.3
                 and four populations, with neurons at every clamp of the
-                update and a table entry whose slope exceeds its sample;
-                state, ring words, counters, ``STEP`` and ``DROPS``
+                update, one exactly at its threshold and a table entry
+                whose slope exceeds its sample; state, ring words,
+                counters, ``STEP`` and ``DROPS``
 workload        A full beat every cycle with uniform targets over five       10, 6.1, R1, R4
                 steps; the figures; counters, state and ring words after
 saturation      Same-word sums above 0xFFFF in both orders, across beats     4.2, 3.1, R3
@@ -127,11 +128,13 @@ hazards         Event patterns A A, A B A and A B C A within one beat and    4.1
 uneven_beats    Single one-tile beats accepted at once; one-tile beats in    6.1, R1
                 rotation at full rate never stall; sustained one-lane and
                 one-tile bursts stall and lose nothing
-window_rules    Refusals during ``FILL``; holes in both address maps;        6.4, 5.2, interface 3
-                reserved bits; ``WIN_ADDR`` advancing and wrapping;          to 5
-                broadcast read; ``DROPS`` counting, replacement and
-                saturation; step number wrap; ``STEP`` write while busy;
-                window accesses during a step; ``RUN`` cleared in a step
+window_rules    Refusals during ``FILL``; a broadcast write that one tile    6.4, 5.2, interface 3
+                refuses; holes in both address maps; reserved bits;          to 5
+                ``WIN_ADDR`` advancing and wrapping; broadcast read;
+                ``DROPS`` counting, replacement and saturation; counters
+                counting on from a written value; step number wrap;
+                ``STEP`` write while busy; window accesses during a step;
+                ``RUN`` cleared in a step
 latency         Spike spacing against the index schedule; the step in which  6.3, 5.1, 3.2
                 an event acts when accepted at the last old edge and at the
                 stamping edge; ``step_ack`` after the last spike
@@ -196,5 +199,8 @@ Model self-test              top ``npe_model_tb`` with ``rtl/npe_pkg.sv``,
                              ``model/npe_model.sv`` and ``tb/npe_model_tb.sv``
 ============================ ==================================================
 
-The eleven runs take about 9 s together in Verilator and 25 s in the four-state
-simulator.
+The testbench declares its own time unit and the RTL none, so the build is
+free of warnings when the simulator's default timescale is set to 1ns/1ps.
+The eleven runs take 9 to 15 s together in Verilator, depending on the load
+of the machine, and about 30 s in the four-state simulator, compilation
+included. The largest run, basic, takes 29,000 cycles.

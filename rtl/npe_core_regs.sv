@@ -187,7 +187,7 @@ module npe_core_regs
           end
         end
         DECODE: begin
-          if (window_access) begin
+          if (window_access && !cfg_hold) begin
             state_q <= ISSUE;
           end else begin
             state_q <= RESPOND;
@@ -195,7 +195,10 @@ module npe_core_regs
           end
         end
         ISSUE: begin
-          if (issue) begin
+          if (cfg_hold) begin
+            state_q <= RESPOND;
+            ack_q   <= 1'b1;
+          end else if (issue) begin
             state_q  <= COLLECT;
             expect_q <= targets;
           end
@@ -223,9 +226,9 @@ module npe_core_regs
   always_ff @(posedge clk) begin
     if (state_q == DECODE) begin
       rdata_q <= local_rdata;
-      error_q <= local_error;
+      error_q <= local_error || (window_access && cfg_hold);
     end else if (state_q == ISSUE) begin
-      error_q <= 1'b0;
+      error_q <= cfg_hold;
     end else if (state_q == COLLECT) begin
       for (int t = 0; t < TILES; t++) begin
         if (answered[t]) begin
@@ -329,7 +332,7 @@ module npe_core_regs
   assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
     issue |-> pending_q == '0);
 
-  // No tile access starts while a step holds the window
+  // A window access during a step is refused, so no tile access starts then
   assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
     issue |-> !cfg_hold);
 
