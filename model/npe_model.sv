@@ -253,7 +253,7 @@ package npe_model;
     endfunction
 
     // ----------------------------------------------------------
-    // Core reset: clk registers and rings, SRAM state kept
+    // Core reset, state banks and tables kept
     // ----------------------------------------------------------
     function void core_reset();
       step     = '0;
@@ -318,7 +318,7 @@ package npe_model;
     endfunction
 
     // ----------------------------------------------------------
-    // One step of every lane; returns the spike words
+    // One step of every lane
     // ----------------------------------------------------------
     function void advance_step(ref logic [31:0] spikes[$]);
       int          slot, bank, neuron;
@@ -360,8 +360,9 @@ package npe_model;
     endfunction
 
     // ----------------------------------------------------------
-    // Tile configuration bus; busy means a lane updates, fills or clears
+    // Tile configuration bus
     // ----------------------------------------------------------
+    // A tile is busy while a lane updates, fills or clears.
     function outcome_t cfg_write(int tile, logic [15:0] addr, logic [31:0] data, bit busy);
       int offset, pop, lane;
       offset = int'(addr);
@@ -471,7 +472,7 @@ package npe_model;
     endfunction
 
     // ----------------------------------------------------------
-    // APB registers; step_busy is STATUS.BUSY, tile_busy per tile
+    // APB registers
     // ----------------------------------------------------------
     function outcome_t apb_write(logic [15:0] addr, logic [31:0] data, bit step_busy,
                                  bit tile_busy[TILES]);

@@ -95,6 +95,7 @@ module npe_cluster_tb;
   // ------------------------------------------------------------
   // Clocks
   // ------------------------------------------------------------
+  // verilator lint_off ZERODLY
   initial begin : core_clock
     realtime high_time, low_time;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.833;
@@ -113,6 +114,7 @@ module npe_cluster_tb;
     #(real'(phase_seed % 1000) / 1000.0 * 2.0 * PCLK_HALF_NS + 0.1);
     forever #(PCLK_HALF_NS) pclk = ~pclk;
   end
+  // verilator lint_on ZERODLY
 
   // ------------------------------------------------------------
   // Reporting
@@ -884,7 +886,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: basic
+  // Run basic
   // ============================================================
   task automatic test_basic();
     bring_up();
@@ -942,7 +944,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: workload
+  // Run workload
   // ============================================================
   task automatic test_workload();
     logic [31:0]     data;
@@ -1004,7 +1006,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: saturation
+  // Run saturation
   // ============================================================
   task automatic test_saturation();
     bring_up();
@@ -1080,7 +1082,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: late_events
+  // Run late_events
   // ============================================================
   // Neurons fired by one strong delay-1 event show the step that stamped it.
   function automatic logic [31:0] marker_event(int tile, int neuron);
@@ -1134,7 +1136,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: core_reset
+  // Run core_reset
   // ============================================================
   task automatic test_core_reset();
     logic [31:0] data;
@@ -1241,7 +1243,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: apb_reset
+  // Run apb_reset
   // ============================================================
   // Releases presetn on a rising edge, so the next access starts in the first cycle after.
   task automatic apb_reset_pulse(int cycles);
@@ -1343,7 +1345,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: backpressure
+  // Run backpressure
   // ============================================================
   task automatic test_backpressure();
     logic [31:0] data;
@@ -1395,9 +1397,10 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: hazards
+  // Run hazards
   // ============================================================
-  // Lane 0 of a tile: A and A2 share a bank-0 word, B and C share a bank-1 word, D is another bank-1 word.
+  // In lane 0 of a tile, A and A2 share a bank-0 word, B and C a bank-1 word, and D is another
+  // bank-1 word.
   task automatic test_hazards();
     int          a, a2, b, c, d;
     logic [31:0] data;
@@ -1434,7 +1437,7 @@ module npe_cluster_tb;
     send_events('{make_event(1, c, 0, 1, 16'h0002)});
     send_events('{make_event(1, a2, 0, 1, 16'h0004)});
 
-    // receptors alternating on one group, tile 2; saturating pair, tile 3
+    // alternating receptors in tile 2, a saturating pair in tile 3
     send_events('{make_event(2, a, 0, 2, 16'h3000), make_event(2, a, 1, 2, 16'h0300),
                   make_event(2, a, 0, 2, 16'h0030), make_event(2, a, 1, 2, 16'h0003)});
     send_events('{make_event(3, b, 0, 1, 16'hF000)});
@@ -1452,7 +1455,7 @@ module npe_cluster_tb;
     ring_check(3, b, 0, 1);
     tile_read(3, TREG_RING_SAT, data);
 
-    // step 1 reads slot 1; events stamped 1 land in slot 2 banks while the lanes read
+    // events into slot 2 while the lanes read slot 1
     for (int tile = 0; tile < TILES; tile++) begin
       watch(tile, 0);
       watch(tile, 5 * LANES);
@@ -1494,7 +1497,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: uneven_beats
+  // Run uneven_beats
   // ============================================================
   // Eight events of one beat for one tile, spread or on one lane, no field twice.
   function automatic logic [255:0] tile_beat(int tile, int lane, int serial);
@@ -1572,7 +1575,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: window_rules
+  // Run window_rules
   // ============================================================
   // An access while the lanes update is either refused or held until they are idle.
   int held_count    = 0;
@@ -1693,7 +1696,7 @@ module npe_cluster_tb;
     apb_read_check(REG_WIN_DATA, data);
     model.win_addr = 32'hFFFF_FFFF;
 
-    // DROPS: counting, replacement and saturation
+    // DROPS counting, replacement and saturation
     send_events('{make_event(0, 1, 0, 0, 16'h1), make_event(1, 2, 0, 3, 16'h1),
                   make_event(2, 3, 1, 0, 16'h1), make_event(3, 4, 0, 0, 16'h1)});
     repeat (16) @(posedge clk);
@@ -1753,7 +1756,7 @@ module npe_cluster_tb;
     tile_read(2, TREG_COND_SAT, data);
     state_check(3, 500);
 
-    // RUN cleared during a step lets it finish; requests then wait for RUN and a low step_req
+    // RUN cleared during a step
     fork
       run_step();
       begin
@@ -1776,7 +1779,7 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
-  // Run: latency
+  // Run latency
   // ============================================================
   // Indexes issue two cycles apart and a spike reaches the egress register 1 to 6 edges
   // after its threshold register, so two uncontended spikes differ by 2 (i - j) +- 5.

@@ -145,7 +145,7 @@ module npe_model_tb;
     model.accept_beat(8'h0F, beat);
     expect_value("ring_sat", model.ring_sat[2], 1);
     expect_value("drops", model.drops, 1);
-    // index 9: bank 1, word {0, rec 0, slot 7}, field 1
+    // index 9 is bank 1, word 7 for slot 7, field 1
     outcome = model.cfg_read(2, TREG_RING + 16'h800 + 16'h400 + 4 * 7, 0, data, mask);
     expect_value("ring quarter 0", data, 32'hFFFF_0000);
     outcome = model.cfg_read(2, TREG_RING + 16'h800 + 16'h400 + 4 * 6, 0, data, mask);
@@ -153,7 +153,7 @@ module npe_model_tb;
     outcome = model.cfg_read(2, TREG_RING + 16'h800 + 16'h400 + 4 * (8 + 0), 0, data, mask);
     expect_value("ring inhibitory slot 0", data, 32'h0100_0000);
 
-    // step 0xFFFF reads slot 7; gE1 = 0xFFFF fires with set A
+    // step 0xFFFF reads slot 7, where gE1 = 0xFFFF fires
     model.advance_step(spikes);
     expect_value("spike count", spikes.size(), 1);
     if (spikes.size() == 1)
