@@ -10,9 +10,9 @@ set mesh_layer_rc {M8 8.4e-3 M9 8.9e-3}
 source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/../common/cluster_shape.tcl
 
-# The tile by its abstract and its timing view at the session's corner
+# The tile by its abstract and its timing view at each corner of the session (%s stands for the corner)
 set extra_lefs    [list $tile_views/npe_tile.lef]
-set extra_libs    [list $tile_views/npe_tile_$corner_tag.lib]
+set extra_libs    [list $tile_views/npe_tile_%s.lib]
 
 # ===============================================================
 # Floorplan
@@ -34,6 +34,7 @@ set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 set south_pins    {ingress_* egress_* rst_n}
 set north_pins    {apb_* pclk presetn step_* scan_*}
 set clock_port    clk
+set apb_clock_port pclk
 set pin_layers    {M5 M7}
 
 set tap_distance  25
@@ -81,3 +82,41 @@ set scan_exclude  {*meta_q* *sync_q*}
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set place_density 0.60
+
+# ===============================================================
+# Clock tree and repair
+# ===============================================================
+
+# Trunk of BUFx12-class buffers up the spine, east of the keep-out, with a buffer at least every
+# trunk_step um and one level with each row's tile clock pins
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set trunk_gap     4.0
+set trunk_step    120.0
+
+# Spine branches are delayed by up to branch_delay_limit buffers of this cell, until their flops come
+# within branch_tolerance (ps) of the later row, and late enough for a chain of tile_chain_delay (ps)
+# from the trunk to each tile's pin
+set branch_delay       BUFx4f_ASAP7_75t_L
+set branch_delay_limit 24
+set branch_tolerance   8.0
+set tile_chain_delay   40.0
+
+# Chains that hang each tile clock pin on the trunk, tried on the taps nearest the pin
+set tile_chains   {
+    BUFx4f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L
+    {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+set tile_taps     8
+
+# The tiles' flops stand level with the spine flops that launch into them
+set macro_lead    0
+set macro_lead_band {-10 10}
+array set tile_stage_delay {min 5 max 200}
+
+# Setup is repaired at SS and hold at FF, in one session
+set repair_corners {SS FF}
+set hold_margin   5

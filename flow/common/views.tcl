@@ -22,6 +22,14 @@ set site_w    0.054
 set row_h     0.270
 set tap_cell  TAPCELL_ASAP7_75t_R
 
+# Fillers close the rows after routing, in each flavour, since a gap takes the implant of its
+# neighbours; they and the taps stay out of the final netlist
+set filler_cells   {}
+foreach {flavour tag} $flavours {
+    lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+set physical_cells [concat $tap_cell $filler_cells]
+
 # Cells that steps may not add or resize to
 #   *x1p* and *xp*: poor pin access, as the platform bars them, but the HB hold cells are freed for SRAM hold
 #   DFFHQx4, DFFLQx4 and DFFASRHQN: no scan twin
@@ -29,8 +37,12 @@ set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 set hold_use  {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set slvt_use  {*_ASAP7_75t_SL}
 
-# Options of the last setup repair, from the tool's make include
+# Port buffers; left to itself the repair would take a hold cell, the smallest buffer there is
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Options of the last setup repair and of the tree builder, from the tool's make include
 set final_repair [expr {[info exists ::env(FINAL_REPAIR_OPTIONS)] ? $::env(FINAL_REPAIR_OPTIONS) : ""}]
+set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
 
 proc read_lefs {} {
     read_lef $::lef_dir/asap7_tech_1x_201209.lef
@@ -45,17 +57,35 @@ proc read_lefs {} {
     }
 }
 
-proc read_libraries {} {
+# A session times the corner of CORNER, or each of a list of corners that load_stage names
+proc corner_libraries {corner} {
+    set files {}
     foreach {flavour tag} $::flavours {
         foreach family $::families {
-            read_liberty [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${family}_${flavour}_${::corner}_nldm_2*.lib*]] 0]
+            lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_2*.lib*]] 0]
         }
     }
     foreach macro $::fakerams {
-        read_liberty $::lib_dir/$macro.lib
+        lappend files $::lib_dir/$macro.lib
     }
-    foreach lib $::extra_libs {
-        read_liberty $lib
+    foreach pattern $::extra_libs {
+        lappend files [format $pattern [string tolower $corner]]
+    }
+    return $files
+}
+
+proc read_libraries {{corners {}}} {
+    if {![llength $corners]} {
+        foreach file [corner_libraries $::corner] {
+            read_liberty $file
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [corner_libraries $corner] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
@@ -91,9 +121,26 @@ proc free_cells {patterns} {
     bar_cells
 }
 
-proc load_stage {name} {
+# From the clock tree on, estimates follow the extraction rules where the router can do that
+# (ESTIMATE_RULES from the make include names its command), so that trees balanced on estimates stay
+# balanced once routed.
+proc use_extraction_rules {} {
+    if {[info exists ::env(ESTIMATE_RULES)] && $::env(ESTIMATE_RULES) ne ""} {
+        {*}$::env(ESTIMATE_RULES) $::platform/rcx_patterns.rules
+    }
+}
+
+# Parasitics of the routed wires, for the timer by way of a SPEF file
+proc extract_timing {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+proc load_stage {name {corners {}}} {
+    set ::session_corners [expr {[llength $corners] ? $corners : [list $::corner]}]
     read_db $::results/$name.odb
-    read_libraries
+    read_libraries $corners
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

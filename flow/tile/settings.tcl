@@ -72,3 +72,37 @@ set scan_exclude  {*meta_q* *sync_q*}
 set signal_layers M2-M6
 set clock_layers  M4-M6
 set place_density 0.65
+
+# ===============================================================
+# Clock tree and repair
+# ===============================================================
+
+# BUFx12-class tree on M5 (estimates by set_wire_rc -clock)
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+
+# SRAM clock pins lead the flops that feed them by 30 to 40 ps, aimed at 35
+set macro_lead    35
+set macro_lead_band {30 40}
+
+# Chains of buffers from the SRAM clock root to each SRAM, tried in turn, slow ones for the SRAMs near
+# the root
+set ram_chains    {
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+}
+
+# Setup is repaired at SS and hold at FF, in one session
+set repair_corners {SS FF}
+set hold_margin   5
