@@ -24,3 +24,29 @@ check-floorplan-case:
 early: $(TILE_DIR)/6_place.odb $(CLUSTER_DIR)/6_place.odb
 	signoff run signoff/tile.toml --early $(TILE_DIR)/6_place.def --out $(BUILD)/signoff/early-tile -j 4
 	signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/6_place.def --out $(BUILD)/signoff/early-cluster -j 4
+
+# ===============================================================
+# Checks of the routed levels
+# ===============================================================
+
+.PHONY: check-flow check-flow-case ci signoff
+
+check-flow:
+	python3 scripts/check_flow.py tile $(TILE_DIR) signoff/pending
+	python3 scripts/check_flow.py cluster $(CLUSTER_DIR) signoff/pending
+
+# The check must fail on a tile with negative slack, a router marker and unrouted nets
+check-flow-case:
+	python3 scripts/check_flow.py tile tests/cases/flow_bad_tile /dev/null; test $$? -eq 1
+
+# ===============================================================
+# Continuous integration and sign-off
+# ===============================================================
+
+ci:
+	scripts/ci.sh
+
+# Both levels from a clean build to GDS, then the sign-off command on each, tile first
+signoff: handoff
+	signoff run signoff/tile.toml
+	signoff run signoff/cluster.toml

@@ -363,3 +363,15 @@ sources.VSS = [
     ["M9", 456.250, 450.000],
     ["M9", 443.750, 450.000]
 ]
+
+# ===============================================================
+# Structure
+# ===============================================================
+
+# The slave starts a transfer at psel and answers with a registered pready, which the master samples
+# only in the access phase. Starting at psel also serves a transfer whose setup phase falls in the
+# synchronizer delay at the end of an APB reset, so penable carries nothing the slave needs.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "APB3 transfers start at psel; pready is registered and sampled only in the access phase"
