@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------
 
 include tools/tools.mk
+include tools/equiv.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 

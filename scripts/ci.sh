@@ -63,6 +63,7 @@ check tile-flow       python3 scripts/check_flow.py tile    build/tile    signof
 check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signoff/pending
 check tile-equiv      make tile-equiv
 check cluster-equiv   make cluster-equiv
+check equiv-case      make tile-equiv-case
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
