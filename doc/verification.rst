@@ -204,3 +204,44 @@ free of warnings when the simulator's default timescale is set to 1ns/1ps.
 The eleven runs take 9 to 15 s together in Verilator, depending on the load
 of the machine, and about 30 s in the four-state simulator, compilation
 included. The largest run, basic, takes 29,000 cycles.
+
+7 Surviving mutants
+===================
+
+The sign-off command's mutant check passes at both levels, but the mutants
+below survived the runs and have no better test yet. Each is listed with its
+place and what a test must show to catch it.
+
+=========== ================================ ==========================================
+Level       Mutant                           What a test must show
+=========== ================================ ==========================================
+cluster     Is clamp at -2^23 stuck          a current below -2^35 (V near +511 mV,
+            (``npe_neuron.sv``, 274)         e_inh far below, gI near its maximum)
+cluster     bit 76 of a delayed ring write   a delayed write (bank held by the lane's
+            stuck at 0                       clear) of a weight with bit 12 set, at a
+                                             neuron of index 4 modulo 8
+cluster     population bit 0 of g_leak       populations 0 and 1 with leak conductances
+            select stuck at 0                whose table index differs
+cluster     fourth delayed-write entry       four writes delayed at once on one bank
+            valid bit inverted
+cluster     hold register of the excitatory  a clamping neuron next to a non-clamping
+            clamp flag loading every cycle   one, with COND_SAT read after the step
+cluster     ``busy`` of the datapath stuck   no port shows it while the lane holds the
+            at 0                             gate open through the update; likely
+                                             equivalent, not proved
+cluster     forwarding from a delayed write  an event to a word whose write is still
+            stuck off                        delayed by the bank port
+tile        lane queue entry count bit 1     a beat with two or more events for one
+            stuck at 0                       lane while the head is busy
+tile        delivery reset stuck             a core reset with ring writes in flight
+tile        hold register load of stage 4    as the clamp flag above
+            inverted
+tile        bit 7 of the refractory output   a refractory period of 128 steps or more
+            stuck at 0
+tile        two terms of the tile's spike    a step whose last spike leaves while a
+            path empty flag stuck at 1       lane still has an index in flight
+tile        configuration decode phase       back-to-back window accesses to one tile
+            stuck                            whose second must wait
+tile        ``busy`` of the datapath stuck   as above
+            at 0
+=========== ================================ ==========================================

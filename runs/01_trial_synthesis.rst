@@ -20,7 +20,7 @@ Netlist                               Tile cells   Spine cells  Note
 ===================================== ============ ============ =====================
 First RTL, one array a product        83,440       24,901       neuron 12,745 a lane
 Neuron arrays shared over two cycles  64,700       29,245       neuron 8,067 a lane
-Lane queue of 24 events (run 02)      TILE_CELLS   SPINE_CELLS  final RTL
+Lane queue of 24 events (run 02)      75,583       28,044       final RTL
 ===================================== ============ ============ =====================
 
 The neuron datapath dominated the first tile. Its products each had their
@@ -32,10 +32,12 @@ timing.
 3 Decision
 ==========
 
-``LANES`` stays at 4. At 4 lanes the tile is within 5% of its estimate,
-and the throughput goals of 8 updates and 8 events a cycle need 16 lanes in
-the cluster. Three lanes would give about 49,000 cells a tile and only 6
-updates a cycle.
+``LANES`` stays at 4. The tile of the final RTL has 75,583 cells, 22% over
+its estimate, and three lanes would come nearer (about 57,000), but the
+throughput goals of 8 updates and 8 events a cycle need 16 lanes in the
+cluster, and three lanes give only 6 updates a cycle. The 24-event lane
+queues of run 02 cost about 2,700 cells a lane and are the main growth since
+the shared neuron datapath.
 
 4 Not checked
 =============
