@@ -41,7 +41,7 @@ package npe_model;
   localparam int RING_END       = RING_BASE + 'h800 * LANES;
 
   // ------------------------------------------------------------
-  // Helpers
+  // Field and sign functions
   // ------------------------------------------------------------
   function automatic longint sext18(logic [17:0] value);
     logic signed [17:0] signed_value;
