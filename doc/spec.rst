@@ -379,7 +379,26 @@ The first estimate of the tile is 62,000 cells at about 0.14 um2 each, or
 8,700 um2, plus 14,400 um2 of macros. At 63% utilization, counted as cells
 and macros over the core area, the core is about 36,700 um2. A lane's macros
 stack to 216 um (84 + 84 + 42 + 6), so the first tile outline is about 170 x
-222 um. The outline is fixed at RTL freeze from the scan netlist's area.
+222 um.
+
+The RTL is frozen as of commit 67781e2. From then on an RTL change needs a
+reason from a report, a review or a failing test, and each is recorded in
+runs/ with that reason. The outline was fixed at RTL freeze from the frozen
+RTL's scan netlist, whose standard cells and taps take 12,336 um2. With
+14,396 um2 of macros and 63% utilization the core needs 42,432 um2. The lane
+stack and its margins set the core height to 221.4 um, a whole number of row
+pairs, so the core is 191.7 um wide (rounded up to the 0.054 um site), 42,442
+um2 in all. A 1.08 um margin on each side gives a tile of 193.86 x 223.56 um.
+
+========================  ===========
+Quantity                  Value
+========================  ===========
+Scan netlist cells, taps  12,336 um2
+Macros (16)               14,396 um2
+Utilization               63%
+Core                      191.7 x 221.4 um
+Die                       193.86 x 223.56 um
+========================  ===========
 
 Each lane's four macros stand in one column with their pins facing that
 lane's logic, and the four lanes sit side by side from the outer edge toward

@@ -128,6 +128,8 @@ foreach pin [macro_clock_pins] {
 repair_timing -setup {*}$final_repair
 repair_timing -hold -hold_margin $hold_margin
 
+buffer_bare_ports
+
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {

@@ -137,6 +137,38 @@ proc extract_timing {spef} {
     read_spef $spef
 }
 
+# Setup repair takes out a buffer at a port as it does any other. A port whose net holds anything but
+# one buffer gets a buffer of its own again, at the port.
+proc buffer_bare_ports {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[llength [$net getBTerms]] != 1 || ![llength [$net getITerms]]} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+        if {[get_property [get_ports [$bterm getName]] is_clock]} continue
+
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] port_buffer_[$bterm getName]]
+        set outer  [odb::dbNet_create $block port_net_[$bterm getName]]
+        $bterm disconnect
+        $bterm connect $outer
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $outer
+        }
+        set box [$bterm getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr added
+    }
+    puts "buffer_bare_ports: $added ports buffered again"
+}
+
 proc load_stage {name {corners {}}} {
     set ::session_corners [expr {[llength $corners] ? $corners : [list $::corner]}]
     read_db $::results/$name.odb

@@ -15,9 +15,8 @@ source [file dirname [info script]]/../common/cluster_shape.tcl
 # Floorplan
 # ===============================================================
 
-# Standard-cell and tap area of the scan netlist in um2, as the floorplan check reports it (13,560 on
-# the first complete RTL against the plan's 8,700). The outline is refixed from it at RTL freeze.
-set cell_area     [expr {[info exists ::env(TILE_CELL_AREA)] ? $::env(TILE_CELL_AREA) : 13560}]
+# Standard-cell and tap area of the frozen RTL's scan netlist in um2, as the floorplan check reports it
+set cell_area     [expr {[info exists ::env(TILE_CELL_AREA)] ? $::env(TILE_CELL_AREA) : 12336}]
 set utilization   0.63
 set core_space    1.08
 
