@@ -48,7 +48,7 @@ foreach iterm [$port_net getITerms] {
         set root [$iterm getInst]
     }
 }
-set ram_root [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] ram_clock_root]
+set ram_root [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] ram_clock_root_buffer]
 set ram_net  [odb::dbNet_create $block ram_clock_root]
 [$ram_root findITerm A] connect $port_net
 [$ram_root findITerm Y] connect $ram_net
