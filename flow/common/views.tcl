@@ -138,7 +138,8 @@ proc extract_timing {spef} {
 }
 
 # Setup repair takes out a buffer at a port as it does any other. A port whose net holds anything but
-# one buffer gets a buffer of its own again, at the port.
+# one buffer gets a buffer of its own again, at the port. The port keeps its net, since a netlist names
+# a port's net after the port, and the logic moves to a new net behind the buffer.
 proc buffer_bare_ports {} {
     set block [ord::get_db_block]
     set added 0
@@ -151,15 +152,17 @@ proc buffer_bare_ports {} {
         if {[get_property [get_ports [$bterm getName]] is_clock]} continue
 
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer] port_buffer_[$bterm getName]]
-        set outer  [odb::dbNet_create $block port_net_[$bterm getName]]
-        $bterm disconnect
-        $bterm connect $outer
+        set inner  [odb::dbNet_create $block port_net_[$bterm getName]]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         if {[$bterm getIoType] eq "INPUT"} {
-            [$buffer findITerm A] connect $outer
-            [$buffer findITerm Y] connect $net
-        } else {
             [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $outer
+            [$buffer findITerm Y] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm Y] connect $net
         }
         set box [$bterm getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
