@@ -60,3 +60,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL ties scan_out low"
+
+# ===============================================================
+# Allowed structure
+# ===============================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["event_data[31]", "event_data[30]", "event_data[63]", "event_data[62]",
+          "event_data[95]", "event_data[94]", "event_data[127]", "event_data[126]"]
+reason = "bits 31:30 of each event name the target tile, by which the spine has already routed it"
