@@ -1,0 +1,91 @@
+# ---------------------------------------------------------------
+# timing.mk : flat timing of the cluster with its four tiles
+# ---------------------------------------------------------------
+
+# ===============================================================
+# Settings
+# ===============================================================
+
+FLAT_DIR      ?= $(BUILD)/flat
+FLAT_CASE_DIR ?= $(BUILD)/flat-case
+FLAT_CORNERS  := ss ff
+BUDGET_SHEET  ?= runs/clock_budget.rst
+
+FLAT_TCL      := flow/common/flat_timing.tcl
+FLAT_CHECK    := python3 scripts/check_flat.py
+FLAT_INPUTS    = $(FLAT_TCL) flow/common/views.tcl flow/constraints/cluster_func.sdc \
+                 $(TILE_DIR)/final.v $(CLUSTER_DIR)/final.v
+FLAT_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner)_summary.txt)
+
+flat_upper     = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+# flat_session CORNER FOLDER ENV: one corner in a session of its own, ENV naming other parasitics
+# for the cluster where a case needs them
+flat_session   = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) RESULTS=$(2) TILE_DIR=$(TILE_DIR) \
+                 CLUSTER_DIR=$(CLUSTER_DIR) $(3) $(PNR) -exit $(FLAT_TCL) > $(2)/flat_$(1).log 2>&1 \
+                 || { tail -n 20 $(2)/flat_$(1).log; exit 1; }
+
+# expect_failure NAME COMMAND REASON: the check has to end with 1 and give the reason
+expect_failure = mkdir -p $(FLAT_CASE_DIR); $(2) > $(FLAT_CASE_DIR)/$(1).out; status=$$?; \
+                 cat $(FLAT_CASE_DIR)/$(1).out; test $$status -eq 1 && grep -q '$(3)' $(FLAT_CASE_DIR)/$(1).out
+
+# ===============================================================
+# Flat sessions
+# ===============================================================
+
+$(FLAT_DIR)/flat_%_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
+	$(call flat_session,$*,$(@D))
+
+# The cluster's net into u_tile_se/clk at 200 times its resistance, which delays that tile's tree by
+# about 200 ps at FF
+$(FLAT_CASE_DIR)/flat_ff_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_ff.spef $(CLUSTER_DIR)/final_ff.spef \
+                                      tests/cases/flat_late_branch.py
+	mkdir -p $(@D)
+	python3 tests/cases/flat_late_branch.py $(CLUSTER_DIR)/final_ff.spef $(@D)/late_branch_ff.spef
+	$(call flat_session,ff,$(@D),CLUSTER_SPEF=$(@D)/late_branch_ff.spef)
+
+# ===============================================================
+# Checks
+# ===============================================================
+
+.PHONY: flat-timing check-clocks clock-budget flat-timing-case check-clocks-case clock-budget-case timing-cases
+
+flat-timing: $(FLAT_RESULTS)
+	$(FLAT_CHECK) slack $(FLAT_DIR) --levels $(TILE_DIR) $(CLUSTER_DIR)
+
+check-clocks: $(FLAT_RESULTS)
+	status=0; \
+	$(FLAT_CHECK) skew $(FLAT_DIR) || status=1; \
+	$(FLAT_CHECK) insertion $(FLAT_DIR) || status=1; \
+	exit $$status
+
+clock-budget: $(FLAT_RESULTS)
+	$(FLAT_CHECK) budget $(FLAT_DIR) --out $(BUDGET_SHEET)
+
+# ===============================================================
+# Failing cases
+# ===============================================================
+
+# The late branch to u_tile_se: spine-to-tile paths must miss hold
+flat-timing-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt
+	$(call expect_failure,slack,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff,FAIL ff: hold WNS)
+
+# The late branch must break the hierarchy's skew, and an insertion limit below the measured
+# figure must fail
+check-clocks-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_RESULTS)
+	$(call expect_failure,skew,$(FLAT_CHECK) skew $(FLAT_CASE_DIR) --corners ff,FAIL ff: skew across the hierarchy)
+	$(call expect_failure,insertion,$(FLAT_CHECK) insertion $(FLAT_DIR) \
+	    --limits tests/cases/flat_tight_limits.toml,FAIL ss: insertion)
+
+# The sheet must show the late branch as a miss, and refuse sinks of SS without the SRAM clock pins of
+# u_tile_nw
+clock-budget-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_RESULTS)
+	$(call expect_failure,budget,$(FLAT_CHECK) budget $(FLAT_CASE_DIR) --corners ff \
+	    --out $(FLAT_CASE_DIR)/clock_budget.rst,FAIL ff: skew across the hierarchy)
+	mkdir -p $(FLAT_CASE_DIR)/no_sram
+	cp $(FLAT_DIR)/flat_ss_summary.txt $(FLAT_CASE_DIR)/no_sram/
+	grep -v -P '^sram\tu_tile_nw\t' $(FLAT_DIR)/flat_ss_sinks.tsv > $(FLAT_CASE_DIR)/no_sram/flat_ss_sinks.tsv
+	$(call expect_failure,budget_no_sram,$(FLAT_CHECK) budget $(FLAT_CASE_DIR)/no_sram --corners ss \
+	    --out $(FLAT_CASE_DIR)/no_sram/clock_budget.rst,no SRAM clock pins in u_tile_nw)
+
+timing-cases: flat-timing-case check-clocks-case clock-budget-case
