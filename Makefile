@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/timing.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
