@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/equiv.mk
 include tools/timing.mk
+include tools/sim.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
