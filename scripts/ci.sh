@@ -29,6 +29,35 @@ check() {
     fi
 }
 
+# Runs one of the project's own checks. A failing check counts as pending when signoff/pending lists
+# its key, and a passing one fails while the key is still listed, so that stale rows are removed.
+own_check() {
+    local key=$1
+    shift
+    local listed=0
+    grep -q "^$key[[:space:]]" signoff/pending && listed=1
+    local start=$SECONDS
+    if "$@" > "$out/$key.log" 2>&1; then
+        if [ $listed -eq 1 ]; then
+            failed=$((failed + 1))
+            failures="$failures $key"
+            echo "FAIL  $key ($((SECONDS - start)) s): passes, but signoff/pending still lists it"
+        else
+            passed=$((passed + 1))
+            echo "PASS  $key ($((SECONDS - start)) s)"
+        fi
+    elif [ $listed -eq 1 ]; then
+        passed=$((passed + 1))
+        echo "PEND  $key ($((SECONDS - start)) s): fails as signoff/pending lists"
+        tail -n 5 "$out/$key.log" | sed 's/^/      /'
+    else
+        failed=$((failed + 1))
+        failures="$failures $key"
+        echo "FAIL  $key ($((SECONDS - start)) s), last lines of $out/$key.log:"
+        tail -n 15 "$out/$key.log" | sed 's/^/      /'
+    fi
+}
+
 # ===============================================================
 # Function checks beside the layout flow
 # ===============================================================
@@ -54,6 +83,16 @@ failures="$failures $function_failures"
 # Checks of the layouts
 # ===============================================================
 
+# The cluster's shift simulation takes about ten minutes and runs beside the other layout checks
+(
+    passed=0
+    failed=0
+    failures=""
+    own_check scan_shift_cluster make cluster-scan-sim
+    echo "$passed $failed$failures" > $out/shift.count
+) &
+shift_job=$!
+
 check tile-early      signoff run signoff/tile.toml    --early build/tile/6_place.def    --out $out/tile-early
 check cluster-early   signoff run signoff/cluster.toml --early build/cluster/6_place.def --out $out/cluster-early
 check floorplan       make check-floorplan
@@ -64,6 +103,25 @@ check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signof
 check tile-equiv      make tile-equiv
 check cluster-equiv   make cluster-equiv
 check equiv-case      make tile-equiv-case
+
+# ===============================================================
+# The project's own checks across the levels
+# ===============================================================
+
+own_check flat_timing        make flat-timing
+own_check hierarchy_skew     make check-clocks
+own_check clock_budget_sheet make clock-budget BUDGET_SHEET=$out/clock_budget.rst
+check     timing-cases       make timing-cases
+own_check scan_shift_tile    make tile-scan-sim
+own_check four_state_tile    make tile-four-state
+own_check four_state_cluster make cluster-four-state
+check     sim-cases          make sim-cases
+
+wait $shift_job
+read shift_passed shift_failed shift_failures < <(cat $out/shift.count)
+passed=$((passed + shift_passed))
+failed=$((failed + shift_failed))
+failures="$failures $shift_failures"
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
