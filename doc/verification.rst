@@ -104,7 +104,11 @@ workload        A full beat every cycle with uniform targets over five       10,
 saturation      Same-word sums above 0xFFFF in both orders, across beats     4.2, 3.1, R3
                 and within one beat; a zero weight into a full field; all
                 fields of one word; ``RING_SAT`` and ``COND_SAT`` stopping
-                at 2^32 - 1; conductance clamps
+                at 2^32 - 1; conductance clamps; in every lane of every
+                tile, both conductance clamps at index 0 alone with
+                ``COND_SAT`` counted from zero, both clamps of Is, a
+                refractory period of 255 steps, and populations 1 and 2
+                whose leak conductance sets the table position
 late_events     Step-s events up to the edge before the request, 32 of them  4.3, 5.1, 5.3, R2
                 into one lane; new-step events from the fourth edge after
                 the request; beats at every edge from the request on
@@ -112,7 +116,9 @@ core_reset      Core reset during a step with ``step_req`` held and traffic  7.1
                 running; access around the reset and in the first cycle
                 after it; clearing time; cleared registers, parameters,
                 counters and rings; kept tables and state; requests held
-                through the reset or raised before ``RUN`` ignored
+                through the reset or raised before ``RUN`` ignored; core
+                resets stepped across the end of an access with a second
+                access right behind it, which ends with ``apb_pslverr``
 apb_reset       APB reset during a step with traffic, and during window      7.2, R8
                 reads at six points of the handshake, each followed by a
                 read in the first cycle after the reset; configuration
@@ -124,17 +130,21 @@ hazards         Event patterns A A, A B A and A B C A within one beat and    4.1
                 in back-to-back beats, B and C on the other bank; receptors
                 alternating on one group; ring words read before and after
                 the lane's clear; events into the next slots while the
-                lanes read
+                lanes read; in every lane, writes of words of both banks
+                whose field 4 holds bit 12, delayed by the lane's fetches;
+                ring reads while the delivery still holds events
 uneven_beats    Single one-tile beats accepted at once; one-tile beats in    6.1, R1
                 rotation at full rate never stall; sustained one-lane and
-                one-tile bursts stall and lose nothing
+                one-tile bursts stall and lose nothing; in every lane, a
+                beat of three and a beat of four events for that lane
 window_rules    Refusals during ``FILL``; a broadcast write that one tile    6.4, 5.2, interface 3
                 refuses; holes in both address maps; reserved bits;          to 5
                 ``WIN_ADDR`` advancing and wrapping; broadcast read;
                 ``DROPS`` counting, replacement and saturation; counters
                 counting on from a written value; step number wrap;
                 ``STEP`` write while busy; window accesses during a step;
-                ``RUN`` cleared in a step
+                table reads racing a step request at 16 offsets; ``RUN``
+                cleared in a step
 latency         Spike spacing against the index schedule; the step in which  6.3, 5.1, 3.2
                 an event acts when accepted at the last old edge and at the
                 stamping edge; ``step_ack`` after the last spike
@@ -142,8 +152,14 @@ latency         Spike spacing against the index schedule; the step in which  6.3
 
 The specification allows two outcomes for a window access while the lanes
 update: the tile refuses it, or the spine holds it until the lanes are idle.
-The bench accepts either, checks that a refused access has no effect and a
-held one acts after the update, and prints how many of each it saw.
+The bench accepts either, checks that a refused access has no effect and
+leaves ``WIN_ADDR`` unchanged and that a held one acts after the update, and
+prints how many of each it saw.
+
+The checks of the lane datapath, the lane queue and the delivery unit are
+applied in every lane of every tile. Each lane is a separate instance, and a
+fault in one of them shows only in that lane's neurons, ring words and the
+counts of its tile.
 
 4 Figures
 =========
@@ -201,47 +217,121 @@ Model self-test              top ``npe_model_tb`` with ``rtl/npe_pkg.sv``,
 
 The testbench declares its own time unit and the RTL none, so the build is
 free of warnings when the simulator's default timescale is set to 1ns/1ps.
-The eleven runs take 9 to 15 s together in Verilator, depending on the load
-of the machine, and about 30 s in the four-state simulator, compilation
-included. The largest run, basic, takes 29,000 cycles.
+The eleven runs take about 13 s together in Verilator, depending on the load
+of the machine, and about 25 s in the four-state simulator, compilation
+included. The largest runs, window_rules, saturation, hazards and basic, take
+29,000 to 31,000 cycles against the watchdog's 60,000.
 
 7 Surviving mutants
 ===================
 
-The sign-off command's mutant check passes at both levels, but the mutants
-below survived the runs and have no better test yet. Each is listed with its
-place and what a test must show to catch it.
+The sign-off mutant check draws 30 mutants over all modules and 20 in the
+control logic at each level, and a mutant sits in one instance, so at the
+cluster level it changes one lane of one tile. The check passes at both
+levels with the present bench.
 
-=========== ================================ ==========================================
-Level       Mutant                           What a test must show
-=========== ================================ ==========================================
-cluster     Is clamp at -2^23 stuck          a current below -2^35 (V near +511 mV,
-            (``npe_neuron.sv``, 274)         e_inh far below, gI near its maximum)
-cluster     bit 76 of a delayed ring write   a delayed write (bank held by the lane's
-            stuck at 0                       clear) of a weight with bit 12 set, at a
-                                             neuron of index 4 modulo 8
-cluster     population bit 0 of g_leak       populations 0 and 1 with leak conductances
-            select stuck at 0                whose table index differs
-cluster     fourth delayed-write entry       four writes delayed at once on one bank
-            valid bit inverted
-cluster     hold register of the excitatory  a clamping neuron next to a non-clamping
-            clamp flag loading every cycle   one, with COND_SAT read after the step
-cluster     ``busy`` of the datapath stuck   no port shows it while the lane holds the
-            at 0                             gate open through the update; likely
-                                             equivalent, not proved
-cluster     forwarding from a delayed write  an event to a word whose write is still
-            stuck off                        delayed by the bank port
-tile        lane queue entry count bit 1     a beat with two or more events for one
-            stuck at 0                       lane while the head is busy
-tile        delivery reset stuck             a core reset with ring writes in flight
-tile        hold register load of stage 4    as the clamp flag above
-            inverted
-tile        bit 7 of the refractory output   a refractory period of 128 steps or more
-            stuck at 0
-tile        two terms of the tile's spike    a step whose last spike leaves while a
-            path empty flag stuck at 1       lane still has an index in flight
-tile        configuration decode phase       back-to-back window accesses to one tile
-            stuck                            whose second must wait
-tile        ``busy`` of the datapath stuck   as above
-            at 0
-=========== ================================ ==========================================
+========= ========= =========== =====
+Level     Draw      Caught      Bar
+========= ========= =========== =====
+cluster   all       29 of 30    26
+cluster   control   18 of 20    14
+tile      all       29 of 30    26
+tile      control   16 of 20    14
+========= ========= =========== =====
+
+The runs now catch the mutants that survived the earlier bench, as follows.
+
+======= ====================================================== ============
+Level   Mutant                                                 Caught by
+======= ====================================================== ============
+cluster Is clamp at -2^23 never taken (``npe_neuron.sv``, 274)  saturation
+cluster Population bit 0 of the ``g_leak`` select for G stuck   saturation
+        at 0
+cluster Hold register of the excitatory clamp flag loading      saturation
+        every cycle
+cluster Bit 76 of the second delayed-write entry stuck at 0     hazards
+tile    Lane queue entry count bit 1 stuck at 0 in an entry     uneven_beats
+        enable
+tile    Reset of the inhibitory clamp flag held active          saturation
+tile    Bit 7 of the refractory output stuck at 0               saturation
+======= ====================================================== ============
+
+The mutants below survive. None of them changes an output under any sequence
+that the bench, or the spine around a tile, can apply, so no test reaches
+them.
+
+======= ============================== ==========================================
+Level   Mutant                         Why no test reaches it
+======= ============================== ==========================================
+cluster Load enable of the fourth      A lane holds a bank port for two
+        delayed-write entry inverted   consecutive cycles, its excitatory and
+        (``npe_delivery.sv``, 345)     inhibitory fetch, and the delayed writes
+                                       drain one a cycle, so at most two entries
+                                       are valid at once. The fourth is taken
+                                       only when the other three are valid.
+cluster Forwarding from a delayed      The event then waits for the bank port,
+        write stuck off                since a bank with delayed writes takes no
+        (``npe_delivery.sv``, 149)     read, and reads the written word. The sum
+                                       is the same and the event a cycle or two
+                                       later, which the lane queue absorbs. The
+                                       workload figures do not change.
+tile    Input of the stage-4 hold      The register then toggles in every cycle
+        register of the inhibitory     in which it does not load, and the stage-6
+        clamp flag inverted            register samples it exactly two cycles
+        (``npe_neuron.sv``, 237)       after each load, when it holds the right
+                                       value again.
+both    ``busy`` of the datapath       The lane's gate enable also holds
+        stuck at 0                     ``updating``, which stays high until every
+        (``npe_neuron.sv``, 48)        issued index has returned and been
+                                       written back, so the gate never closes on
+                                       a busy pipeline.
+tile    Result term of the spike       A registered result is still counted in
+        path's empty flag stuck at 1   its lane's in-flight count in that cycle,
+        (``npe_tile_spikes.sv``, 183)  so the other terms imply it.
+tile    The other three terms of that  The flag then misses spikes held in the
+        flag stuck at 1                tile, but the barrier also waits for an
+                                       empty egress. A spike held in a tile
+                                       moves to its station within a cycle
+                                       whenever the egress can take it, so the
+                                       egress is never empty while a tile holds
+                                       one. With the fault in all four tiles
+                                       every run still passes.
+tile    Decode-phase enable of the     The registers then load in every cycle
+        lane access registers stuck    from decode registers that change only
+        at 1 (``npe_tile_cfg.sv``,     with a new request, and the spine sends a
+        244)                           tile no request before the response to
+                                       the previous one.
+======= ============================== ==========================================
+
+8 Coverage
+==========
+
+The sign-off coverage check runs the eleven runs on the RTL and counts the
+lines and branches of each module once, however many instances it has. At the
+cluster level the tile's modules count with the spine's.
+
+========= ================ ================ ======================================
+Level     Lines            Branches         Run
+========= ================ ================ ======================================
+cluster   99.85 %          99.65 %          ``signoff run signoff/cluster.toml
+                                            --only coverage``
+tile      100 %            100 %            ``signoff run signoff/tile.toml
+                                            --only coverage``
+========= ================ ================ ======================================
+
+At the cluster level 1,367 of 1,369 lines and 562 of 564 branches are
+covered, and at the tile level all 841 lines and 351 branches.
+
+Two exclusions in ``signoff/cluster.toml`` take out the three unused codes of
+the barrier's state register and the wait of the APB slave's ``DRAIN`` state.
+That wait needs the previous acknowledge to stay high for more than one pclk
+cycle, which takes a core clock slower than the 0.833 ns that every run
+applies.
+
+Two branches of ``npe_core_regs`` are left uncovered: the default arm of the
+handshake state, which no input reaches, and the arm in which ``ISSUE`` waits
+for a tile access abandoned by an APB reset. That access answers within
+15 cycles, while the next access reaches ``ISSUE`` only after the reset's four
+pclk cycles (24 core cycles) and a new request crossing. An exclusion by text
+would also take out the address decode's default and the window address
+increment, which the runs cover, so both branches are left in the count.

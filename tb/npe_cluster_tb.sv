@@ -496,6 +496,11 @@ module npe_cluster_tb;
     tile_write(tile, state_addr(neuron, 1), word[63:32]);
   endtask
 
+  task automatic broadcast_state_write(int neuron, logic [63:0] word);
+    broadcast_write(state_addr(neuron, 0), word[31:0]);
+    broadcast_write(state_addr(neuron, 1), word[63:32]);
+  endtask
+
   task automatic state_check(int tile, int neuron);
     logic [31:0] data;
     tile_read(tile, state_addr(neuron, 0), data);
@@ -1009,6 +1014,8 @@ module npe_cluster_tb;
   // Run saturation
   // ============================================================
   task automatic test_saturation();
+    logic [31:0] events [$];
+
     bring_up();
     load_table();
     load_params(0);
@@ -1079,6 +1086,35 @@ module npe_cluster_tb;
     for (int neuron = 0; neuron < 4; neuron++) ring_check(0, neuron, 0, 1);
     ring_word_check(0, 4, 1, 2);
     ring_word_check(0, 16 * LANES + 2, 0, 3);
+
+    // clamps and population selects in every lane
+    for (int k = 0; k < PARAMS_PER_POP; k++)
+      broadcast_write(TREG_PARAMS + 16'(16 * 3 + k), param_word(pop_set(3, 1), k));
+    broadcast_write(TREG_COND_SAT, 32'h0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      broadcast_state_write(0 * LANES + lane, make_state(millivolts(-65.0), 'h3FFFF, 'h3FFFF, 0, 0));
+      broadcast_state_write(1 * LANES + lane, make_state(millivolts(-65.0), 0, 'h3FFFF, 0, 0));
+      broadcast_state_write(2 * LANES + lane, make_state(131071, 0, 'h3FFFF, 0, 3));
+      broadcast_state_write(3 * LANES + lane, make_state(-131072, 'h3FFFF, 0, 0, 3));
+      broadcast_state_write(4 * LANES + lane, make_state(millivolts(-58.0), 0, 0, 0, 1));
+      broadcast_state_write(5 * LANES + lane, make_state(millivolts(-58.0), 'h800, 0, 0, 2));
+    end
+    // Index 0 clamps both conductances and index 255 neither, so a clamp flag taken from the
+    // neighbouring index changes the count.
+    for (int tile = 0; tile < TILES; tile++) begin
+      events.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        events.push_back(make_event(tile, 0 * LANES + lane, 0, 1, 16'h0001));
+        events.push_back(make_event(tile, 0 * LANES + lane, 1, 1, 16'h0001));
+      end
+      send_events(events);
+    end
+    run_step();
+    for (int tile = 0; tile < TILES; tile++) begin
+      counters_check(tile);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 2; index < 6; index++) state_check(tile, index * LANES + lane);
+    end
   endtask
 
   // ============================================================
@@ -1139,9 +1175,10 @@ module npe_cluster_tb;
   // Run core_reset
   // ============================================================
   task automatic test_core_reset();
-    logic [31:0] data;
-    logic        error;
+    logic [31:0] data, first_data;
+    logic        error, first_error;
     bit          aborted;
+    int          start_cycle, access_cycles;
     logic [63:0] kept_state [TILES];
     int          kept_neuron [TILES];
     realtime     rise_time;
@@ -1239,6 +1276,35 @@ module npe_cluster_tb;
       watched_check();
     end
     for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+    spine_check();
+
+    // core resets around back-to-back accesses
+    // The resets step two cycles at a time across the end of the first access, so that some
+    // reset meets the second while it waits for the first acknowledge to fall.
+    start_cycle = int'(cycle);
+    apb_access(0, REG_ID, 32'h0, data, error, aborted);
+    access_cycles = int'(cycle) - start_cycle;
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        begin
+          apb_access(0, REG_ID, 32'h0, first_data, first_error, aborted);
+          apb_access(0, REG_CTRL, 32'h0, data, error, aborted);
+        end
+        begin
+          repeat (access_cycles - 12 + 2 * offset) @(negedge clk);
+          rst_n = 1'b0;
+        end
+      join
+      if (first_error === 1'b0 && first_data !== ID_VALUE + LANES)
+        fail($sformatf("ID read before core reset %0d: %h", offset, first_data));
+      if (error !== 1'b1)
+        fail($sformatf("APB read behind an access at core reset %0d did not end with apb_pslverr",
+                       offset));
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      wait_core_ready();
+    end
     spine_check();
   endtask
 
@@ -1399,11 +1465,29 @@ module npe_cluster_tb;
   // ============================================================
   // Run hazards
   // ============================================================
+  // One event a lane for the four lanes of two tiles. A lane's events alternate between the
+  // excitatory and the inhibitory word of one group, which share a bank, so every event finds
+  // its word in flight and the bank takes a write in every cycle. The tiles change every 64
+  // beats and the group (0, on bank 0, or 1, on bank 1) every 128, and field 4 is left out.
+  function automatic logic [255:0] bank_stream_beat(int beat, int delay);
+    logic [255:0] data;
+    int           tile, index;
+    for (int k = 0; k < 8; k++) begin
+      tile  = 2 * ((beat / 64) % 2) + k / LANES;
+      index = 8 * ((beat / 128) % 2) + (beat / 2) % 7;
+      if (index % 8 >= 4) index++;
+      data[32*k +: 32] = make_event(tile, index * LANES + k % LANES, beat % 2, delay, 16'h0001);
+    end
+    return data;
+  endfunction
+
   // In lane 0 of a tile, A and A2 share a bank-0 word, B and C a bank-1 word, and D is another
   // bank-1 word.
   task automatic test_hazards();
     int          a, a2, b, c, d;
+    int          slot;
     logic [31:0] data;
+    logic [31:0] events [$];
 
     bring_up();
     load_table();
@@ -1494,6 +1578,47 @@ module npe_cluster_tb;
     ring_word_check(0, a, 0, 2);
     ring_word_check(1, 1, 0, 3);
     for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+
+    // delayed writes in every lane
+    // Field 4 of the four words holds bit 12 while the other fields take events through a step,
+    // so that writes of the words meet the lane's fetches and wait for the bank port.
+    slot = (int'(model.step) + 2) % SLOTS;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int receptor = 0; receptor < 2; receptor++) begin
+        events.delete();
+        for (int lane = 0; lane < LANES; lane++) begin
+          events.push_back(make_event(tile, 4 * LANES + lane, receptor, 2, 16'h1000));
+          events.push_back(make_event(tile, 12 * LANES + lane, receptor, 2, 16'h1000));
+        end
+        send_events(events);
+      end
+    fork
+      run_step();
+      begin
+        repeat (STEP_REQ_TO_STAMP + 2) @(posedge clk);
+        for (int beat = 0; beat < 448; beat++) send_beat(8'hFF, bank_stream_beat(beat, 1));
+      end
+    join
+
+    // ring reads while the delivery is busy
+    traffic_on = 1;
+    fork
+      for (int beat = 0; traffic_on; beat++) send_beat(8'hFF, bank_stream_beat(beat, 2));
+      begin
+        for (int tile = 0; tile < TILES; tile++)
+          for (int lane = 0; lane < LANES; lane++)
+            for (int receptor = 0; receptor < 2; receptor++) begin
+              ring_check(tile, 4 * LANES + lane, receptor, slot);
+              ring_check(tile, 12 * LANES + lane, receptor, slot);
+            end
+        traffic_on = 0;
+      end
+    join
+    repeat (32) @(posedge clk);
+    for (int tile = 0; tile < TILES; tile++) ring_word_check(tile, 3, 0, (slot + 1) % SLOTS);
+    run_step();
+    run_step();
+    watched_check();
   endtask
 
   // ============================================================
@@ -1516,6 +1641,7 @@ module npe_cluster_tb;
     logic [255:0] data;
     logic [31:0]  word;
     logic [31:0]  probes [$];
+    logic [31:0]  events [$];
     int           waited;
     int           serial;
 
@@ -1564,6 +1690,24 @@ module npe_cluster_tb;
                       int'(probes[i][EV_RECEPTOR_BIT]),
                       (int'(model.step) + int'(probes[i][EV_DELAY_LSB +: 3])) % SLOTS);
     for (int tile = 0; tile < TILES; tile++) tile_read(tile, TREG_RING_SAT, word);
+
+    // three and four events for one lane in one beat
+    // Each beat finds its lane queue empty, so the head takes one event and two or three are
+    // stored behind it.
+    for (int size = 3; size <= 4; size++) begin
+      for (int target = 0; target < TILES * LANES; target++) begin
+        events.delete();
+        for (int k = 0; k < size; k++)
+          events.push_back(make_event(target / LANES, (236 + 4 * size + k) * LANES + target % LANES,
+                                      1, 6, 16'(16'h0010 * (k + 1))));
+        send_events(events);
+      end
+      repeat (16) @(posedge clk);
+    end
+    for (int tile = 0; tile < TILES; tile++)
+      for (int lane = 0; lane < LANES; lane++)
+        ring_word_check(tile, 248 * LANES + lane, 1, (int'(model.step) + 6) % SLOTS);
+
     for (int tile = 0; tile < TILES; tile++) begin
       watch(tile, 3);
       watch(tile, 100 * LANES + 3);
@@ -1591,7 +1735,7 @@ module npe_cluster_tb;
     for (int other = 0; other < TILES; other++) idle[other] = 0;
     if (error === 1'b1) begin
       refused_count++;
-      model.win_addr[15:0] = model.win_addr[15:0] + 1;
+      apb_read_check(REG_WIN_ADDR, rdata);
     end else if (error === 1'b0) begin
       held_count++;
       void'(model.apb_write(REG_WIN_DATA, wdata, 0, idle));
@@ -1611,7 +1755,7 @@ module npe_cluster_tb;
     for (int other = 0; other < TILES; other++) idle[other] = 0;
     if (error === 1'b1) begin
       refused_count++;
-      model.win_addr[15:0] = model.win_addr[15:0] + 1;
+      apb_read_check(REG_WIN_ADDR, rdata);
     end else begin
       held_count++;
       void'(model.apb_read(REG_WIN_DATA, 4'h0, idle, expected, mask));
@@ -1755,6 +1899,25 @@ module npe_cluster_tb;
     tile_read(2, TREG_PARAMS + 16'(PARAM_V_RESET), data);
     tile_read(2, TREG_COND_SAT, data);
     state_check(3, 500);
+
+    // table reads racing a step request
+    // The request comes one core cycle later each time, so that some request is taken between
+    // the spine's decode of the read and its issue.
+    held_count    = 0;
+    refused_count = 0;
+    for (int offset = 0; offset < 16; offset++) begin
+      window_point(2, 0, TREG_TABLE + 16'h40 + 16'(offset));
+      fork
+        step_window_read(2, TREG_TABLE + 16'h40 + 16'(offset));
+        begin
+          wait (apb_penable === 1'b0);
+          wait (apb_penable === 1'b1);
+          repeat (offset) @(posedge clk);
+          run_step();
+        end
+      join
+    end
+    $display("table reads racing a step request: %0d refused, %0d held", refused_count, held_count);
 
     // RUN cleared during a step
     fork
