@@ -177,8 +177,14 @@ module npe_cluster_tb;
 
   function automatic void check_spike(logic [31:0] word);
     bit open_window;
-    open_window = (barrier == BAR_BUSY && step_stamped)
-                  || (core == CORE_DOWN && cycle <= reset_fall_edge + RESET_SETTLE);
+    bit settling;
+    settling    = core == CORE_DOWN && cycle <= reset_fall_edge + RESET_SETTLE;
+    open_window = (barrier == BAR_BUSY && step_stamped) || settling;
+
+    // Until the reset reaches the egress, its registers still hold what they held before, which is
+    // arbitrary after power-up. Only spikes of the step in flight are counted then.
+    if (settling && !(spike_seen.exists(word) && !$isunknown(word)))
+      return;
     if ($isunknown(word))
       fail($sformatf("spike word %h has unknown bits", word));
     else if (!open_window)
@@ -682,6 +688,16 @@ module npe_cluster_tb;
     end
     if (data !== ID_VALUE + LANES) fail($sformatf("ID %h, expected %h", data, ID_VALUE + LANES));
   endtask
+
+  // Registers may start at any value, so the design's own assertions count only once both resets
+  // have reached them
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b0 && presetn === 1'b0);
+    repeat (RESET_SETTLE) @(posedge clk);
+    repeat (4) @(posedge pclk);
+    $asserton(0, dut);
+  end
 
   task automatic bring_up();
     rst_n   = 1'b0;
