@@ -28,11 +28,28 @@ early: $(TILE_DIR)/6_place.odb $(CLUSTER_DIR)/6_place.odb
 	signoff run signoff/tile.toml --early $(TILE_DIR)/6_place.def --out $(BUILD)/signoff/early-tile -j 4
 	signoff run signoff/cluster.toml --early $(CLUSTER_DIR)/6_place.def --out $(BUILD)/signoff/early-cluster -j 4
 
+# The check must fail on a cluster whose east tiles leave a 14 um channel, and pass the west one
+check-floorplan-cluster-case:
+	out=$$(python3 scripts/check_floorplan.py cluster --results tests/cases/floorplan_bad_cluster \
+	    --views tests/cases/floorplan_bad_cluster); status=$$?; echo "$$out"; \
+	    test $$status -eq 1 && echo "$$out" | grep -q '^FAIL  channel of column e' \
+	    && echo "$$out" | grep -q '^PASS  channel of column w'
+
+# The sign-off configuration's feed points must be those of the built grid
+check-power-sources: $(CLUSTER_DIR)/2_pdn.odb
+	python3 scripts/check_sources.py signoff/cluster.toml $(CLUSTER_DIR)/power_sources.toml
+
+# The check must fail on a feed point that a wider die left behind
+check-power-sources-case:
+	python3 scripts/check_sources.py tests/cases/sources_stale/config.toml tests/cases/sources_stale/built.toml; \
+	    test $$? -eq 1
+
 # ===============================================================
 # Checks of the routed levels
 # ===============================================================
 
-.PHONY: check-flow check-flow-case ci signoff
+.PHONY: check-flow check-flow-case check-cells check-cells-case check-floorplan-cluster-case \
+        check-power-sources check-power-sources-case ir-split ir-split-case ci signoff
 
 check-flow:
 	python3 scripts/check_flow.py tile $(TILE_DIR) signoff/pending
@@ -42,6 +59,25 @@ check-flow:
 check-flow-case:
 	python3 scripts/check_flow.py tile tests/cases/flow_bad_tile /dev/null; test $$? -eq 1
 
+check-cells:
+	python3 scripts/check_cells.py tile $(TILE_DIR)
+	python3 scripts/check_cells.py cluster $(CLUSTER_DIR) --views $(TILE_DIR)
+
+# The check must fail on a tile whose hold cells take 17.7% of the cell area and half of whose cells are SLVT
+check-cells-case:
+	out=$$(python3 scripts/check_cells.py tile tests/cases/cells_bad_tile); status=$$?; echo "$$out"; \
+	    test $$status -eq 1 && test $$(echo "$$out" | grep -c '^FAIL') -eq 2
+
+# Drops of the last whole sign-off run of each level, the cluster's made after the tile's, since the
+# cluster's run takes each tile's power from the tile's run
+ir-split:
+	python3 scripts/ir_split.py $(BUILD)/signoff/tile $(BUILD)/signoff/cluster
+
+# The check must fail on a tile rail over 0.5%, a spine rail over 2.5% and a sum over 3%
+ir-split-case:
+	out=$$(python3 scripts/ir_split.py tests/cases/ir_bad/tile tests/cases/ir_bad/cluster); status=$$?; echo "$$out"; \
+	    test $$status -eq 1 && test $$(echo "$$out" | grep -c '^FAIL') -eq 3
+
 # ===============================================================
 # Continuous integration and sign-off
 # ===============================================================
@@ -49,7 +85,14 @@ check-flow-case:
 ci:
 	scripts/ci.sh
 
-# Both levels from a clean build to GDS, then the sign-off command on each, tile first
+# Both levels from a clean build to GDS, the sign-off command on each, tile first, and then the
+# project's own checks; every one runs, and the target fails if any failed
 signoff: handoff
-	signoff run signoff/tile.toml
-	signoff run signoff/cluster.toml
+	status=0; \
+	signoff run signoff/tile.toml || status=1; \
+	signoff run signoff/cluster.toml || status=1; \
+	for target in check-floorplan check-flow check-cells check-power-sources flat-timing check-clocks \
+	              clock-budget tile-scan-sim cluster-scan-sim tile-four-state cluster-four-state ir-split; do \
+	    $(MAKE) $$target || status=1; \
+	done; \
+	exit $$status

@@ -97,6 +97,11 @@ check tile-early      signoff run signoff/tile.toml    --early build/tile/6_plac
 check cluster-early   signoff run signoff/cluster.toml --early build/cluster/6_place.def --out $out/cluster-early
 check floorplan       make check-floorplan
 check floorplan-case  make check-floorplan-case
+check floorplan-cluster-case make check-floorplan-cluster-case
+check power-sources   make check-power-sources
+check power-sources-case make check-power-sources-case
+check cells           make check-cells
+check cells-case      make check-cells-case
 check flow-case       make check-flow-case
 check tile-flow       python3 scripts/check_flow.py tile    build/tile    signoff/pending
 check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signoff/pending
@@ -116,6 +121,10 @@ own_check scan_shift_tile    make tile-scan-sim
 own_check four_state_tile    make tile-four-state
 own_check four_state_cluster make cluster-four-state
 check     sim-cases          make sim-cases
+
+# The IR split reads whole sign-off runs, which CI does not make; its failing case runs here and the
+# split itself under make signoff
+check     ir-split-case      make ir-split-case
 
 wait $shift_job
 read shift_passed shift_failed shift_failures < <(cat $out/shift.count)

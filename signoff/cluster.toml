@@ -343,25 +343,7 @@ sources.VSS = [
     ["M9", 406.250, 400.000],
     ["M9", 393.750, 400.000],
     ["M9", 406.250, 450.000],
-    ["M9", 393.750, 450.000],
-    ["M9", 456.250, 50.000],
-    ["M9", 443.750, 50.000],
-    ["M9", 456.250, 100.000],
-    ["M9", 443.750, 100.000],
-    ["M9", 456.250, 150.000],
-    ["M9", 443.750, 150.000],
-    ["M9", 456.250, 200.000],
-    ["M9", 443.750, 200.000],
-    ["M9", 456.250, 250.000],
-    ["M9", 443.750, 250.000],
-    ["M9", 456.250, 300.000],
-    ["M9", 443.750, 300.000],
-    ["M9", 456.250, 350.000],
-    ["M9", 443.750, 350.000],
-    ["M9", 456.250, 400.000],
-    ["M9", 443.750, 400.000],
-    ["M9", 456.250, 450.000],
-    ["M9", 443.750, 450.000]
+    ["M9", 393.750, 450.000]
 ]
 
 # ===============================================================
