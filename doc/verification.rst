@@ -84,6 +84,12 @@ Watchdog                                60,000 cycles a run
 Every miss is reported with ``$error``, and the last line of a run is
 ``BENCH PASS`` or ``BENCH FAIL``.
 
+A netlist may start with every register at any value, so the bench judges
+nothing before the resets have acted. In the first eight cycles of a core
+reset a spike is counted only if it belongs to the running step, and the
+design's own assertions are switched on only after both resets have been
+asserted for eight ``clk`` and four ``pclk`` edges.
+
 3 Test plan
 ===========
 
