@@ -106,6 +106,27 @@ routing, DRC the router's markers, and area the standard-cell area.
      - 0
      - 5,190
      - commit 24688e2, ``make handoff``
+   * - freeze build
+     - tile
+     - final
+     - +15.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 12,981
+     - frozen outline (runs/04), ``make handoff``; the sign-off
+       command's whole run read +13.6 and +8.7
+   * - freeze build
+     - cluster
+     - final
+     - +51.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 5,162
+     - on the frozen tile's views, with the port buffers (runs/04)
 
 2 Records
 =========
@@ -113,6 +134,12 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``01_trial_synthesis.rst``: cell counts and the lane count.
 - ``02_throughput.rst``: the sustained workload below 8 events a cycle.
 - ``03_clock_tree.rst``: the SRAM clock lead and the tile's skew.
+- ``04_rtl_freeze.rst``: RTL freeze, the tile outline, port buffers and the
+  flat timing of both levels.
+- ``05_first_signoff.rst``: the first whole sign-off runs of both levels.
+- ``clock_budget.rst``: the clock budget sheet per tile instance, generated.
+- ``signoff_excerpts.rst``: excerpts of the sign-off reports.
+- ``signoff.csv``: the figures that the sign-off command recorded.
 
 The figures rest on the fakeram views, which have a typical corner only, so
 every path through a macro is an estimate.

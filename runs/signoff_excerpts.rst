@@ -2,51 +2,155 @@
 Sign-off report excerpts
 ==========================
 
-1 Function checks
+1 Tile, whole run
 =================
 
-The bench and mutant checks of the sign-off command were run with ``--only``
-on the RTL of commits 59341fa (bench) and 873e6a1 (mutants).
+The whole run of the sign-off command at the tile (``signoff run
+signoff/tile.toml --record``) was made on the build of commit f42ffb0, whose
+layout equals that of the commit the README names. It took 88 minutes on
+four cores. The lines below are its summary. Power failed and record failed
+only because ``signoff/pending`` still listed them although they passed.
 
 ::
 
-    cluster  PASS  bench        15 of 15 items passed, 121 s
-             figures: bench_updates_per_cycle=8 bench_events_per_cycle=8.003
-                      bench_step_cycles=606.5 bench_cycles=3056
-    cluster  PASS  mutants      2 of 2 items passed, 1213 s
-    tile     PASS  mutants      2 of 2 items passed, 594 s
+    PASS   lock         2 of 2 items passed
+    PASS   size         2 of 2 items passed
+    PASS   placement    4 of 4 items passed
+    PASS   structure    7 of 7 items passed
+    PASS   design       14 of 14 items passed
+    PASS   grid         7 of 7 items passed
+    PASS   lvs          7 of 7 items passed
+    PASS   crossings    2 of 2 items passed
+    PASS   equiv        6 of 6 items passed
+    PASS   coverage     3 of 3 items passed
+    PASS   electrical   13 of 13 items passed
+    PASS   parasitics   3 of 3 items passed
+    PASS   slack        36 of 36 items passed
+    PASS   corners      11 of 11 items passed
+    PASS   rtl          7 of 7 items passed
+    PASS   bench        14 of 14 items passed
+    FAIL   power        3 of 4 items passed
+           fail pending/*: nothing fails under the pending row tile:power: remove the row
+    PASS   macros       15 of 15 items passed
+    PASS   exceptions   3 of 3 items passed
+    PASS   constrained  19 of 19 items passed
+    PASS   clocks       10 of 10 items passed
+    PASS   sdc          20 of 20 items passed
+    OPEN   ir           0 of 2 items passed
+           fail drop/VDD: 1.3201 % (at most 0.5), 9.24 mV at gen_lane[1].u_lane.u_table.u_macro
+           fail drop/VSS: 1.3206 % (at most 0.5), 9.24 mV at gen_lane[2].u_lane.u_table.u_macro
+    PASS   routing      6 of 6 items passed
+    OPEN   gatesim      0 of 22 items passed
+           fail synth/test=basic: fails from seed2, ones: ... unexpected spike 7724d860
+    OPEN   drc          3 of 4 items passed
+           fail rule/M4.S.2: 288 of 'Min. horizontal spacing between M4 : 40nm' at (59.66, 174.68)
+    PASS   mutants      2 of 2 items passed
+    FAIL   record       0 of 1 items passed
+           note: 16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tile (not signed off): 23 passed; failed: power, record; open: gatesim, ir, drc
 
-2 Early checks
-==============
+Figures of the same run:
 
-The early checks ran on the placed DEFs of the build of commit 24688e2.
+====================================== ==================
+Figure                                 Value
+====================================== ==================
+Setup slack, func, SS                  +13.6 ps
+Hold slack, func, FF                   +8.7 ps
+Clock latency, SS                      241.5 ps
+Clock skew (registers)                 18.8 ps
+Lines and branches covered             100% and 100%
+Mutants caught, all and control        96.7% and 80.0%
+Synthesized cells                      75,567
+Placed cells                           84,843
+Power, workload at TT                  151.0 mW (122.2 mW in macros)
+Static IR drop                         1.32%
+DRC markers beyond a stock block's     288
+====================================== ==================
+
+The timing of every path through a fakeram macro rests on its typical-only
+view, so the slack figures are estimates.
+
+2 Tile, netlist simulation again
+================================
+
+After the bench was mended (commit d2993ac), the netlist simulation alone was
+run again at the tile (``--only gatesim``). Every run passed, and only the
+pending row, still listed then, failed.
 
 ::
 
-    tile     PASS  exceptions   3 of 3 items passed
-             PASS  constrained  19 of 19 items passed
-             PASS  sdc          20 of 20 items passed
-             figures: timed_endpoints=59730 exceptions=2 excepted_endpoints=0
-    cluster  PASS  exceptions   3 of 3 items passed
-             PASS  constrained  19 of 19 items passed
-             PASS  sdc          21 of 21 items passed
-             figures: timed_endpoints=28642 exceptions=18 excepted_endpoints=352
+    FAIL  gatesim      22 of 23 items passed, 1752 s
+          fail pending/*: nothing fails under the pending row tile:gatesim: remove the row
 
-3 Timing of the routed levels
-=============================
+3 Cluster, whole run
+====================
 
-Slack, clocks and electrical ran on routed layouts. The tile is run E of
-runs/runs.rst, whose netlist equals that of commit 24688e2. The cluster is
-the build of commit 24688e2.
+The whole run at the cluster (``signoff run signoff/cluster.toml --record``)
+was made on the same build after the tile's, with the mended bench, and took
+97 minutes on six cores. Gatesim, power, LVS and record failed only on
+pending rows that were still listed although they passed.
 
 ::
 
-    tile     PASS  electrical   13 of 13 items passed
-             PASS  slack        36 of 36 items passed
-             PASS  clocks       10 of 10 items passed
-             figures: period_ns=0.833 setup_slack_ns=0.013089 hold_slack_ns=0.009144
-    cluster  FAIL  electrical   12 of 13 items passed
-                   fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
-             PASS  slack        36 of 36 items passed
+    PASS   lock         2 of 2 items passed
+    PASS   size         2 of 2 items passed
+    PASS   structure    7 of 7 items passed
+    PASS   design       14 of 14 items passed
+    PASS   crossings    8 of 8 items passed
+    PASS   equiv        6 of 6 items passed
+    PASS   placement    4 of 4 items passed
+    PASS   grid         7 of 7 items passed
+    PASS   bench        15 of 15 items passed
+    PASS   parasitics   3 of 3 items passed
+    PASS   electrical   13 of 13 items passed
+    PASS   slack        36 of 36 items passed
+    PASS   corners      11 of 11 items passed
+    PASS   rtl          6 of 6 items passed
+    PASS   coverage     5 of 5 items passed
+    PASS   macros       7 of 7 items passed
+    FAIL   lvs          7 of 8 items passed
+    PASS   constrained  19 of 19 items passed
+    PASS   clocks       16 of 16 items passed
+    PASS   exceptions   3 of 3 items passed
+    PASS   sdc          21 of 21 items passed
+    FAIL   power        4 of 5 items passed
+           note: each npe_tile counts with the 151 mW of its own run
+    FAIL   gatesim      22 of 23 items passed
+    OPEN   ir           0 of 2 items passed
+           fail drop/VDD: 6.5706 % (at most 2.5), 46 mV at u_tile_se (351.918, 112.12)
+           error drop/VSS: power.sources: ['M9', 456.25, 50.0] lies on no wire of VSS
+    PASS   routing      6 of 6 items passed
+    PASS   mutants      2 of 2 items passed
+    OPEN   drc          3 of 4 items passed
+           fail rule/M4.S.2: 912 of 'Min. horizontal spacing between M4 : 40nm' at (431.07, 448.24)
+    OPEN   levels       0 of 1 items passed
+           fail npe_tile: build/signoff/tile/report.json says FAIL
+    PASS   goals        2 of 2 items passed
+    FAIL   record       0 of 1 items passed
+    SIGNOFF FAIL cluster (not signed off): 23 passed; failed: gatesim, power, lvs, record; open: ir, drc, levels
 
-No whole sign-off run has been made at either level.
+With the feed points refreshed from the grid stage, the drop alone was run
+again (``--only ir``).
+
+::
+
+    OPEN  ir           0 of 2 items passed, 1156 s
+          fail drop/VDD: 6.5706 % (at most 2.5), 46 mV at u_tile_se (351.918, 112.12)
+          fail drop/VSS: 6.839 % (at most 2.5), 47.9 mV at u_tile_sw (98.01, 111.736)
+
+Figures of the cluster's whole run:
+
+====================================== ==================
+Figure                                 Value
+====================================== ==================
+Setup slack, func, SS                  +48.7 ps
+Hold slack, func, FF                   +7.0 ps
+Clock latency, SS                      419.2 ps
+Clock skew (spine registers)           32.6 ps
+Lines and branches covered             99.85% and 99.65%
+Mutants caught, all and control        96.7% and 90.0%
+Synthesized cells, spine               28,040
+Logic cells of all levels              329,112
+Power, workload at TT                  621.3 mW
+DRC markers beyond a stock block's     912
+====================================== ==================
