@@ -140,7 +140,7 @@ every result and is never committed.
 | `make tile-scan-sim`, `make cluster-scan-sim` | scan shift through every chain of the final netlists |
 | `make tile-four-state`, `make cluster-four-state` | control outputs known after reset, final netlists |
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
-| `make signoff` | both levels from a clean build, the sign-off command at each and every own check |
+| `make signoff` | both levels from a clean build, the sign-off command at each and every own check (not yet run end to end as one command; its parts were run one by one for the figures above) |
 
 Each layout stage saves a database and reruns only when the content of its
 inputs changes. The make include, the synthesis script and the notes on
@@ -161,10 +161,10 @@ versions and on which tool runs each step are in [tools/](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module a file, and `rtl/models/` with the macros' simulation models |
-| `model/`, `tb/` | the reference model and the cluster testbench |
+| `model/`, `tb/` | the reference model, the cluster testbench, and in `tb/scan/` the netlist benches for scan shift and reset |
 | `flow/` | constraints by mode and the layout stages of both levels |
 | `signoff/` | sign-off configuration of both levels, the locked limits and the pending list |
-| `scripts/` | the project's own checks, pictures and the GDS merge |
+| `scripts/` | the project's own checks, the CI script, pictures, the GDS merge and the netlist cell models |
 | `runs/` | the table of runs, run records and the layout pictures |
 | `doc/` | specification, interface, integration notes, verification plan, review table |
 | `tools/` | everything that names the tools |
