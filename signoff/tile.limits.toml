@@ -27,3 +27,9 @@ top_supply_layer = "M6"
 # Macro power for IR analysis
 [power]
 macro_mw = { fakeram_256x64 = 4.0, fakeram_256x128 = 6.0, fakeram7_64x28 = 1.0 }
+
+# Outline fixed at RTL freeze by 63% utilization of the frozen scan netlist (193.86 x 223.56 um)
+[[goal]]
+figure = "die_area_um2"
+min = 43300
+max = 43340
