@@ -35,6 +35,13 @@ Sizing parameter                   ``npe_pkg::LANES`` (4; 2 to 5 accepted)
 parameter override. Throughput scales with it. At ``LANES = 4`` every lane
 holds 256 neurons, a tile 1,024 and the cluster 4,096.
 
+``LANES`` is 4 in the product. Sixteen macros a tile give the cluster its 64
+macros, and four lanes a tile are needed for eight updates a cycle. The
+planned sizes at that setting are 124,000 cells for a tile and 56,000 for the
+spine, and synthesis may give at most 1.5 times the planned size. The first
+estimates of 62,000 and 28,000 cells were made before the lane logic was
+written out, and synthesis gives 75,567 and 28,040 cells at the RTL freeze.
+
 2 Data formats
 ==============
 
