@@ -96,6 +96,92 @@ puts $channel [join $unannotated \n]
 close $channel
 
 # ===============================================================
+# Port reference
+# ===============================================================
+
+proc region_of {name} {
+    set top [lindex [split $name /] 0]
+    expr {$top in $::tiles ? $top : "spine"}
+}
+
+# The spine's register nearest the mean of the midway clock arrivals at the spine's registers. Macros,
+# latches and dividers are no sinks.
+proc spine_reference {clock} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[region_of $name] ne "spine"} continue
+        set cell [$pin instance]
+        if {[string match fakeram* [get_property $cell ref_name]]} continue
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e20} continue
+        lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $arrivals]} {
+        error "flat_timing: no spine register is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+    set ranked [lmap entry $arrivals {list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry}]
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    list [lindex $nearest 1] [lindex $nearest 2] $mean
+}
+
+# Port delays as the timer holds them, one line each: {command clock reference port line}
+proc port_delays {file} {
+    write_sdc $file
+    set channel [open $file]
+    set form {^(set_\w+) .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+    set found {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_(?:input|output)_delay } $line] && ![regexp $form $line -> command clock pin port]} {
+            close $channel
+            error "flat_timing: port delay without a reference pin or in an unknown form: $line"
+        }
+        if {[info exists command]} {
+            lappend found [list $command $clock $pin $port $line]
+            unset command
+        }
+    }
+    close $channel
+    return $found
+}
+
+# The cluster alone sees the tiles as macros, so its port budgets count from a spine register. Flat, the
+# SDC picks among the tiles' registers as well and lands on a tile's SRAM clock pin, well ahead of the
+# spine's flops, so every port delay is set again against the spine's register. This follows the
+# parasitics, since sign-off picks the register with its wires annotated. Each delay is set without
+# -add_delay, so that it takes its own edge and bound off the delay of the old reference.
+set delays [port_delays $results/${stage}_ports_sdc.sdc]
+if {![llength $delays]} {
+    error "flat_timing: the SDC sets no port delay"
+}
+set references {}
+foreach delay $delays {
+    lassign $delay command clock pin port line
+    if {![dict exists $references $clock]} {
+        dict set references $clock [list $pin {*}[spine_reference $clock]]
+    }
+    set spine_pin [lindex [dict get $references $clock] 1]
+    eval [string map [list "-reference_pin \[get_pins \{$pin\}\]" "-reference_pin \[get_pins \{$spine_pin\}\]" \
+                          " -add_delay" ""] $line]
+}
+
+# Every port delay must now count from the spine's register of its clock, with none left over
+set moved [port_delays $results/${stage}_ports_sdc.sdc]
+if {[llength $moved] != [llength $delays]} {
+    error "flat_timing: [llength $delays] port delays before the new reference and [llength $moved] after"
+}
+foreach delay $moved {
+    lassign $delay command clock pin port
+    if {$pin ne [lindex [dict get $references $clock] 1]} {
+        error "flat_timing: $command on $port still counts from $pin"
+    }
+}
+file delete $results/${stage}_ports_sdc.sdc
+
+# ===============================================================
 # Slack
 # ===============================================================
 
@@ -107,11 +193,6 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
     > $results/${stage}_hold_paths.rpt
 
 # Worst slack by the level that holds the endpoint, the spine or one of the tiles
-proc region_of {name} {
-    set top [lindex [split $name /] 0]
-    expr {$top in $::tiles ? $top : "spine"}
-}
-
 set regions [concat spine $tiles]
 foreach region $regions {
     set worst($region,max) ""
@@ -130,28 +211,75 @@ foreach pin $endpoints {
     }
 }
 
-# Paths that start and end at registers, macros or clock gates. A port path is timed against the mean
-# clock arrival at every register, which flat are mostly the tiles' (the reference pin lands on a tile's
-# SRAM rather than on a spine flop as at the cluster alone). Port budgets are therefore judged at the
-# cluster, and here they are only listed.
-set internal_ends [concat [all_registers -data_pins] [get_pins -of_objects $clock_gates -filter "name == ENA"]]
-foreach side {max min} {
-    set internal($side) ""
-    foreach path [find_timing_paths -from [all_registers -clock_pins] -to $internal_ends -path_delay $side \
-                      -group_path_count 1] {
+# Worst slack of the paths that the options select, or empty where they select none
+proc worst_path {side args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -path_delay $side -group_path_count 1] {
         set slack [get_property $path slack]
-        if {$internal($side) eq "" || $slack < $internal($side)} {
-            set internal($side) $slack
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
         }
     }
-    if {$internal($side) eq ""} {
-        error "flat_timing: no path between registers for $side"
+    return $worst
+}
+
+# Paths between registers, macros and clock gates, and paths from or to a port
+set internal_ends [concat [all_registers -data_pins] [get_pins -of_objects $clock_gates -filter "name == ENA"]]
+foreach side {max min} {
+    set internal($side) [worst_path $side -from [all_registers -clock_pins] -to $internal_ends]
+    set inputs  [worst_path $side -from [all_inputs -no_clocks]]
+    set outputs [worst_path $side -to [all_outputs]]
+    set port_slacks [concat $inputs $outputs]
+    if {$internal($side) eq "" || ![llength $port_slacks]} {
+        error "flat_timing: no $side path between registers or from a port"
+    }
+    set ports($side) [tcl::mathfunc::min {*}$port_slacks]
+}
+foreach {side label} {max setup min hold} {
+    report_checks -path_delay $side -from [all_registers -clock_pins] -to $internal_ends -group_path_count 5 \
+        -format full_clock_expanded > $results/${stage}_${label}_internal_paths.rpt
+    report_checks -path_delay $side -from [all_inputs -no_clocks] -group_path_count 3 \
+        -format full_clock_expanded > $results/${stage}_${label}_input_paths.rpt
+    report_checks -path_delay $side -to [all_outputs] -group_path_count 3 \
+        -format full_clock_expanded > $results/${stage}_${label}_output_paths.rpt
+}
+
+# ===============================================================
+# Tile boundaries
+# ===============================================================
+
+# Paths through each tile's data pins, into the tile and out of it, to hold against the cluster's timing
+# through the tile's views
+set channel [open $results/${stage}_boundary.tsv w]
+puts $channel [join {tile direction setup_ps hold_ps} \t]
+set every {in {} out {}}
+foreach tile $tiles {
+    foreach {direction way} {in input out output} {
+        set pins {}
+        foreach pin [get_pins $tile/* -filter "direction == $way"] {
+            if {[get_full_name $pin] ne "$tile/clk"} {
+                lappend pins $pin
+            }
+        }
+        dict lappend every $direction {*}$pins
+        set row [list $tile $direction]
+        foreach side {max min} {
+            set slack [worst_path $side -through $pins]
+            if {$slack eq ""} {
+                error "flat_timing: no $side path through the ${way}s of $tile"
+            }
+            lappend row $slack
+        }
+        puts $channel [join $row \t]
     }
 }
-report_checks -path_delay max -from [all_registers -clock_pins] -to $internal_ends -group_path_count 5 \
-    -format full_clock_expanded > $results/${stage}_setup_internal_paths.rpt
-report_checks -path_delay min -from [all_registers -clock_pins] -to $internal_ends -group_path_count 5 \
-    -format full_clock_expanded > $results/${stage}_hold_internal_paths.rpt
+close $channel
+foreach {side label} {max setup min hold} {
+    foreach direction {in out} {
+        report_checks -path_delay $side -through [dict get $every $direction] -group_path_count 2 \
+            -format full_clock_expanded > $results/${stage}_${label}_${direction}_paths.rpt
+    }
+}
 
 # ===============================================================
 # Clock sinks
@@ -194,6 +322,15 @@ puts $summary [format "%-28s %10.1f ps" hold_wns  [worst_slack -min]]
 puts $summary [format "%-28s %10.1f ps" hold_tns  [total_negative_slack -min]]
 puts $summary [format "%-28s %10.1f ps" setup_wns_internal $internal(max)]
 puts $summary [format "%-28s %10.1f ps" hold_wns_internal  $internal(min)]
+puts $summary [format "%-28s %10.1f ps" setup_wns_ports $ports(max)]
+puts $summary [format "%-28s %10.1f ps" hold_wns_ports  $ports(min)]
+dict for {clock reference} $references {
+    lassign $reference sdc_pin pin arrival mean
+    puts $summary [format "%-28s %s" port_reference_sdc_$clock $sdc_pin]
+    puts $summary [format "%-28s %s" port_reference_$clock $pin]
+    puts $summary [format "%-28s %10.1f ps" port_reference_${clock}_arrival $arrival]
+    puts $summary [format "%-28s %10.1f ps" port_reference_${clock}_mean $mean]
+}
 foreach region $regions {
     foreach {side label} {max setup min hold} {
         if {$worst($region,$side) eq ""} {
