@@ -8,6 +8,7 @@
 
 FLAT_DIR      ?= $(BUILD)/flat
 FLAT_CASE_DIR ?= $(BUILD)/flat-case
+PORT_LIMITS   := tests/cases/flat_tight_ports.toml
 FLAT_CORNERS  := ss ff
 BUDGET_SHEET  ?= runs/clock_budget.rst
 
@@ -16,6 +17,9 @@ FLAT_CHECK    := python3 scripts/check_flat.py
 FLAT_INPUTS    = $(FLAT_TCL) flow/common/views.tcl flow/constraints/cluster_func.sdc \
                  $(TILE_DIR)/final.v $(CLUSTER_DIR)/final.v
 FLAT_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner)_summary.txt)
+
+BOUNDARY_TCL  := flow/common/boundary_timing.tcl
+VIEW_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/abstract_$(corner)_boundary.tsv)
 
 flat_upper     = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
@@ -44,11 +48,18 @@ $(FLAT_CASE_DIR)/flat_ff_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_ff.spef $
 	python3 tests/cases/flat_late_branch.py $(CLUSTER_DIR)/final_ff.spef $(@D)/late_branch_ff.spef
 	$(call flat_session,ff,$(@D),CLUSTER_SPEF=$(@D)/late_branch_ff.spef)
 
+# The cluster alone at one corner, each tile by its Liberty view, for the tile boundaries
+$(FLAT_DIR)/abstract_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl flow/constraints/cluster_func.sdc \
+                                     $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(TILE_DIR)/npe_tile_%.lib
+	mkdir -p $(@D) && CORNER=$(call flat_upper,$*) RESULTS=$(@D) TILE_DIR=$(TILE_DIR) CLUSTER_DIR=$(CLUSTER_DIR) \
+	    $(PNR) -exit $(BOUNDARY_TCL) > $(@D)/abstract_$*.log 2>&1 || { tail -n 20 $(@D)/abstract_$*.log; exit 1; }
+
 # ===============================================================
 # Checks
 # ===============================================================
 
-.PHONY: flat-timing check-clocks clock-budget flat-timing-case check-clocks-case clock-budget-case timing-cases
+.PHONY: flat-timing check-clocks clock-budget boundary-timing flat-timing-case check-clocks-case clock-budget-case \
+        timing-cases
 
 flat-timing: $(FLAT_RESULTS)
 	$(FLAT_CHECK) slack $(FLAT_DIR) --levels $(TILE_DIR) $(CLUSTER_DIR)
@@ -62,13 +73,26 @@ check-clocks: $(FLAT_RESULTS)
 clock-budget: $(FLAT_RESULTS)
 	$(FLAT_CHECK) budget $(FLAT_DIR) --out $(BUDGET_SHEET)
 
+# Worst slack across each tile's boundary through the tile's views against the flat run; a listing
+boundary-timing: $(FLAT_RESULTS) $(VIEW_RESULTS)
+	$(FLAT_CHECK) boundary $(FLAT_DIR)
+
 # ===============================================================
 # Failing cases
 # ===============================================================
 
-# The late branch to u_tile_se: spine-to-tile paths must miss hold
-flat-timing-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt
+# The late branch to u_tile_se: spine-to-tile paths must miss hold. Port paths must miss a margin above
+# their measured slack, with register paths inside theirs, and ports that count from the register the
+# constraints alone pick, a tile's, must fail.
+flat-timing-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_RESULTS)
 	$(call expect_failure,slack,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff,FAIL ff: hold WNS)
+	$(call expect_failure,slack_ports,$(FLAT_CHECK) slack $(FLAT_DIR) --limits $(PORT_LIMITS),FAIL ff: hold WNS of port paths)
+	! grep -q 'WNS of register paths' $(FLAT_CASE_DIR)/slack_ports.out
+	mkdir -p $(FLAT_CASE_DIR)/tile_reference
+	cp $(FLAT_DIR)/flat_ss_setup_ends.rpt $(FLAT_DIR)/flat_ss_hold_ends.rpt $(FLAT_CASE_DIR)/tile_reference/
+	awk '$$1 == "port_reference_sdc_clk" { pin = $$2 } $$1 == "port_reference_clk" { $$2 = pin } { print }' \
+	    $(FLAT_DIR)/flat_ss_summary.txt > $(FLAT_CASE_DIR)/tile_reference/flat_ss_summary.txt
+	$(call expect_failure,reference,$(FLAT_CHECK) slack $(FLAT_CASE_DIR)/tile_reference --corners ss,FAIL ss: port budgets count from u_tile_)
 
 # The late branch must break the hierarchy's skew, and an insertion limit below the measured
 # figure must fail
