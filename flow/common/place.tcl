@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------
-# place.tcl : tile placement with design and timing repair
+# place.tcl : placement with design and timing repair
 # ---------------------------------------------------------------
 
-source [file dirname [info script]]/settings.tcl
+source flow/$::env(LEVEL)/settings.tcl
 
 load_stage 5_scan_stitch
 
