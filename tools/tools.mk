@@ -107,7 +107,7 @@ STAGES := 1_floorplan:synth:flow/LEVEL/floorplan.tcl: \
           3_scan_swap:2_pdn:flow/common/scan_swap.tcl: \
           4_global_place:3_scan_swap:flow/LEVEL/global_place.tcl: \
           5_scan_stitch:4_global_place:flow/common/scan_stitch.tcl: \
-          6_place:5_scan_stitch:flow/LEVEL/place.tcl:flow/common/place_reports.tcl \
+          6_place:5_scan_stitch:flow/common/place.tcl:flow/common/place_reports.tcl \
           7_cts:6_place:flow/LEVEL/cts.tcl:$(REPORT_TCL) \
           8_global_route:7_cts:flow/common/global_route.tcl:$(REPORT_TCL) \
           9_route:8_global_route:flow/common/route.tcl:$(REPORT_TCL) \
@@ -141,10 +141,14 @@ $(TILE_VIEWS) &: $(TILE_DIR)/views.stamp | $(TILE_DIR)/$(ABSTRACT_SOURCE).odb
 $(BUILD)/%/parasitics.stamp: $(BUILD)/%/final.stamp flow/common/parasitics.tcl $(STAGE_REPORTS) FORCE
 	$(stamp)
 
-$(BUILD)/%/final_ss.spef $(BUILD)/%/final_tt.spef $(BUILD)/%/final_ff.spef &: $(BUILD)/%/parasitics.stamp | $(BUILD)/%/final.odb
-	CORNER=SS $(call pnr,$*,flow/common/parasitics.tcl,parasitics_ss)
-	CORNER=TT $(call pnr,$*,flow/common/parasitics.tcl,parasitics_tt)
-	CORNER=FF $(call pnr,$*,flow/common/parasitics.tcl,parasitics_ff)
+# Explicit rules by level: as a pattern rule, the group reran on every make though its stamp had not changed
+define parasitics_rule
+$(BUILD)/$(1)/final_ss.spef $(BUILD)/$(1)/final_tt.spef $(BUILD)/$(1)/final_ff.spef &: $(BUILD)/$(1)/parasitics.stamp | $(BUILD)/$(1)/final.odb
+	CORNER=SS $$(call pnr,$(1),flow/common/parasitics.tcl,parasitics_ss)
+	CORNER=TT $$(call pnr,$(1),flow/common/parasitics.tcl,parasitics_tt)
+	CORNER=FF $$(call pnr,$(1),flow/common/parasitics.tcl,parasitics_ff)
+endef
+$(foreach level,tile cluster,$(eval $(call parasitics_rule,$(level))))
 
 # GDS: the final DEF with the kit's cell layouts, and the tile's own GDS in the cluster's
 $(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp scripts/merge_gds.py FORCE
@@ -163,10 +167,13 @@ $(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/gds.stamp | $(CLUSTER_DIR)/final.odb
 $(BUILD)/%/picture.stamp: $(BUILD)/%/final.stamp scripts/layout_picture.tcl FORCE
 	$(stamp)
 
-$(BUILD)/%/final.png: $(BUILD)/%/picture.stamp | $(BUILD)/%/final.odb
-	LEVEL=$* RESULTS=$(BUILD)/$* TILE_VIEWS=$(TILE_DIR) QT_QPA_PLATFORM=offscreen \
-	    $(VIEWER) -exit scripts/layout_picture.tcl > $(BUILD)/$*/picture.log 2>&1
-	cp $@ runs/$*.png
+define picture_rule
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/picture.stamp | $(BUILD)/$(1)/final.odb
+	LEVEL=$(1) RESULTS=$(BUILD)/$(1) TILE_VIEWS=$(TILE_DIR) QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -exit scripts/layout_picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
+	cp $$@ runs/$(1).png
+endef
+$(foreach level,tile cluster,$(eval $(call picture_rule,$(level))))
 
 # Stamps made by pattern rules would count as intermediate files, and their deletion would rerun
 # what depends on them
