@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/timing.mk
 include tools/sim.mk
+include tools/handoff.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
