@@ -2,52 +2,266 @@
 Darmstadtium-NPE integration notes
 ==================================
 
-1 Placement in the chip
-=======================
+1 Block
+=======
 
-The cluster is a hard macro of about 400 x 455 um. Ingress and egress pins
-sit on the south edge, to face the adjacent router, with ``clk`` at the
-south center. APB, ``pclk``, ``presetn``, the step barrier and scan sit on
-the north edge. Signals use M1 to M7. VDD and VSS are carried on M8 and M9
-and are fed from the bump array, taken as a 16 um bump for each rail every
-50 um in both directions. A 30 x 40 um keep-out in the north half of the
-spine is left free on M1 to M7 for the cluster's thermal sensor and process
-monitor.
+``npe_cluster`` is a hard macro of 449.928 x 459.540 um that the chip places 16 times. It contains
+four instances of the hardened tile ``npe_tile`` (193.86 x 223.56 um) around a vertical spine. The
+cluster routes signals on M1 to M7 and carries VDD and VSS on M8 and M9. The figures of these notes
+come from the layouts in ``build/`` that the README's status names, unless a row names another
+source.
 
-2 Clocks and resets
-===================
+The design is **not signed off**. Section 8 lists what is open and what was not checked.
 
-``clk`` and ``pclk`` are asynchronous. ``rst_n`` and ``presetn`` are
-asynchronous, active low, and synchronized inside the cluster, so each must
-stay low for at least four cycles of its clock with the clock running.
-After ``rst_n`` rises the cluster clears its rings for 256 cycles and then
-raises ``ingress_ready``. Scan shift runs both clocks at 100 MHz with
-``scan_en`` high.
+2 Hand-off views
+================
 
-3 Chip rules
+``make handoff`` builds both levels and writes one folder a level, ``build/handoff/tile`` and
+``build/handoff/cluster``. Each folder holds ``manifest.txt``, which lists every file with its sha256
+and its size in bytes. The rules are in ``tools/handoff.mk``. The views are the following.
+
+============================== ======= ========== ==================================================
+File                           Level   Corner,    Use
+                                       mode
+============================== ======= ========== ==================================================
+``npe_tile.gds``               tile    any        layout, with the fakerams as empty cells that the
+                                                  integrator fills with the memory layouts
+``npe_cluster.gds``            cluster any        layout, with the tile's GDS inside
+``npe_tile.v``,                both    any        netlist without fillers, taps or supplies, for
+``npe_cluster.v``                                 simulation and timing
+``npe_tile_physical.v``,       both    any        netlist with fillers, taps and supply pins, for
+``npe_cluster_physical.v``                        LVS; the flow places no decap cells
+``npe_tile_CORNER.spef``,      both    SS, TT, FF parasitics of the routed layout, one extraction
+``npe_cluster_CORNER.spef``                       a corner
+``npe_tile_func.sdc``,         both    func,      constraints of each mode as the flow reads them
+``npe_tile_shift.sdc`` and the         shift
+cluster's
+``npe_tile_func_resolved.sdc`` both    func       functional constraints as the final stage wrote
+and the cluster's                                 them, plain SDC with every budget resolved
+``npe_tile.lef``               tile    any        abstract of the tile, for the cluster's placement
+``npe_tile_CORNER.lib``        tile    SS, TT, FF timing view of the tile, each corner written in
+                                                  a session of its own
+``clock_budget.rst``           both    SS, FF     the clock budget sheet (section 5)
+============================== ======= ========== ==================================================
+
+The mode files are Tcl for the project's timer. They set the fakeram derates only when the fakeram
+Liberty is loaded, and they take the mean clock arrival at the registers from a helper of the
+installed sign-off command. A timer without that helper reads the resolved functional file, in
+which each budget names its reference register pin.
+
+3 Placement, pins and power
+===========================
+
+3.1 Pins
+--------
+
+All signal pins sit within the spine's span on the north and south edges, on the vertical layers
+M5 and M7. The table gives the pins of ``build/cluster/final.def`` by edge.
+
+======= ============================================== ======= ========== ==================
+Edge    Ports                                          Pins    Layers     Span (um)
+======= ============================================== ======= ========== ==================
+south   ``clk``                                        1       M5         x = 224.988
+south   ``ingress_*``, ``egress_*``, ``rst_n``         335     M5, M7     213.6 to 250.1
+north   ``apb_*``, ``pclk``, ``presetn``, ``step_*``,  126     M5, M7     196.0 to 254.0
+        ``scan_*``
+======= ============================================== ======= ========== ==================
+
+Ingress and egress face the adjacent router. Inside the cluster, every tile pin is on M4 on the
+tile's spine edge, with the tile's ``clk`` at its middle (y = 111.804 um in the tile).
+
+3.2 Keep-out
+------------
+
+A keep-out of 30 x 40 um is left free for the cluster's thermal sensor and process monitor. It
+spans x = 201.96 to 231.96 um and y = 324.66 to 364.66 um (the floorplan log of the build), that is
+8 um west of the spine's centre line at 75% of the die height. It blocks placement and every layer
+from M1 to M7 (``flow/cluster/settings.tcl``), and the rows stop 1.08 um short of it, so that no tap
+or filler lands inside. M8 and M9 cross it with the power mesh. The sensor and monitor are not part
+of this block and are placed by the chip.
+
+3.3 Power
+---------
+
+The mesh is drawn on M8 and M9 with 2 um straps, each rail every 6.25 um, and it assumes the chip's
+bump array gives each rail a 16 um bump every 50 um in both directions. VDD bumps sit on the 25 um
+lines and VSS bumps are offset by half a pitch (``flow/cluster/settings.tcl``). The IR analysis
+feeds the M9 straps that cross each pad, 81 feed points on VDD and 144 on VSS (``signoff/cluster.toml``,
+table ``[power]``, written by the power-grid stage). A chip whose bumps differ from this pattern
+invalidates the cluster's IR figures.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The
+spine takes 2.5% and the tile 0.5% (``signoff/cluster.limits.toml`` and
+``signoff/tile.limits.toml``, key ``ir_drop_pct``). The chip grid above the bumps is outside that
+budget.
+
+4 Timing at the ports
+=====================
+
+4.1 Clocks
+----------
+
+``clk`` runs at 833 ps (1.2 GHz at SS) and ``pclk`` at 5 ns, asynchronous to each other. Both carry
+25 ps of setup and 8 ps of hold uncertainty, and every cell and net has a 5% derate, early and late.
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF (``flow/constraints/cluster_func.sdc``).
+
+4.2 Port budgets
+----------------
+
+Every budget counts from the mean clock arrival at the cluster's registers of the port's clock, and
+the minimum delay of every port is 0. The budgets of mode ``func`` are the following
+(``flow/constraints/cluster_func.sdc``, scan rows from ``signoff/cluster.toml``).
+
+===================================================== ===== ========== ==================
+Ports                                                 Clock Dir        Budget (ps)
+===================================================== ===== ========== ==================
+``ingress_valid``, ``ingress_keep``, ``ingress_data`` clk   in         333
+``ingress_ready``                                     clk   out        333
+``egress_valid``, ``egress_keep``, ``egress_data``    clk   out        375
+``egress_ready``                                      clk   in         375
+``step_req``                                          clk   in         458
+``step_ack``                                          clk   out        458
+``apb_*`` inputs                                      pclk  in         2,500
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``       pclk  out        2,500
+``scan_in[16:0]``, ``scan_out[16:0]``                 clk   in, out    83
+``scan_in[17]``, ``scan_out[17]``                     pclk  in, out    2,500
+===================================================== ===== ========== ==================
+
+In mode ``shift`` both clocks run at 10 ns, ``scan_en`` is held at 1, the chains get 3,000 ps and
+every other port keeps its functional budget. ``rst_n`` and ``presetn`` are bounded to 833 ps from
+the pin to their synchronizers, without a hold check.
+
+4.3 Clock insertion at the ``clk`` pin
+--------------------------------------
+
+Because the budgets count from the mean arrival at the registers, the chip's tree must clock the
+router's registers that face a cluster as late, from that cluster's ``clk`` pin, as the cluster's
+own registers, or take the difference out of the budgets above. The table gives the figures that
+the chip's tree has to meet. Times are late arrivals from the clock edge at the input of the pin's
+driving cell.
+
+=================================================== ========= ========= =========================================
+Figure                                              SS (ps)   FF (ps)   Source
+=================================================== ========= ========= =========================================
+Mean arrival at the spine's ``clk`` registers       443.8     262.8     ``reports/final_ss_clock.rpt``, ``_ff``
+Latest sink from the ``clk`` pin (limit 650)        476.4     298.8     ``runs/clock_budget.rst``
+Skew across the hierarchy (limit 120)               75.1      67.2      ``runs/clock_budget.rst``
+=================================================== ========= ========= =========================================
+
+The insertion per branch, the tiles' insertion to flops and to SRAM clock pins, and the tiles' own
+port budgets are in the clock budget sheet, which names the layouts that it was measured on.
+
+5 Clock budget sheet
+====================
+
+The sheet (``clock_budget.rst`` in each hand-off folder, committed as ``runs/clock_budget.rst``) is
+generated by ``make clock-budget`` and by ``make handoff`` from the flat timing of the cluster with
+its four tiles at SS and FF. It gives, at each corner, every tile instance's insertion to its flops
+and SRAM clock pins from its ``clk`` pin, the lead of the SRAM pins over the flops and the spread,
+then the arrival at each branch and the earliest and latest sink from the cluster's pin, and the
+three clock limits with their result. It closes with the port budgets of both levels as their final
+stages wrote them. Each layout is named by the content stamp of its final stage.
+
+6 Resets
+========
+
+Both resets are active low and asynchronous at the pins. Each is synchronized inside the cluster,
+so each must stay low for at least four cycles of its clock with that clock running. The table gives
+what each reset does alone (the specification, section 7).
+
+=========== ================================= ================================================
+Reset       Synchronized into                 Effect alone
+=========== ================================= ================================================
+``rst_n``   ``clk``, two flops (u_rst_sync)   clears the ``clk`` domain: step number, ``CTRL``,
+                                              ``DROPS``, queues, barrier and tile registers.
+                                              The rings are then cleared for 256 cycles. State
+                                              banks and tables keep their contents.
+``presetn`` ``pclk`` (u_prst_sync) and        clears the ``pclk`` side and the ``clk`` side of
+            ``clk`` (u_prst_clk_sync)         the APB handshake; configuration and the running
+                                              step are untouched
+=========== ================================= ================================================
+
+During a core reset and until every tile has cleared its rings, ``ingress_ready``, ``step_ack`` and
+``egress_valid`` are low, and APB accesses to ``clk`` registers end at once with ``apb_pslverr``.
+From the fourth rising edge of ``pclk`` after ``presetn`` falls until it rises, ``apb_pready`` is
+low. A tile access in flight at an APB reset is abandoned and its late response discarded.
+
+7 Chip rules
 ============
 
-The event carries no step number, so the sequencer and the router keep
-these rules for every cluster.
+The synaptic event carries no step number, so the sequencer and the router must keep these rules
+for every cluster (the specification, section 5.3).
 
-1. Every event of the step-s spikes is accepted by its cluster by the third
-   rising edge of ``clk`` after the one at which the cluster samples
-   ``step_req`` high for step s + 1. A sequencer that raises ``step_req``
-   only after all of them have been accepted keeps this rule with margin.
-2. No event of a step-(s + 1) spike is presented before the fourth rising
-   edge of ``clk`` after the one at which the cluster samples ``step_req``
-   high for step s + 1.
-3. After a core reset of a cluster the sequencer abandons the step in
-   progress there, drops that cluster's ``step_req`` and keeps it low until
-   software has loaded the cluster and set ``CTRL.RUN``.
-4. Software loads tables, parameters and state only while ``STATUS.BUSY``
-   is clear, and sets ``CTRL.RUN`` after loading.
+1. Every event of the step-s spikes is accepted by its cluster by the third rising edge of ``clk``
+   after the one at which that cluster samples ``step_req`` high for step s + 1. A sequencer that
+   raises ``step_req`` only after all of them have been accepted keeps this rule with margin.
+2. No event of a step-(s + 1) spike is presented to a cluster before the fourth rising edge of
+   ``clk`` after the one at which that cluster samples its ``step_req`` for step s + 1 high.
+3. After a core reset of a cluster, the sequencer abandons the step in progress there, drops that
+   cluster's ``step_req`` and keeps it low until software has loaded the cluster and set
+   ``CTRL.RUN``.
 
-4 Loading sequence
-==================
+After reset, software waits for ``STATUS.CLEARING`` to clear, loads the tables with broadcast window
+writes to ``0x2400 + j``, the population parameters with broadcast writes, and the state banks with
+the fill command followed by individual state writes. It loads tables, parameters and state only
+while ``STATUS.BUSY`` is clear. It then writes ``CTRL`` with RUN and the cluster ID, and loads
+``STEP`` if the first step is not 1.
 
-After reset, software waits for ``STATUS.CLEARING`` to clear, loads the
-tables with broadcast window writes to ``0x2400 + j``, the population
-parameters with broadcast writes, and the state banks with the fill command
-followed by individual state writes. It then writes ``CTRL`` with RUN and
-the cluster ID, and loads ``STEP`` if the first step is not 1.
+8 Open items and unchecked views
+================================
+
+The kit gives the fakerams a typical timing view only. The flow derates the macros by 10% early and
+late, but every path through a fakeram, every tile timing view and every figure of the clock budget
+sheet that involves an SRAM clock pin rests on that view, so those figures are estimates. The
+fakerams have no layout in the kit, so the GDS leaves them as empty cells.
+
+The following items are open, each with its figure in the README and in ``signoff/pending``.
+
+- Static IR drop: 1.32% in the tile against 0.5%, and 6.57% (VDD) and 6.84% (VSS) in the spine
+  against 2.5%, so the sums per rail (7.89% and 8.16%) exceed 3%.
+- Kit DRC: 288 M4.S.2 markers at the tile's fakeram pins. The cluster's 912 markers are the same
+  ones inside its four tiles.
+- Netlist simulation of the tile: the whole sign-off run failed before the bench was mended, and it
+  has not been repeated.
+- Four endpoints that the timer lists as unconstrained at the cluster (``apb_penable`` and the first
+  stages of the three reset synchronizers).
+
+The following were not checked for the hand-off views.
+
+- The sign-off DRC and LVS figures were taken on a GDS that drew the fakerams from their LEF. The
+  hand-off GDS leaves them empty and has not been through a whole sign-off run.
+- The netlists with physical cells have not themselves been compared by LVS.
+
+9 Accuracy of the tile views
+============================
+
+The cluster times itself with each tile as its timing view (``npe_tile_CORNER.lib``) and its
+abstract, while the flat timing reads both netlists and the SPEF of each tile copy. The table sets
+the worst slack of the paths across each tile's boundary in the two against each other, setup at SS
+and hold at FF. A path into the tile passes one of the tile's data inputs and a path out of it one of
+its outputs. The figures come from the layouts in ``build/`` of commit 55daba2, whose flow is that of
+the current one, and are listed by ``make boundary-timing``. Both timings count the port budgets from
+the same spine register, picked with the wires annotated. The difference is the view's slack minus the
+flat slack, so a positive difference is slack that the view promises and the flat timing does not
+find.
+
+========= =============== ======== ======== ========== ======== ======== ==========
+Tile      Direction       Setup SS Setup SS Difference Hold FF  Hold FF  Difference
+                          view     flat                view     flat
+========= =============== ======== ======== ========== ======== ======== ==========
+u_tile_sw into the tile   141.4    140.8    +0.7       53.6     53.5     +0.0
+u_tile_sw out of the tile 162.0    163.0    -1.0       43.1     42.9     +0.2
+u_tile_se into the tile   214.5    212.2    +2.3       50.1     52.8     -2.6
+u_tile_se out of the tile 151.4    154.6    -3.1       45.5     43.2     +2.3
+u_tile_nw into the tile   191.0    188.9    +2.1       45.0     46.2     -1.3
+u_tile_nw out of the tile 138.1    141.0    -2.9       48.9     47.6     +1.3
+u_tile_ne into the tile   174.5    173.0    +1.5       27.6     28.1     -0.6
+u_tile_ne out of the tile 140.6    142.8    -2.1       52.6     52.2     +0.4
+========= =============== ======== ======== ========== ======== ======== ==========
+
+All times are in ps. No difference exceeds 3.1 ps, well inside the 8 ps of hold uncertainty. An
+integrator can therefore take the views' slack at a tile boundary as correct to within about 3 ps at
+these two corners. The views are optimistic by up to 2.3 ps for setup into a tile and for hold out of
+it. The worst paths of the table start and end at flops, and several start at the ``scan_in`` ports.
+Only the worst path of each row was compared, the TT view and hold at SS were not, and the tiles'
+inner timing still rests on the typical-only fakeram view (section 8).
