@@ -53,6 +53,7 @@
       "+test=late_events",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=apb_protocol",
       "+test=backpressure",
       "+test=hazards",
       "+test=uneven_beats",

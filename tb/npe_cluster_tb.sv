@@ -326,15 +326,41 @@ module npe_cluster_tb;
   int unsigned apb_completions  = 0;
   int unsigned apb_aborts       = 0;
   int unsigned apb_wait_edges   = 0;
+  int unsigned apb_last_waits   = 0;
+  int unsigned apb_setups       = 0;
+  int unsigned apb_joined       = 0;
+  bit          apb_known        = 0;
+  bit          apb_ended_q      = 0;
   event        apb_done;
   logic [31:0] apb_rdata_q      = '0;
   logic        apb_error_q      = 1'b0;
 
   always @(posedge pclk) begin : apb_monitor
+    bit ended;
+    ended = 0;
     if (presetn !== 1'b1) preset_low_edges++;
     else                  preset_low_edges = 0;
     // two synchronizer edges and the register's own edge before pready must be low
     if (preset_low_edges > 3 && apb_pready !== 1'b0) fail("apb_pready not low during APB reset");
+    if (preset_low_edges > 3) apb_known = 1;
+
+    // Completions are judged only once an APB reset of the full length has reached the slave, and
+    // not while presetn is low, since pready may stay high for three edges after it falls.
+    if (apb_known && presetn === 1'b1) begin
+      if ($isunknown(apb_pready))
+        fail("apb_pready unknown");
+      else if (apb_pready === 1'b1 && apb_psel === 1'b1 && apb_penable !== 1'b1)
+        fail($sformatf("apb_pready in the setup phase of an access to %h", apb_paddr));
+      else if (apb_pready === 1'b1 && apb_psel !== 1'b1)
+        fail("apb_pready while apb_psel is low");
+    end
+
+    // setup phases, and those that follow a completion with psel held high
+    if (apb_psel === 1'b1 && apb_penable !== 1'b1) begin
+      apb_setups++;
+      if (apb_ended_q) apb_joined++;
+    end
+
     if (apb_psel === 1'b1 && apb_penable === 1'b1) begin
       if (presetn !== 1'b1) begin
         apb_aborts++;
@@ -343,7 +369,9 @@ module npe_cluster_tb;
         apb_rdata_q = apb_prdata;
         apb_error_q = apb_pslverr;
         apb_completions++;
+        apb_last_waits = apb_wait_edges;
         apb_wait_edges = 0;
+        ended          = 1;
         -> apb_done;
       end else begin
         apb_wait_edges++;
@@ -354,6 +382,7 @@ module npe_cluster_tb;
         end
       end
     end
+    apb_ended_q = ended;
   end
 
   // ------------------------------------------------------------
@@ -703,6 +732,7 @@ module npe_cluster_tb;
     rst_n   = 1'b0;
     presetn = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
+    while (preset_low_edges < 4) @(posedge clk);
     @(negedge clk);
     presetn = 1'b1;
     rst_n   = 1'b1;
@@ -1190,6 +1220,81 @@ module npe_cluster_tb;
   // ============================================================
   // Run core_reset
   // ============================================================
+  // Ring fields of every event of a beat, read through the window
+  task automatic beat_rings_check(logic [7:0] keep, logic [255:0] data);
+    logic [31:0] value;
+    for (int k = 0; k < 8; k++) begin
+      if (!keep[k]) continue;
+      value = data[32*k +: 32];
+      ring_check(int'(value[EV_TILE_LSB +: 2]), int'(value[EV_NEURON_LSB +: 10]),
+                 int'(value[EV_RECEPTOR_BIT]),
+                 (int'(model.step) + int'(value[EV_DELAY_LSB +: 3])) % SLOTS);
+    end
+  endtask
+
+  // Core resets with the ingress busy. The first holds a stream beat across the reset, and the
+  // second is released in the cycle in which a new beat is first presented. Each beat must wait
+  // for the clearing and then land once.
+  task automatic core_reset_first_beats();
+    logic [31:0]  events [$];
+    logic [255:0] held_data;
+    logic [7:0]   held_keep;
+    int unsigned  release_edge;
+    int unsigned  held_wait;
+
+    traffic_on = 1;
+    fork
+      router_stream(10);
+    join_none
+    repeat (200) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_SETTLE) @(posedge clk);
+    traffic_on = 0;
+    repeat (RESET_CYCLES - RESET_SETTLE) @(posedge clk);
+    @(negedge clk);
+    rst_n        = 1'b1;
+    release_edge = cycle + 1;
+    held_data    = ingress_data;
+    held_keep    = ingress_keep;
+    if (ingress_valid !== 1'b1) fail("no beat held across the core reset");
+    @(beat_taken);
+    held_wait = cycle - release_edge;
+    if (held_wait < CLEAR_CYCLES)
+      fail($sformatf("beat held across the core reset taken %0d cycles after it", held_wait));
+    repeat (16) @(posedge clk);
+    beat_rings_check(held_keep, held_data);
+
+    for (int tile = 0; tile < TILES; tile++) begin
+      events.push_back(make_event(tile, (70 + tile) * LANES + tile, 0, 1 + tile,
+                                  16'(16'h0101 * (tile + 1))));
+      events.push_back(make_event(tile, (90 + tile) * LANES + 3 - tile, 1, 7 - tile,
+                                  16'(16'h0202 * (tile + 1))));
+    end
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    fork
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      send_events(events);
+    join
+    if (beat_wait < CLEAR_CYCLES)
+      fail($sformatf("beat presented in the first cycle after the core reset taken after %0d cycles",
+                     beat_wait));
+    $display("core_reset: held beat taken %0d cycles and new beat %0d cycles after the reset",
+             held_wait, beat_wait);
+    repeat (16) @(posedge clk);
+    for (int tile = 0; tile < TILES; tile++) begin
+      ring_word_check(tile, (70 + tile) * LANES + tile, 0, (int'(model.step) + 1 + tile) % SLOTS);
+      ring_word_check(tile, (90 + tile) * LANES + 3 - tile, 1,
+                      (int'(model.step) + 7 - tile) % SLOTS);
+    end
+    spine_check();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] data, first_data;
     logic        error, first_error;
@@ -1322,11 +1427,87 @@ module npe_cluster_tb;
       wait_core_ready();
     end
     spine_check();
+    core_reset_first_beats();
   endtask
 
   // ============================================================
   // Run apb_reset
   // ============================================================
+  // APB resets in a back-to-back stream of table writes, with the ingress busy. presetn falls
+  // 1.9 ns later each time from the setup of the second write, and rises in the cycle in which
+  // the next write is set up. The write cut by the reset lands once or not at all, as WIN_ADDR
+  // tells, and the next one lands exactly once.
+  task automatic apb_reset_first_writes();
+    logic [31:0] data, address, window, value, cut_value;
+    logic        error;
+    bit          aborted, cut;
+    int          completed, landed;
+    logic [15:0] entry;
+
+    traffic_on = 1;
+    fork
+      router_stream(0);
+    join_none
+    for (int offset = 0; offset < 6; offset++) begin
+      entry = TREG_TABLE + 16'(16'h40 * (offset % LANES) + 8 * offset);
+      window_point(offset % TILES, 0, entry);
+      window    = model.win_addr;
+      completed = 0;
+      cut       = 0;
+      fork
+        begin
+          for (int k = 0; k < 4; k++) begin
+            value = 32'h0A00_0000 + 32'(16 * offset + k);
+            apb_access(1, REG_WIN_DATA, value, data, error, aborted);
+            if (aborted) begin
+              cut       = 1;
+              cut_value = value;
+              break;
+            end
+            check_outcome("window write before the APB reset",
+                          model.apb_write(REG_WIN_DATA, value, 0, tile_busy), error);
+            completed++;
+          end
+        end
+        begin
+          repeat (2) @(negedge apb_penable);
+          #(1.9 * offset);
+          presetn = 1'b0;
+        end
+      join
+      if (!cut) fail($sformatf("APB reset %0d met no write", offset));
+
+      repeat (4) @(posedge pclk);
+      value = 32'h0B00_0000 + 32'(offset);
+      fork
+        begin
+          @(negedge pclk);
+          presetn = 1'b1;
+        end
+        apb_access(1, REG_WIN_DATA, value, data, error, aborted);
+      join
+      if (aborted || error !== 1'b0)
+        fail($sformatf("first write after APB reset %0d failed", offset));
+      apb_access(0, REG_WIN_ADDR, 32'h0, address, error, aborted);
+      landed = int'(address[15:0]) - int'(window[15:0]) - completed - 1;
+      if (address[31:16] !== window[31:16] || landed < 0 || landed > 1) begin
+        fail($sformatf("WIN_ADDR %h after APB reset %0d, from %h with %0d writes done", address,
+                       offset, window, completed));
+        landed = 0;
+      end
+      $display("apb_reset: reset %0d cut write %0d of the stream, landed %0d", offset, completed,
+               landed);
+      if (landed == 1) void'(model.apb_write(REG_WIN_DATA, cut_value, 0, tile_busy));
+      void'(model.apb_write(REG_WIN_DATA, value, 0, tile_busy));
+      model.win_addr = address;
+      for (int k = 0; k < completed + landed + 2; k++)
+        tile_read(offset % TILES, entry + 16'(k), data);
+    end
+    traffic_on = 0;
+    repeat (32) @(posedge clk);
+    spine_check();
+  endtask
+
   // Releases presetn on a rising edge, so the next access starts in the first cycle after.
   task automatic apb_reset_pulse(int cycles);
     @(negedge pclk);
@@ -1424,6 +1605,135 @@ module npe_cluster_tb;
     send_sparse(4, 0);
     run_step();
     watched_check();
+    apb_reset_first_writes();
+  endtask
+
+  // ============================================================
+  // Run apb_protocol
+  // ============================================================
+  // Every access that reaches clk waits at least for the two synchronizer edges of the
+  // acknowledge. A refusal during a step must not wait for the step.
+  localparam int CROSSING_WAITS = 2;
+  localparam int REFUSAL_WAITS  = 8;
+
+  int unsigned crossing_waits_min = '1;
+  int unsigned crossing_waits_max = 0;
+
+  task automatic crossing_check(string what);
+    if (apb_last_waits < CROSSING_WAITS)
+      fail($sformatf("%s: %0d wait states, at least %0d expected", what, apb_last_waits,
+                     CROSSING_WAITS));
+    if (apb_last_waits < crossing_waits_min) crossing_waits_min = apb_last_waits;
+    if (apb_last_waits > crossing_waits_max) crossing_waits_max = apb_last_waits;
+  endtask
+
+  task automatic refused_window(bit write, logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        error;
+    bit          aborted;
+    apb_access(write, REG_WIN_DATA, wdata, rdata, error, aborted);
+    if (error !== 1'b1)
+      fail($sformatf("window %s during a step not refused", write ? "write" : "read"));
+    if (apb_last_waits > REFUSAL_WAITS)
+      fail($sformatf("window refusal took %0d wait states", apb_last_waits));
+  endtask
+
+  task automatic test_apb_protocol();
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int unsigned setups_before, joined_before;
+    logic [15:0] entry;
+
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'h21);
+
+    // back-to-back transfers with psel held high
+    // Entries 10 to 13 of lane 2 of tile 1 take two writes, the loaded entry 12 is read, and
+    // entry 13 is written after three register accesses. WIN_ADDR must show one increment for
+    // each of the four window accesses.
+    entry = TREG_TABLE + 16'h40 * 2 + 16'd10;
+    window_point(1, 0, entry);
+    repeat (2) @(posedge pclk);
+    setups_before = apb_setups;
+    joined_before = apb_joined;
+    apb_write_check(REG_WIN_DATA, 32'h0123_4567);
+    apb_write_check(REG_WIN_DATA, 32'h0765_4321);
+    apb_read_check(REG_WIN_DATA, data);
+    apb_write_check(REG_DROPS, 32'h0000_0005);
+    apb_read_check(REG_DROPS, data);
+    apb_read_check(REG_ID, data);
+    apb_write_check(REG_WIN_DATA, 32'h0ABC_DEF0);
+    apb_read_check(REG_WIN_ADDR, data);
+    apb_write_check(REG_STEP, 32'h0000_0010);
+    apb_read_check(REG_STEP, data);
+    apb_write_check(REG_ID, 32'h0000_0001);
+    apb_read_check(16'h0040, data);
+    apb_write_check(REG_WIN_ADDR, {13'h0, 1'b0, 2'd1, entry});
+    for (int k = 0; k < 4; k++) apb_read_check(REG_WIN_DATA, data);
+    apb_read_check(REG_WIN_ADDR, data);
+    if (apb_setups - setups_before != 18 || apb_joined - joined_before != 17)
+      fail($sformatf("back-to-back burst: %0d setups, %0d after a completion, expected 18 and 17",
+                     apb_setups - setups_before, apb_joined - joined_before));
+
+    // wait states of accesses that cross to clk
+    repeat (2) @(posedge pclk);
+    apb_read_check(REG_ID, data);
+    crossing_check("ID read");
+    repeat (3) @(posedge pclk);
+    apb_write_check(REG_CTRL, 32'h21);
+    crossing_check("CTRL write");
+    apb_read_check(REG_CTRL, data);
+    crossing_check("CTRL read behind a write");
+    tile_read(3, TREG_TABLE + 16'd40, data);
+    crossing_check("tile table read");
+    broadcast_write(TREG_FILL_LO, 32'h0000_1111);
+    crossing_check("broadcast write");
+    tile_read(0, TREG_FILL_LO, data);
+    crossing_check("tile register read");
+    $display("apb_protocol: %0d to %0d wait states on accesses that cross to clk",
+             crossing_waits_min, crossing_waits_max);
+
+    // window accesses during a step, refused without a tile access
+    window_point(2, 0, TREG_TABLE + 16'h40 + 16'd20);
+    fork
+      run_step();
+      begin
+        repeat (STEP_REQ_TO_STAMP + 40) @(posedge clk);
+        apb_read_check(REG_STATUS, data);
+        if (data[2] !== 1'b1) fail("STATUS.BUSY clear early in the step");
+        refused_window(1, 32'h0FFF_FFFF);
+        refused_window(0, 32'h0);
+        apb_read_check(REG_ID, data);
+        refused_window(1, 32'h0000_0000);
+        apb_read_check(REG_WIN_ADDR, data);
+        apb_read_check(REG_STATUS, data);
+        if (data[2] !== 1'b1) fail("STATUS.BUSY clear before the refused accesses ended");
+      end
+    join
+    apb_read_check(REG_WIN_DATA, data);
+    apb_read_check(REG_WIN_ADDR, data);
+
+    // immediate errors during a core reset, answered in the first access cycle
+    repeat (2) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    repeat (4) @(posedge pclk);
+    for (int k = 0; k < 4; k++) begin
+      apb_access(k % 2, k < 2 ? REG_CTRL : REG_WIN_DATA, 32'h0, data, error, aborted);
+      if (error !== 1'b1) fail("APB access during a core reset not refused");
+      if (apb_last_waits != 0)
+        fail($sformatf("refusal during a core reset took %0d wait states", apb_last_waits));
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    spine_check();
   endtask
 
   // ============================================================
@@ -2046,6 +2356,7 @@ module npe_cluster_tb;
       "late_events"  : test_late_events();
       "core_reset"   : test_core_reset();
       "apb_reset"    : test_apb_reset();
+      "apb_protocol" : test_apb_protocol();
       "backpressure" : test_backpressure();
       "hazards"      : test_hazards();
       "uneven_beats" : test_uneven_beats();
@@ -2055,6 +2366,11 @@ module npe_cluster_tb;
     endcase
 
     repeat (8) @(posedge clk);
+    if (apb_setups != apb_count)
+      fail($sformatf("%0d APB setup phases for %0d transfers", apb_setups, apb_count));
+    if (apb_completions + apb_aborts != apb_count)
+      fail($sformatf("%0d APB completions and %0d abandoned for %0d transfers", apb_completions,
+                     apb_aborts, apb_count));
     $display("run %s: %0d cycles, %0d APB accesses, %0d errors", test_name, cycle, apb_count, errors);
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL");
