@@ -43,6 +43,37 @@ valid and ready are both high. The sender holds valid and the data until the
 beat moves, and ready may change in any cycle. Scan bit 4t + c is chain c of
 tile t, bit 16 the spine's ``clk`` chain and bit 17 its ``pclk`` chain.
 
+1.1 APB access phase
+--------------------
+
+The APB slave takes a transfer when it is idle and samples ``apb_psel`` high.
+With an APB3 master that is the rising edge that ends the setup phase, and the
+address, direction and write data are captured there. ``apb_pready`` is high
+for one cycle, no earlier than the cycle after that edge, and the slave is idle
+again from the edge that completes the transfer. A back-to-back transfer, whose
+setup phase follows that edge with ``apb_psel`` held high, is therefore taken
+at the end of its own setup phase like any other. Only an access refused at
+once during a core reset or ring clearing completes in its first access cycle.
+Every other access crosses to ``clk`` and has at least two wait states, during
+which the master holds ``apb_psel``, ``apb_penable`` and the request.
+
+The slave does not read ``apb_penable``. This is safe with any master that
+keeps to APB3, because the slave leaves its idle state only at the end of a
+setup phase and returns to it at the completing edge. It is busy exactly while
+the master is in the access phase, so ``apb_pready`` cannot rise in a setup
+phase, and no transfer is taken twice. A setup phase at one of the first two
+``pclk`` edges after ``presetn`` rises is not seen by the slave, which then
+takes the transfer in its access phase with wait states. After ``presetn``
+falls, ``apb_pready`` can stay high for three edges, so the APB reset must
+reset the master too. A master that starts an access phase without a setup
+phase, or drops ``apb_psel`` before ``apb_pready``, is not detected.
+
+The testbench checks at every rising edge of ``pclk`` in every run that
+``apb_pready`` is high only in an access phase, and at the end of each run that
+the setup phases and the completions each equal the transfers issued. The run
+apb_protocol covers back-to-back transfers, wait states and the refusals
+(Darmstadtium-NPE cluster verification, section 3).
+
 2 Tile ports
 ============
 

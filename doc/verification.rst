@@ -76,6 +76,12 @@ clearing                                ``egress_valid`` low; ``ingress_ready``
                                         returns no earlier than 256 cycles after
                                         the reset ends
 ``apb_pready`` low during APB reset     From the fourth ``pclk`` edge of the reset
+``apb_pready`` only in an access phase  Never high in a setup phase or with
+                                        ``apb_psel`` low, and never unknown, while
+                                        ``presetn`` is high after a full APB reset
+APB transfers counted                   At the end of the run, the setup phases,
+                                        and the completions with the abandoned
+                                        transfers, each equal the transfers issued
 Every checked APB access                Read data and ``apb_pslverr`` as the model
                                         predicts
 Watchdog                                60,000 cycles a run
@@ -85,10 +91,12 @@ Every miss is reported with ``$error``, and the last line of a run is
 ``BENCH PASS`` or ``BENCH FAIL``.
 
 A netlist may start with every register at any value, so the bench judges
-nothing before the resets have acted. In the first eight cycles of a core
-reset a spike is counted only if it belongs to the running step, and the
-design's own assertions are switched on only after both resets have been
-asserted for eight ``clk`` and four ``pclk`` edges.
+nothing before the resets have acted. Every run starts with both resets,
+``presetn`` for at least four ``pclk`` edges as the specification requires.
+In the first eight cycles of a core reset a spike is counted only if it
+belongs to the running step, and the design's own assertions are switched on
+only after both resets have been asserted for eight ``clk`` and four ``pclk``
+edges.
 
 3 Test plan
 ===========
@@ -124,11 +132,21 @@ core_reset      Core reset during a step with ``step_req`` held and traffic  7.1
                 counters and rings; kept tables and state; requests held
                 through the reset or raised before ``RUN`` ignored; core
                 resets stepped across the end of an access with a second
-                access right behind it, which ends with ``apb_pslverr``
+                access right behind it, which ends with ``apb_pslverr``;
+                core resets in ingress traffic with a beat held across the
+                reset and a new beat in the first cycle after it
 apb_reset       APB reset during a step with traffic, and during window      7.2, R8
                 reads at six points of the handshake, each followed by a
                 read in the first cycle after the reset; configuration
-                and the running step untouched
+                and the running step untouched; APB resets at six points
+                of a back-to-back stream of table writes, each followed by
+                a write set up in the cycle in which ``presetn`` rises
+apb_protocol    Back-to-back reads and writes with ``apb_psel`` held high,   6.4, 7.1, interface
+                with one ``WIN_ADDR`` increment for each window access;      1.1, 3, 5
+                at least two wait states on every access that crosses to
+                ``clk``; window accesses refused during a step without a
+                tile access and within eight wait states; accesses during
+                a core reset answered in the first access cycle
 backpressure    All 2,048 neurons of two tiles fire while ``egress_ready``   6.2, 3.2, R7
                 toggles and stops for 300 cycles; no spike lost or
                 repeated; ``step_ack`` after the last spike
@@ -161,6 +179,46 @@ update: the tile refuses it, or the spine holds it until the lanes are idle.
 The bench accepts either, checks that a refused access has no effect and
 leaves ``WIN_ADDR`` unchanged and that a held one acts after the update, and
 prints how many of each it saw.
+
+3.1 Resets at the ports
+-----------------------
+
+Each reset is applied alone, in traffic, and followed by an access in the
+first cycle after it ends, in the runs below. The sign-off bench check runs
+them on the RTL, and the sign-off netlist simulation check runs the same bench
+on the synthesized and the final netlist.
+
+=========== =========== =================================================== ====================
+Reset       Run         What it checks                                      Levels
+=========== =========== =================================================== ====================
+``rst_n``   core_reset  Reset during a step with ingress traffic and a      RTL, synthesized and
+                        window read in flight, ``presetn`` high. A beat     final netlists
+                        held across the reset and a beat presented in the
+                        first cycle after it are taken no earlier than 256
+                        cycles after the reset and land once in their ring
+                        words. An APB write in the first ``pclk`` cycle
+                        after the reset ends with ``apb_pslverr``.
+``presetn`` apb_reset   Reset during a step with ingress traffic, during    RTL, synthesized and
+                        window reads and in a back-to-back stream of        final netlists
+                        window writes, ``rst_n`` high. The access set up
+                        in the first cycle after the reset completes
+                        normally, the write cut by the reset lands once or
+                        not at all as ``WIN_ADDR`` shows, and the step and
+                        configuration are untouched.
+=========== =========== =================================================== ====================
+
+For this change the bench was run on the RTL only. The netlist simulation
+check was not run.
+
+The new checks of the access phase, the transfer counts, the back-to-back
+count, the wait states, the refusals during a step and a core reset, the
+clearing wait of both beats and the first write and ``WIN_ADDR`` after an APB
+reset were each seen to fail once on a fault forced into a scratch copy of the
+bench. A copy of the APB slave that raises ``apb_pready`` in the setup phase of
+a refused access fails the access-phase check at its first access. The checks
+that only confirm that a case was reached (a beat held, a write cut,
+STATUS.BUSY set) and the check for an unknown ``apb_pready`` were not
+shown to fail.
 
 The checks of the lane datapath, the lane queue and the delivery unit are
 applied in every lane of every tile. Each lane is a separate instance, and a
@@ -223,10 +281,10 @@ Model self-test              top ``npe_model_tb`` with ``rtl/npe_pkg.sv``,
 
 The testbench declares its own time unit and the RTL none, so the build is
 free of warnings when the simulator's default timescale is set to 1ns/1ps.
-The eleven runs take about 13 s together in Verilator, depending on the load
-of the machine, and about 25 s in the four-state simulator, compilation
-included. The largest runs, window_rules, saturation, hazards and basic, take
-29,000 to 31,000 cycles against the watchdog's 60,000.
+Each of the twelve runs takes 2 to 5 s in the four-state simulator on one
+thread, compilation included. The largest runs, window_rules, saturation,
+hazards and basic, take 29,000 to 31,000 cycles against the watchdog's 60,000,
+and apb_protocol takes about 8,900.
 
 7 Surviving mutants
 ===================
@@ -312,8 +370,9 @@ tile    Decode-phase enable of the     The registers then load in every cycle
 8 Coverage
 ==========
 
-The sign-off coverage check runs the eleven runs on the RTL and counts the
-lines and branches of each module once, however many instances it has. At the
+The sign-off coverage check runs every run on the RTL and counts the lines
+and branches of each module once, however many instances it has. The figures
+below were taken with the eleven runs before apb_protocol was added. At the
 cluster level the tile's modules count with the spine's.
 
 ========= ================ ================ ======================================
