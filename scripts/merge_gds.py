@@ -14,8 +14,9 @@ CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{tag}_1x_220121a.lef
 CELL_GDS = [os.path.join(PLATFORM, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in ("L", "R", "SL")]
 MACRO_LEFS = [os.path.join(PLATFORM, "lef", f"{name}.lef") for name in ("fakeram_256x64", "fakeram_256x128", "fakeram7_64x28")]
 
-# The kit ships no layout for the fakerams, so they keep the pins and labels of their LEF
-LEF_ONLY_PREFIX = "fakeram"
+# The kit ships no layout for the fakerams: they stay empty cells, placed as instances, so that
+# sign-off takes them as the kit's black boxes and checks only its own metal against their pins
+BLACK_BOX_PREFIX = "fakeram"
 
 
 def read_options(extra_lefs):
@@ -25,7 +26,8 @@ def read_options(extra_lefs):
     config = options.lefdef_config
     config.lef_files = [TECH_LEF] + CELL_LEFS + MACRO_LEFS + extra_lefs
     config.read_lef_with_def = False
-    # LEF geometry for every macro, since the fakerams name a foreign layout that the kit lacks
+    # LEF geometry for every macro: the cells are cleared below, and this keeps the reader from
+    # looking for the foreign layout that the fakerams name and the kit lacks
     config.macro_resolution_mode = 1
     return options
 
@@ -79,21 +81,24 @@ def main():
     layout.read(arguments.def_file, read_options([os.path.abspath(path) for path in arguments.lef]))
     top = layout.top_cell()
 
-    # Cells from LEF carry abstracts only; they are cleared and filled from their layouts. Vias from
-    # the DEF and the fakerams stay as read.
+    # Cells from LEF carry abstracts only; they are cleared and filled from their layouts, and the
+    # fakerams stay empty. Vias from the DEF stay as read.
+    black_boxes = set()
     for cell in layout.each_cell():
-        if cell.cell_index() == top.cell_index():
-            continue
-        if cell.name.startswith("VIA") or cell.name.startswith(LEF_ONLY_PREFIX):
+        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA"):
             continue
         cell.clear()
+        if cell.name.startswith(BLACK_BOX_PREFIX):
+            black_boxes.add(cell.name)
+    print("merge_gds: empty black boxes " + (", ".join(sorted(black_boxes)) or "none"))
 
     # A block's GDS comes first and brings the cells inside it; the kit's GDS fills the rest
     missing = [cell.name for cell in layout.each_cell()
-               if cell.cell_index() != top.cell_index() and is_empty(cell)]
+               if cell.cell_index() != top.cell_index() and is_empty(cell) and cell.name not in black_boxes]
     for gds_file in arguments.gds + CELL_GDS:
         filled = fill_from(layout, gds_file, missing)
-        missing = [name for name in missing if name not in filled]
+        # A block's cells fill the design's own cells of the same name on the way
+        missing = [name for name in missing if is_empty(layout.cell(name))]
         print(f"merge_gds: {len(filled)} cells from {gds_file}")
 
     if missing:
