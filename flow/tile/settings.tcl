@@ -56,6 +56,12 @@ set m6_spacing    0.096
 set m6_pitch      4.32
 set m6_offset     1.504
 
+# Table macro straps, a pair every 0.72 um
+set table_m5_width   0.12
+set table_m5_spacing 0.24
+set table_m5_pitch   0.72
+set table_m5_offset  0.3
+
 # ===============================================================
 # Scan
 # ===============================================================
