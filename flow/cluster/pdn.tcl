@@ -36,9 +36,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# Tiles: the core grid's M7 crosses their M6 strap pins
+# Tiles: M7 crosses their M6 strap pins at a quarter of the core pitch. Each tile strap carries its
+# share of the tile's current along M6 to the nearest M7, and few cluster signals cross a tile on M7.
 define_pdn_grid -name tiles -macro -cells $tile_master -halo [list $tile_halo $tile_halo] -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing $tile_m7_spacing -pitch $tile_m7_pitch -offset $tile_m7_offset
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid tiles -layers {M7 M8}
 
 pdngen
 

@@ -55,8 +55,13 @@ set m6_pitch      10.8
 set m7_width      0.544
 set m7_spacing    0.64
 set m7_pitch      10.8
-set mesh_width    1.6
-set mesh_pitch    12.5
+set tile_m7_pitch   2.7
+set tile_m7_spacing [expr {$tile_m7_pitch / 2 - $m7_width}]
+set tile_m7_offset  0.54
+
+# M8 and M9 at the kit's widest strap, 2 um, each rail every 6.25 um
+set mesh_width    2.0
+set mesh_pitch    6.25
 
 # Via arrays that the kit's rules accept between M6 and M7, and M8 and M9
 set m6_m7_cut_pitch 0.078
