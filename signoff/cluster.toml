@@ -117,233 +117,386 @@ reason = "the spine's scan flops are swapped in after the floorplan and its chai
 # 25 um lines and VSS on the 50 um lines. The power-grid stage writes this list with the straps it draws.
 [power]
 sources.VDD = [
+    ["M9", 31.250, 25.000],
     ["M9", 25.000, 25.000],
+    ["M9", 31.250, 75.000],
     ["M9", 25.000, 75.000],
+    ["M9", 31.250, 125.000],
     ["M9", 25.000, 125.000],
+    ["M9", 31.250, 175.000],
     ["M9", 25.000, 175.000],
+    ["M9", 31.250, 225.000],
     ["M9", 25.000, 225.000],
+    ["M9", 31.250, 275.000],
     ["M9", 25.000, 275.000],
+    ["M9", 31.250, 325.000],
     ["M9", 25.000, 325.000],
+    ["M9", 31.250, 375.000],
     ["M9", 25.000, 375.000],
+    ["M9", 31.250, 425.000],
     ["M9", 25.000, 425.000],
+    ["M9", 81.250, 25.000],
     ["M9", 75.000, 25.000],
+    ["M9", 68.750, 25.000],
+    ["M9", 81.250, 75.000],
     ["M9", 75.000, 75.000],
+    ["M9", 68.750, 75.000],
+    ["M9", 81.250, 125.000],
     ["M9", 75.000, 125.000],
+    ["M9", 68.750, 125.000],
+    ["M9", 81.250, 175.000],
     ["M9", 75.000, 175.000],
+    ["M9", 68.750, 175.000],
+    ["M9", 81.250, 225.000],
     ["M9", 75.000, 225.000],
+    ["M9", 68.750, 225.000],
+    ["M9", 81.250, 275.000],
     ["M9", 75.000, 275.000],
+    ["M9", 68.750, 275.000],
+    ["M9", 81.250, 325.000],
     ["M9", 75.000, 325.000],
+    ["M9", 68.750, 325.000],
+    ["M9", 81.250, 375.000],
     ["M9", 75.000, 375.000],
+    ["M9", 68.750, 375.000],
+    ["M9", 81.250, 425.000],
     ["M9", 75.000, 425.000],
+    ["M9", 68.750, 425.000],
+    ["M9", 131.250, 25.000],
     ["M9", 125.000, 25.000],
+    ["M9", 118.750, 25.000],
+    ["M9", 131.250, 75.000],
     ["M9", 125.000, 75.000],
+    ["M9", 118.750, 75.000],
+    ["M9", 131.250, 125.000],
     ["M9", 125.000, 125.000],
+    ["M9", 118.750, 125.000],
+    ["M9", 131.250, 175.000],
     ["M9", 125.000, 175.000],
+    ["M9", 118.750, 175.000],
+    ["M9", 131.250, 225.000],
     ["M9", 125.000, 225.000],
+    ["M9", 118.750, 225.000],
+    ["M9", 131.250, 275.000],
     ["M9", 125.000, 275.000],
+    ["M9", 118.750, 275.000],
+    ["M9", 131.250, 325.000],
     ["M9", 125.000, 325.000],
+    ["M9", 118.750, 325.000],
+    ["M9", 131.250, 375.000],
     ["M9", 125.000, 375.000],
+    ["M9", 118.750, 375.000],
+    ["M9", 131.250, 425.000],
     ["M9", 125.000, 425.000],
+    ["M9", 118.750, 425.000],
+    ["M9", 181.250, 25.000],
     ["M9", 175.000, 25.000],
+    ["M9", 168.750, 25.000],
+    ["M9", 181.250, 75.000],
     ["M9", 175.000, 75.000],
+    ["M9", 168.750, 75.000],
+    ["M9", 181.250, 125.000],
     ["M9", 175.000, 125.000],
+    ["M9", 168.750, 125.000],
+    ["M9", 181.250, 175.000],
     ["M9", 175.000, 175.000],
+    ["M9", 168.750, 175.000],
+    ["M9", 181.250, 225.000],
     ["M9", 175.000, 225.000],
+    ["M9", 168.750, 225.000],
+    ["M9", 181.250, 275.000],
     ["M9", 175.000, 275.000],
+    ["M9", 168.750, 275.000],
+    ["M9", 181.250, 325.000],
     ["M9", 175.000, 325.000],
+    ["M9", 168.750, 325.000],
+    ["M9", 181.250, 375.000],
     ["M9", 175.000, 375.000],
+    ["M9", 168.750, 375.000],
+    ["M9", 181.250, 425.000],
     ["M9", 175.000, 425.000],
+    ["M9", 168.750, 425.000],
+    ["M9", 231.250, 25.000],
     ["M9", 225.000, 25.000],
+    ["M9", 218.750, 25.000],
+    ["M9", 231.250, 75.000],
     ["M9", 225.000, 75.000],
+    ["M9", 218.750, 75.000],
+    ["M9", 231.250, 125.000],
     ["M9", 225.000, 125.000],
+    ["M9", 218.750, 125.000],
+    ["M9", 231.250, 175.000],
     ["M9", 225.000, 175.000],
+    ["M9", 218.750, 175.000],
+    ["M9", 231.250, 225.000],
     ["M9", 225.000, 225.000],
+    ["M9", 218.750, 225.000],
+    ["M9", 231.250, 275.000],
     ["M9", 225.000, 275.000],
+    ["M9", 218.750, 275.000],
+    ["M9", 231.250, 325.000],
     ["M9", 225.000, 325.000],
+    ["M9", 218.750, 325.000],
+    ["M9", 231.250, 375.000],
     ["M9", 225.000, 375.000],
+    ["M9", 218.750, 375.000],
+    ["M9", 231.250, 425.000],
     ["M9", 225.000, 425.000],
+    ["M9", 218.750, 425.000],
+    ["M9", 281.250, 25.000],
     ["M9", 275.000, 25.000],
+    ["M9", 268.750, 25.000],
+    ["M9", 281.250, 75.000],
     ["M9", 275.000, 75.000],
+    ["M9", 268.750, 75.000],
+    ["M9", 281.250, 125.000],
     ["M9", 275.000, 125.000],
+    ["M9", 268.750, 125.000],
+    ["M9", 281.250, 175.000],
     ["M9", 275.000, 175.000],
+    ["M9", 268.750, 175.000],
+    ["M9", 281.250, 225.000],
     ["M9", 275.000, 225.000],
+    ["M9", 268.750, 225.000],
+    ["M9", 281.250, 275.000],
     ["M9", 275.000, 275.000],
+    ["M9", 268.750, 275.000],
+    ["M9", 281.250, 325.000],
     ["M9", 275.000, 325.000],
+    ["M9", 268.750, 325.000],
+    ["M9", 281.250, 375.000],
     ["M9", 275.000, 375.000],
+    ["M9", 268.750, 375.000],
+    ["M9", 281.250, 425.000],
     ["M9", 275.000, 425.000],
+    ["M9", 268.750, 425.000],
+    ["M9", 331.250, 25.000],
     ["M9", 325.000, 25.000],
+    ["M9", 318.750, 25.000],
+    ["M9", 331.250, 75.000],
     ["M9", 325.000, 75.000],
+    ["M9", 318.750, 75.000],
+    ["M9", 331.250, 125.000],
     ["M9", 325.000, 125.000],
+    ["M9", 318.750, 125.000],
+    ["M9", 331.250, 175.000],
     ["M9", 325.000, 175.000],
+    ["M9", 318.750, 175.000],
+    ["M9", 331.250, 225.000],
     ["M9", 325.000, 225.000],
+    ["M9", 318.750, 225.000],
+    ["M9", 331.250, 275.000],
     ["M9", 325.000, 275.000],
+    ["M9", 318.750, 275.000],
+    ["M9", 331.250, 325.000],
     ["M9", 325.000, 325.000],
+    ["M9", 318.750, 325.000],
+    ["M9", 331.250, 375.000],
     ["M9", 325.000, 375.000],
+    ["M9", 318.750, 375.000],
+    ["M9", 331.250, 425.000],
     ["M9", 325.000, 425.000],
+    ["M9", 318.750, 425.000],
+    ["M9", 381.250, 25.000],
     ["M9", 375.000, 25.000],
+    ["M9", 368.750, 25.000],
+    ["M9", 381.250, 75.000],
     ["M9", 375.000, 75.000],
+    ["M9", 368.750, 75.000],
+    ["M9", 381.250, 125.000],
     ["M9", 375.000, 125.000],
+    ["M9", 368.750, 125.000],
+    ["M9", 381.250, 175.000],
     ["M9", 375.000, 175.000],
+    ["M9", 368.750, 175.000],
+    ["M9", 381.250, 225.000],
     ["M9", 375.000, 225.000],
+    ["M9", 368.750, 225.000],
+    ["M9", 381.250, 275.000],
     ["M9", 375.000, 275.000],
+    ["M9", 368.750, 275.000],
+    ["M9", 381.250, 325.000],
     ["M9", 375.000, 325.000],
+    ["M9", 368.750, 325.000],
+    ["M9", 381.250, 375.000],
     ["M9", 375.000, 375.000],
+    ["M9", 368.750, 375.000],
+    ["M9", 381.250, 425.000],
     ["M9", 375.000, 425.000],
+    ["M9", 368.750, 425.000],
+    ["M9", 431.250, 25.000],
     ["M9", 425.000, 25.000],
+    ["M9", 418.750, 25.000],
+    ["M9", 431.250, 75.000],
     ["M9", 425.000, 75.000],
+    ["M9", 418.750, 75.000],
+    ["M9", 431.250, 125.000],
     ["M9", 425.000, 125.000],
+    ["M9", 418.750, 125.000],
+    ["M9", 431.250, 175.000],
     ["M9", 425.000, 175.000],
+    ["M9", 418.750, 175.000],
+    ["M9", 431.250, 225.000],
     ["M9", 425.000, 225.000],
+    ["M9", 418.750, 225.000],
+    ["M9", 431.250, 275.000],
     ["M9", 425.000, 275.000],
+    ["M9", 418.750, 275.000],
+    ["M9", 431.250, 325.000],
     ["M9", 425.000, 325.000],
+    ["M9", 418.750, 325.000],
+    ["M9", 431.250, 375.000],
     ["M9", 425.000, 375.000],
-    ["M9", 425.000, 425.000]
+    ["M9", 418.750, 375.000],
+    ["M9", 431.250, 425.000],
+    ["M9", 425.000, 425.000],
+    ["M9", 418.750, 425.000]
 ]
 sources.VSS = [
-    ["M9", 56.250, 50.000],
-    ["M9", 43.750, 50.000],
-    ["M9", 56.250, 100.000],
-    ["M9", 43.750, 100.000],
-    ["M9", 56.250, 150.000],
-    ["M9", 43.750, 150.000],
-    ["M9", 56.250, 200.000],
-    ["M9", 43.750, 200.000],
-    ["M9", 56.250, 250.000],
-    ["M9", 43.750, 250.000],
-    ["M9", 56.250, 300.000],
-    ["M9", 43.750, 300.000],
-    ["M9", 56.250, 350.000],
-    ["M9", 43.750, 350.000],
-    ["M9", 56.250, 400.000],
-    ["M9", 43.750, 400.000],
-    ["M9", 56.250, 450.000],
-    ["M9", 43.750, 450.000],
-    ["M9", 106.250, 50.000],
-    ["M9", 93.750, 50.000],
-    ["M9", 106.250, 100.000],
-    ["M9", 93.750, 100.000],
-    ["M9", 106.250, 150.000],
-    ["M9", 93.750, 150.000],
-    ["M9", 106.250, 200.000],
-    ["M9", 93.750, 200.000],
-    ["M9", 106.250, 250.000],
-    ["M9", 93.750, 250.000],
-    ["M9", 106.250, 300.000],
-    ["M9", 93.750, 300.000],
-    ["M9", 106.250, 350.000],
-    ["M9", 93.750, 350.000],
-    ["M9", 106.250, 400.000],
-    ["M9", 93.750, 400.000],
-    ["M9", 106.250, 450.000],
-    ["M9", 93.750, 450.000],
-    ["M9", 156.250, 50.000],
-    ["M9", 143.750, 50.000],
-    ["M9", 156.250, 100.000],
-    ["M9", 143.750, 100.000],
-    ["M9", 156.250, 150.000],
-    ["M9", 143.750, 150.000],
-    ["M9", 156.250, 200.000],
-    ["M9", 143.750, 200.000],
-    ["M9", 156.250, 250.000],
-    ["M9", 143.750, 250.000],
-    ["M9", 156.250, 300.000],
-    ["M9", 143.750, 300.000],
-    ["M9", 156.250, 350.000],
-    ["M9", 143.750, 350.000],
-    ["M9", 156.250, 400.000],
-    ["M9", 143.750, 400.000],
-    ["M9", 156.250, 450.000],
-    ["M9", 143.750, 450.000],
-    ["M9", 206.250, 50.000],
-    ["M9", 193.750, 50.000],
-    ["M9", 206.250, 100.000],
-    ["M9", 193.750, 100.000],
-    ["M9", 206.250, 150.000],
-    ["M9", 193.750, 150.000],
-    ["M9", 206.250, 200.000],
-    ["M9", 193.750, 200.000],
-    ["M9", 206.250, 250.000],
-    ["M9", 193.750, 250.000],
-    ["M9", 206.250, 300.000],
-    ["M9", 193.750, 300.000],
-    ["M9", 206.250, 350.000],
-    ["M9", 193.750, 350.000],
-    ["M9", 206.250, 400.000],
-    ["M9", 193.750, 400.000],
-    ["M9", 206.250, 450.000],
-    ["M9", 193.750, 450.000],
-    ["M9", 256.250, 50.000],
-    ["M9", 243.750, 50.000],
-    ["M9", 256.250, 100.000],
-    ["M9", 243.750, 100.000],
-    ["M9", 256.250, 150.000],
-    ["M9", 243.750, 150.000],
-    ["M9", 256.250, 200.000],
-    ["M9", 243.750, 200.000],
-    ["M9", 256.250, 250.000],
-    ["M9", 243.750, 250.000],
-    ["M9", 256.250, 300.000],
-    ["M9", 243.750, 300.000],
-    ["M9", 256.250, 350.000],
-    ["M9", 243.750, 350.000],
-    ["M9", 256.250, 400.000],
-    ["M9", 243.750, 400.000],
-    ["M9", 256.250, 450.000],
-    ["M9", 243.750, 450.000],
-    ["M9", 306.250, 50.000],
-    ["M9", 293.750, 50.000],
-    ["M9", 306.250, 100.000],
-    ["M9", 293.750, 100.000],
-    ["M9", 306.250, 150.000],
-    ["M9", 293.750, 150.000],
-    ["M9", 306.250, 200.000],
-    ["M9", 293.750, 200.000],
-    ["M9", 306.250, 250.000],
-    ["M9", 293.750, 250.000],
-    ["M9", 306.250, 300.000],
-    ["M9", 293.750, 300.000],
-    ["M9", 306.250, 350.000],
-    ["M9", 293.750, 350.000],
-    ["M9", 306.250, 400.000],
-    ["M9", 293.750, 400.000],
-    ["M9", 306.250, 450.000],
-    ["M9", 293.750, 450.000],
-    ["M9", 356.250, 50.000],
-    ["M9", 343.750, 50.000],
-    ["M9", 356.250, 100.000],
-    ["M9", 343.750, 100.000],
-    ["M9", 356.250, 150.000],
-    ["M9", 343.750, 150.000],
-    ["M9", 356.250, 200.000],
-    ["M9", 343.750, 200.000],
-    ["M9", 356.250, 250.000],
-    ["M9", 343.750, 250.000],
-    ["M9", 356.250, 300.000],
-    ["M9", 343.750, 300.000],
-    ["M9", 356.250, 350.000],
-    ["M9", 343.750, 350.000],
-    ["M9", 356.250, 400.000],
-    ["M9", 343.750, 400.000],
-    ["M9", 356.250, 450.000],
-    ["M9", 343.750, 450.000],
-    ["M9", 406.250, 50.000],
-    ["M9", 393.750, 50.000],
-    ["M9", 406.250, 100.000],
-    ["M9", 393.750, 100.000],
-    ["M9", 406.250, 150.000],
-    ["M9", 393.750, 150.000],
-    ["M9", 406.250, 200.000],
-    ["M9", 393.750, 200.000],
-    ["M9", 406.250, 250.000],
-    ["M9", 393.750, 250.000],
-    ["M9", 406.250, 300.000],
-    ["M9", 393.750, 300.000],
-    ["M9", 406.250, 350.000],
-    ["M9", 393.750, 350.000],
-    ["M9", 406.250, 400.000],
-    ["M9", 393.750, 400.000],
-    ["M9", 406.250, 450.000],
-    ["M9", 393.750, 450.000]
+    ["M9", 53.125, 50.000],
+    ["M9", 46.875, 50.000],
+    ["M9", 53.125, 100.000],
+    ["M9", 46.875, 100.000],
+    ["M9", 53.125, 150.000],
+    ["M9", 46.875, 150.000],
+    ["M9", 53.125, 200.000],
+    ["M9", 46.875, 200.000],
+    ["M9", 53.125, 250.000],
+    ["M9", 46.875, 250.000],
+    ["M9", 53.125, 300.000],
+    ["M9", 46.875, 300.000],
+    ["M9", 53.125, 350.000],
+    ["M9", 46.875, 350.000],
+    ["M9", 53.125, 400.000],
+    ["M9", 46.875, 400.000],
+    ["M9", 53.125, 450.000],
+    ["M9", 46.875, 450.000],
+    ["M9", 103.125, 50.000],
+    ["M9", 96.875, 50.000],
+    ["M9", 103.125, 100.000],
+    ["M9", 96.875, 100.000],
+    ["M9", 103.125, 150.000],
+    ["M9", 96.875, 150.000],
+    ["M9", 103.125, 200.000],
+    ["M9", 96.875, 200.000],
+    ["M9", 103.125, 250.000],
+    ["M9", 96.875, 250.000],
+    ["M9", 103.125, 300.000],
+    ["M9", 96.875, 300.000],
+    ["M9", 103.125, 350.000],
+    ["M9", 96.875, 350.000],
+    ["M9", 103.125, 400.000],
+    ["M9", 96.875, 400.000],
+    ["M9", 103.125, 450.000],
+    ["M9", 96.875, 450.000],
+    ["M9", 153.125, 50.000],
+    ["M9", 146.875, 50.000],
+    ["M9", 153.125, 100.000],
+    ["M9", 146.875, 100.000],
+    ["M9", 153.125, 150.000],
+    ["M9", 146.875, 150.000],
+    ["M9", 153.125, 200.000],
+    ["M9", 146.875, 200.000],
+    ["M9", 153.125, 250.000],
+    ["M9", 146.875, 250.000],
+    ["M9", 153.125, 300.000],
+    ["M9", 146.875, 300.000],
+    ["M9", 153.125, 350.000],
+    ["M9", 146.875, 350.000],
+    ["M9", 153.125, 400.000],
+    ["M9", 146.875, 400.000],
+    ["M9", 153.125, 450.000],
+    ["M9", 146.875, 450.000],
+    ["M9", 203.125, 50.000],
+    ["M9", 196.875, 50.000],
+    ["M9", 203.125, 100.000],
+    ["M9", 196.875, 100.000],
+    ["M9", 203.125, 150.000],
+    ["M9", 196.875, 150.000],
+    ["M9", 203.125, 200.000],
+    ["M9", 196.875, 200.000],
+    ["M9", 203.125, 250.000],
+    ["M9", 196.875, 250.000],
+    ["M9", 203.125, 300.000],
+    ["M9", 196.875, 300.000],
+    ["M9", 203.125, 350.000],
+    ["M9", 196.875, 350.000],
+    ["M9", 203.125, 400.000],
+    ["M9", 196.875, 400.000],
+    ["M9", 203.125, 450.000],
+    ["M9", 196.875, 450.000],
+    ["M9", 253.125, 50.000],
+    ["M9", 246.875, 50.000],
+    ["M9", 253.125, 100.000],
+    ["M9", 246.875, 100.000],
+    ["M9", 253.125, 150.000],
+    ["M9", 246.875, 150.000],
+    ["M9", 253.125, 200.000],
+    ["M9", 246.875, 200.000],
+    ["M9", 253.125, 250.000],
+    ["M9", 246.875, 250.000],
+    ["M9", 253.125, 300.000],
+    ["M9", 246.875, 300.000],
+    ["M9", 253.125, 350.000],
+    ["M9", 246.875, 350.000],
+    ["M9", 253.125, 400.000],
+    ["M9", 246.875, 400.000],
+    ["M9", 253.125, 450.000],
+    ["M9", 246.875, 450.000],
+    ["M9", 303.125, 50.000],
+    ["M9", 296.875, 50.000],
+    ["M9", 303.125, 100.000],
+    ["M9", 296.875, 100.000],
+    ["M9", 303.125, 150.000],
+    ["M9", 296.875, 150.000],
+    ["M9", 303.125, 200.000],
+    ["M9", 296.875, 200.000],
+    ["M9", 303.125, 250.000],
+    ["M9", 296.875, 250.000],
+    ["M9", 303.125, 300.000],
+    ["M9", 296.875, 300.000],
+    ["M9", 303.125, 350.000],
+    ["M9", 296.875, 350.000],
+    ["M9", 303.125, 400.000],
+    ["M9", 296.875, 400.000],
+    ["M9", 303.125, 450.000],
+    ["M9", 296.875, 450.000],
+    ["M9", 353.125, 50.000],
+    ["M9", 346.875, 50.000],
+    ["M9", 353.125, 100.000],
+    ["M9", 346.875, 100.000],
+    ["M9", 353.125, 150.000],
+    ["M9", 346.875, 150.000],
+    ["M9", 353.125, 200.000],
+    ["M9", 346.875, 200.000],
+    ["M9", 353.125, 250.000],
+    ["M9", 346.875, 250.000],
+    ["M9", 353.125, 300.000],
+    ["M9", 346.875, 300.000],
+    ["M9", 353.125, 350.000],
+    ["M9", 346.875, 350.000],
+    ["M9", 353.125, 400.000],
+    ["M9", 346.875, 400.000],
+    ["M9", 353.125, 450.000],
+    ["M9", 346.875, 450.000],
+    ["M9", 403.125, 50.000],
+    ["M9", 396.875, 50.000],
+    ["M9", 403.125, 100.000],
+    ["M9", 396.875, 100.000],
+    ["M9", 403.125, 150.000],
+    ["M9", 396.875, 150.000],
+    ["M9", 403.125, 200.000],
+    ["M9", 396.875, 200.000],
+    ["M9", 403.125, 250.000],
+    ["M9", 396.875, 250.000],
+    ["M9", 403.125, 300.000],
+    ["M9", 396.875, 300.000],
+    ["M9", 403.125, 350.000],
+    ["M9", 396.875, 350.000],
+    ["M9", 403.125, 400.000],
+    ["M9", 396.875, 400.000],
+    ["M9", 403.125, 450.000],
+    ["M9", 396.875, 450.000]
 ]
 
 # ===============================================================
