@@ -211,3 +211,23 @@ tile-handoff: tile-abstract
 .PHONY: handoff pictures
 handoff:  tile-handoff cluster-handoff
 pictures: tile-picture cluster-picture
+
+# ===============================================================
+# Drop along the worst supply path
+# ===============================================================
+
+# Supply shapes of each final layout, and the drop of the last whole sign-off run split by layer along
+# its worst path; a listing for the run records
+$(BUILD)/%/supply_shapes.csv: $(BUILD)/%/final.odb flow/common/supply_shapes.tcl
+	DATABASE=$< OUT=$@ $(PNR) -exit flow/common/supply_shapes.tcl > $(BUILD)/$*/supply_shapes.log 2>&1
+
+.PHONY: ir-paths ir-paths-case
+ir-paths: $(TILE_DIR)/supply_shapes.csv $(CLUSTER_DIR)/supply_shapes.csv
+	status=0; for level in tile cluster; do for net in VDD VSS; do \
+	    python3 scripts/ir_paths.py $(BUILD)/signoff/$$level/ir $$net $(BUILD)/$$level/supply_shapes.csv || status=1; \
+	done; done; exit $$status
+
+# With no supply shapes, no segment has a width and the listing must fail
+ir-paths-case:
+	out=$$(python3 scripts/ir_paths.py $(BUILD)/signoff/cluster/ir VDD /dev/null); status=$$?; echo "$$out"; \
+	    test $$status -eq 1 && echo "$$out" | grep -q '^FAIL  no width'
