@@ -87,13 +87,18 @@ ci:
 	scripts/ci.sh
 
 # Both levels from a clean build to GDS, the sign-off command on each, tile first, and then the
-# project's own checks; every one runs, and the target fails if any failed
-signoff: handoff
+# hand-off folders and the project's own checks; every one runs, and the target fails if any failed.
+# SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_FLAGS ?=
+
+signoff: tile-handoff cluster-handoff
 	status=0; \
-	signoff run signoff/tile.toml || status=1; \
-	signoff run signoff/cluster.toml || status=1; \
-	for target in check-floorplan check-flow check-cells check-power-sources flat-timing check-clocks \
-	              clock-budget tile-scan-sim cluster-scan-sim tile-four-state cluster-four-state ir-split; do \
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in handoff-folders check-floorplan check-flow check-cells check-power-sources flat-timing \
+	              check-clocks clock-budget tile-scan-sim cluster-scan-sim tile-four-state cluster-four-state \
+	              ir-split; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status
