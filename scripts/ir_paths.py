@@ -152,6 +152,10 @@ def main():
 
     starts = [node for node in graph if abs(node[1] - worst_x) < 0.01 and abs(node[2] - worst_y) <= near]
     if not starts:
+        # A standard cell draws its current from the rails under it
+        starts = [node for node in graph if node[0] == "M1" and abs(node[1] - worst_x) <= 0.6
+                  and abs(node[2] - worst_y) <= 0.6]
+    if not starts:
         fail(f"no segment at ({worst_x}, {worst_y})")
     distance = {node: 0.0 for node in starts}
     previous = {}
