@@ -8,8 +8,7 @@ Darmstadtium-NPE integration notes
 ``npe_cluster`` is a hard macro of 449.928 x 459.540 um that the chip places 16 times. It contains
 four instances of the hardened tile ``npe_tile`` (193.86 x 223.56 um) around a vertical spine. The
 cluster routes signals on M1 to M7 and carries VDD and VSS on M8 and M9. The figures of these notes
-come from the layouts in ``build/`` that the README's status names, unless a row names another
-source.
+come from the release build of 1.0 that the README names, unless a row names another source.
 
 The design is **not signed off**. Section 8 lists what is open and what was not checked.
 
@@ -86,7 +85,7 @@ of this block and are placed by the chip.
 The mesh is drawn on M8 and M9 with 2 um straps, each rail every 6.25 um, and it assumes the chip's
 bump array gives each rail a 16 um bump every 50 um in both directions. VDD bumps sit on the 25 um
 lines and VSS bumps are offset by half a pitch (``flow/cluster/settings.tcl``). The IR analysis
-feeds the M9 straps that cross each pad, 81 feed points on VDD and 144 on VSS (``signoff/cluster.toml``,
+feeds the M9 straps that cross each pad, 234 feed points on VDD and 144 on VSS (``signoff/cluster.toml``,
 table ``[power]``, written by the power-grid stage). A chip whose bumps differ from this pattern
 invalidates the cluster's IR figures.
 
@@ -143,9 +142,9 @@ driving cell.
 =================================================== ========= ========= =========================================
 Figure                                              SS (ps)   FF (ps)   Source
 =================================================== ========= ========= =========================================
-Mean arrival at the spine's ``clk`` registers       443.8     262.8     ``reports/final_ss_clock.rpt``, ``_ff``
-Latest sink from the ``clk`` pin (limit 650)        476.4     298.8     ``runs/clock_budget.rst``
-Skew across the hierarchy (limit 120)               75.1      67.2      ``runs/clock_budget.rst``
+Mean arrival at the spine's ``clk`` registers       405.9     240.1     ``make flat-timing``, release build
+Latest sink from the ``clk`` pin (limit 650)        449.4     294.0     ``runs/clock_budget.rst``
+Skew across the hierarchy (limit 120)               65.7      73.5      ``runs/clock_budget.rst``
 =================================================== ========= ========= =========================================
 
 The insertion per branch, the tiles' insertion to flops and to SRAM clock pins, and the tiles' own
@@ -215,22 +214,25 @@ late, but every path through a fakeram, every tile timing view and every figure 
 sheet that involves an SRAM clock pin rests on that view, so those figures are estimates. The
 fakerams have no layout in the kit, so the GDS leaves them as empty cells.
 
-The following items are open, each with its figure in the README and in ``signoff/pending``.
+The following items are open in release 1.0, each with its figure in the
+README and in ``signoff/pending``.
 
-- Static IR drop: 1.32% in the tile against 0.5%, and 6.57% (VDD) and 6.84% (VSS) in the spine
-  against 2.5%, so the sums per rail (7.89% and 8.16%) exceed 3%.
-- Kit DRC: 288 M4.S.2 markers at the tile's fakeram pins. The cluster's 912 markers are the same
-  ones inside its four tiles.
-- Netlist simulation of the tile: the whole sign-off run failed before the bench was mended, and it
-  has not been repeated.
-- Four endpoints that the timer lists as unconstrained at the cluster (``apb_penable`` and the first
-  stages of the three reset synchronizers).
+- Static IR drop in the tile: 0.593% on VDD and 0.508% on VSS against its
+  0.5% share. With the spine's 2.16% and 2.35% each rail adds to 2.76% and
+  2.86%, under the 3% a rail. A denser tile grid made after the release
+  passes the tile's share in a partial sign-off run, and has not been
+  through a whole run.
+- The cluster's ``levels`` check, which fails while the tile's run is not a
+  pass.
+- Four endpoints that the timer lists as unconstrained at the cluster
+  (``apb_penable``, which the APB slave does not read, and the first stages
+  of the three reset synchronizers).
 
 The following were not checked for the hand-off views.
 
-- The sign-off DRC and LVS figures were taken on a GDS that drew the fakerams from their LEF. The
-  hand-off GDS leaves them empty and has not been through a whole sign-off run.
 - The netlists with physical cells have not themselves been compared by LVS.
+- The hand-off SPEF comes from the flow's extraction. The sign-off command
+  extracts its own parasitics, and its timing at both levels passed.
 
 9 Accuracy of the tile views
 ============================

@@ -207,8 +207,9 @@ Reset       Run         What it checks                                      Leve
                         configuration are untouched.
 =========== =========== =================================================== ====================
 
-For this change the bench was run on the RTL only. The netlist simulation
-check was not run.
+The whole sign-off runs of the release build ran these runs on the RTL and,
+in the netlist simulation check, on the synthesized and final netlists of
+both levels, where all 24 netlist runs of each level passed (runs/07).
 
 The new checks of the access phase, the transfer counts, the back-to-back
 count, the wait states, the refusals during a step and a core reset, the
@@ -372,16 +373,16 @@ tile    Decode-phase enable of the     The registers then load in every cycle
 
 The sign-off coverage check runs every run on the RTL and counts the lines
 and branches of each module once, however many instances it has. The figures
-below were taken with the eleven runs before apb_protocol was added. At the
-cluster level the tile's modules count with the spine's.
+below are those of the whole runs of the release build, every run included
+(runs/07). At the cluster level the tile's modules count with the spine's.
 
 ========= ================ ================ ======================================
 Level     Lines            Branches         Run
 ========= ================ ================ ======================================
-cluster   99.85 %          99.65 %          ``signoff run signoff/cluster.toml
-                                            --only coverage``
-tile      100 %            100 %            ``signoff run signoff/tile.toml
-                                            --only coverage``
+cluster   99.85 %          99.65 %          ``signoff run signoff/cluster.toml``,
+                                            release build
+tile      100 %            100 %            ``signoff run signoff/tile.toml``,
+                                            release build
 ========= ================ ================ ======================================
 
 At the cluster level 1,367 of 1,369 lines and 562 of 564 branches are

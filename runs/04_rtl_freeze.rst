@@ -11,7 +11,7 @@ called for a long-path, hold or reset fix in the RTL. The tile's first
 outline had been sized from 13,560 um2 of standard cells, the area of the
 first complete RTL before its last trims. The floorplan check then read
 the scan netlist at 12,336 um2, a utilization of 60.2% against the 63%
-target. The outline was derived again from that area (doc/spec.rst, section
+target. The outline was derived again from that area (the specification, section
 8.1), which narrowed the tile core from 200.448 um to 191.7 um.
 
 =========================== ================ ================

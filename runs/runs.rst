@@ -127,6 +127,78 @@ routing, DRC the router's markers, and area the standard-cell area.
      - 0
      - 5,162
      - on the frozen tile's views, with the port buffers (runs/04)
+   * - table straps 1.44
+     - tile
+     - final
+     - +4.6
+     - 0
+     - +8.2
+     - 3
+     - 0
+     - 13,059
+     - M5 pair every 1.44 um over the table macros (runs/06); drop 0.78%
+   * - tile M7 2.7
+     - cluster
+     - final
+     - +24.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 5,168
+     - M7 every 2.7 um over the tiles (runs/06); drop 1.12% and 1.32%
+   * - tile M7 2.7, mesh 2 um
+     - cluster
+     - final
+     - +10.5
+     - 0
+     - +9.4
+     - 2
+     - 0
+     - 5,192
+     - also M8 and M9 at 2 um every 6.25 um (runs/06); drop 1.00% and 1.07%
+   * - 1.0 release build
+     - tile
+     - final
+     - +7.1
+     - 0
+     - +9.5
+     - 1
+     - 0
+     - 13,057
+     - commit 0b0f21b, table straps a pair every 0.72 um (runs/07); the
+       sign-off run read +10.5 and +9.7
+   * - 1.0 release build
+     - cluster
+     - final
+     - +25.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 5,157
+     - commit 0b0f21b (runs/07); the sign-off run read +32.8 and +8.8
+   * - tile M5 2.16
+     - tile
+     - final
+     - +12.7
+     - 0
+     - +8.0
+     - 3
+     - 0
+     - 13,004
+     - after the release: M5 columns every 2.16 um, table straps 0.216 um
+       (runs/06); drop 0.32% and 0.29%
+   * - tile M5 2.16
+     - cluster
+     - final
+     - +19.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 5,177
+     - on the views of the tile above (runs/06); not signed off
 
 2 Records
 =========
@@ -137,6 +209,8 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``04_rtl_freeze.rst``: RTL freeze, the tile outline, port buffers and the
   flat timing of both levels.
 - ``05_first_signoff.rst``: the first whole sign-off runs of both levels.
+- ``06_grid_closure.rst``: kit DRC at the fakerams and the static drop at
+  both levels.
 - ``clock_budget.rst``: the clock budget sheet per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
 - ``signoff.csv``: the figures that the sign-off command recorded.

@@ -2,8 +2,101 @@
 Sign-off report excerpts
 ==========================
 
-1 Tile, whole run
-=================
+1 Tile, release build
+=====================
+
+The whole run of the sign-off command at the tile in the release build of
+commit 0b0f21b (``signoff run signoff/tile.toml -j 6 --record``, run by
+``make signoff``; runs/07) took 77 minutes on six cores. The lines below are
+its summary without the notes.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 111 s
+    PASS  placement    4 of 4 items passed, 117 s
+    PASS  design       14 of 14 items passed, 119 s
+    PASS  structure    7 of 7 items passed, 142 s
+    PASS  grid         7 of 7 items passed, 304 s
+    PASS  equiv        6 of 6 items passed, 702 s
+    PASS  lvs          7 of 7 items passed, 910 s
+    PASS  crossings    2 of 2 items passed, 1062 s
+    PASS  coverage     3 of 3 items passed, 1469 s
+    PASS  bench        15 of 15 items passed, 1889 s
+    PASS  electrical   13 of 13 items passed, 2054 s
+    PASS  parasitics   3 of 3 items passed, 2058 s
+    PASS  slack        36 of 36 items passed, 2065 s
+    PASS  corners      11 of 11 items passed, 2069 s
+    PASS  power        3 of 3 items passed, 2223 s
+    PASS  macros       15 of 15 items passed, 2358 s
+    PASS  rtl          7 of 7 items passed, 2592 s
+    FAIL  ir           0 of 2 items passed, 3078 s
+            fail drop/VDD: 0.59329 % (at most 0.5), 4.15 mV at clkbuf_leaf_90_clk (146.34, 83.97)
+            fail drop/VSS: 0.50757 % (at most 0.5), 3.55 mV at gen_lane[2].u_lane.u_table.u_macro (94.347, 218.16)
+    PASS  routing      6 of 6 items passed, 3273 s
+    PASS  exceptions   3 of 3 items passed, 3927 s
+    PASS  constrained  19 of 19 items passed, 3928 s
+    PASS  clocks       10 of 10 items passed, 3928 s
+    PASS  sdc          20 of 20 items passed, 3929 s
+    PASS  gatesim      24 of 24 items passed, 3957 s
+    PASS  drc          3 of 3 items passed, 4364 s
+    PASS  mutants      2 of 2 items passed, 4594 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL tile (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+2 Cluster, release build
+========================
+
+The cluster's run in the same build took 108 minutes on six cores, most of
+them in the kit DRC deck.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  design       14 of 14 items passed, 80 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed, 206 s
+    PASS  equiv        6 of 6 items passed, 266 s
+    PASS  bench        16 of 16 items passed, 355 s
+    PASS  rtl          6 of 6 items passed, 1210 s
+    PASS  parasitics   3 of 3 items passed, 1250 s
+    PASS  electrical   13 of 13 items passed, 1290 s
+    PASS  slack        36 of 36 items passed, 1296 s
+    PASS  placement    4 of 4 items passed, 1297 s
+    PASS  corners      11 of 11 items passed, 1298 s
+    PASS  coverage     5 of 5 items passed, 1302 s
+    PASS  gatesim      24 of 24 items passed, 1479 s
+    PASS  grid         7 of 7 items passed, 1592 s
+    PASS  power        4 of 4 items passed, 1630 s
+    PASS  macros       7 of 7 items passed, 1830 s
+    PASS  lvs          7 of 7 items passed, 2004 s
+    PASS  constrained  19 of 19 items passed, 2066 s
+    PASS  clocks       16 of 16 items passed, 2066 s
+    PASS  exceptions   3 of 3 items passed, 2066 s
+    PASS  sdc          21 of 21 items passed, 2067 s
+    PASS  ir           2 of 2 items passed, 2491 s
+    PASS  routing      6 of 6 items passed, 3161 s
+    PASS  mutants      2 of 2 items passed, 4295 s
+    PASS  drc          3 of 3 items passed, 6470 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail npe_tile: build/signoff/tile/report.json says FAIL
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL cluster (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+3 Run 05: Tile, whole run
+=========================
 
 The whole run of the sign-off command at the tile (``signoff run
 signoff/tile.toml --record``) was made on the build of commit f42ffb0, whose
@@ -70,8 +163,8 @@ DRC markers beyond a stock block's     288
 The timing of every path through a fakeram macro rests on its typical-only
 view, so the slack figures are estimates.
 
-2 Tile, netlist simulation again
-================================
+4 Run 05: Tile, netlist simulation again
+========================================
 
 After the bench was mended (commit d2993ac), the netlist simulation alone was
 run again at the tile (``--only gatesim``). Every run passed, and only the
@@ -82,8 +175,8 @@ pending row, still listed then, failed.
     FAIL  gatesim      22 of 23 items passed, 1752 s
           fail pending/*: nothing fails under the pending row tile:gatesim: remove the row
 
-3 Cluster, whole run
-====================
+5 Run 05: Cluster, whole run
+============================
 
 The whole run at the cluster (``signoff run signoff/cluster.toml --record``)
 was made on the same build after the tile's, with the mended bench, and took
