@@ -10,59 +10,62 @@ into one address-event stream, runs the step barrier and holds the APB
 registers. The design is implemented in ASAP7 at 1.2 GHz (833 ps at the SS
 corner) with 64 fakeram macros.
 
-![Cluster layout](runs/cluster.png)
+<img src="runs/cluster.png" alt="Layout of the cluster" width="300">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The layout figures below come from the build of commit 55daba2 (`make
-handoff` in `build/`, four threads). No later commit changes an input of the
-layout flow, so `make handoff` at the head rebuilds the same layouts. Sign-off
-figures come from the whole runs of the sign-off command at both levels on
-that build (runs/05_first_signoff.rst), the own checks from their make
-targets on it. The design is **not signed off**: neither whole run says
-`SIGNOFF PASS`. Every path through a fakeram macro rests on its typical-only
-timing view, so those timing figures are estimates.
+Release 1.0 is commit 8eab40b. Its layouts and every figure below come from
+one `make signoff` of commit 0b0f21b, whose inputs the release commit leaves
+unchanged, from a clean checkout with an empty build (runs/07_release.rst).
 
-The RTL is frozen as of commit 67781e2, and the tile outline was derived
-from the frozen RTL's scan netlist at 63% utilization (doc/spec.rst, section
-8.1; runs/04_rtl_freeze.rst). From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test.
+The design is **not signed off**. The build's whole run at the tile passed
+27 checks and failed only on the static drop (0.593% on VDD and 0.508% on
+VSS against the tile's 0.5%), and the cluster's passed 28 checks and failed
+only on `levels`, which waits for a passing tile run. Every own check passed
+except the IR split, for the same tile drop. At the release commit these
+three items are listed in `signoff/pending` with their figures, so the same
+runs report them as open, and they are under Open below.
+
+## Targets and results
+
+Every target of the requirements is set against the figure of the release
+build. Sign-off figures come from the whole runs of the sign-off command,
+the others from the project's own checks on the same build. Every path
+through a fakeram macro, and the macros' power, rest on the kit's
+typical-only fakeram views, so those figures are estimates.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Setup at SS, 833 ps | WNS >= 0 | +13.6 ps | +48.7 ps | sign-off `slack`, whole runs |
-| Hold at FF | WNS >= 0 | +8.7 ps | +7.0 ps | sign-off `slack`, whole runs |
-| Flat timing across both levels, register paths | WNS >= 0 | setup +15.4 ps (SS), hold +8.9 ps (FF) | | `make flat-timing` |
-| Skew within a tile | 60 ps | 44.1 ps | | `make check-clocks`, flat, SS |
-| SRAM clock lead over their flops | 30 to 40 ps (plan) | 30.5 to 35.2 ps | | final stage clock report, SS |
-| Insertion from the cluster pin | 650 ps | | 476.4 ps | `make check-clocks`, flat, SS |
-| Skew across the hierarchy | 120 ps | | 75.1 ps (flops and SRAM pins), 49.6 ps (flops) | `make check-clocks`, flat, SS |
-| Hold cells | under 7% of cell area | 1.31% | 1.79% | `make check-cells` |
-| SLVT share | 32% of cells | 2.86% | 0.96% | `make check-cells` |
-| Tile utilization | 63% | 63.0% (scan netlist), 64.5% placed | | floorplan check |
-| Channels between tiles | 12 um | | 10.1 um | floorplan check |
-| Cluster aspect | 1.3 | | 1.02 (449.9 x 459.5 um) | floorplan check |
-| Router DRC markers | 0 | 0 | 0 | final stage |
-| Kit DRC beyond a stock block's | 0 | 288 (M4.S.2 inside the fakeram abstracts) | 912, all inside the tiles | sign-off `drc` |
-| LVS | pass | pass | pass | sign-off `lvs` |
-| Equivalence with the RTL | proved | proved | proved | sign-off `equiv` |
-| Static IR drop | 0.5% tile, 2.5% spine, 3% a rail | 1.32% | 6.57% VDD, 6.84% VSS; 7.89% and 8.16% with the tile | sign-off `ir` (the cluster's from a `--only ir` run with refreshed feed points); `make ir-split` |
-| Lines and branches covered | 90% | 100%, 100% | 99.85%, 99.65% (2 exclusions) | sign-off `coverage` |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| Netlist simulation of the bench | pass | open in the whole run; 22 of 22 runs pass in a later `--only gatesim` run with the mended bench | pass | sign-off `gatesim` |
+| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +10.5 ps | +32.8 ps | sign-off `slack` |
+| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +9.7 ps | +8.8 ps | sign-off `slack` |
+| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | setup +15.2 ps (SS), hold +7.9 ps (FF); at the other corners +170.8 and +21.2 ps | `make flat-timing` |
+| Port budgets: ingress 333 ps, egress 375 ps, step barrier 458 ps, APB 2.5 ns | met |  | met, in the cluster's setup and hold above | sign-off `slack`, `clocks` |
+| Skew within a tile | 60 ps | 54.9 ps (SS), 48.0 ps (FF) |  | `make check-clocks`, flat |
+| Skew across the hierarchy | 120 ps |  | 65.7 ps (SS), 73.5 ps (FF) | `make check-clocks`, flat |
+| Insertion from the cluster's clock pin | 650 ps |  | 449.4 ps (SS), 294.0 ps (FF) | `make check-clocks`, flat |
+| Hold buffers | under 7% of cell area | 1.09% | 2.11% | `make check-cells` |
+| SLVT cells | at most 32% | 3.08% | 0.84% | `make check-cells` |
+| Tile utilization, fixing the outline | 63% | 63.0% (scan netlist), 64.5% placed; 193.86 x 223.56 um |  | `make check-floorplan` |
+| Channels between tiles | at most 12 um |  | 10.1 um | `make check-floorplan` |
+| Cluster aspect | at most 1.3 |  | 1.02 (449.9 x 459.5 um) | `make check-floorplan` |
+| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | **0.593% VDD, 0.508% VSS** (share 0.5%) | 2.16% VDD, 2.35% VSS (share 2.5%); with the tile 2.76% and 2.86% | sign-off `ir`, `make ir-split` |
+| Updates and events a cycle | 8 and 8 | 8.000 and 8.000 |  | sign-off `bench`, `+test=workload` |
+| Ingress to ring write, threshold to egress | 9 and 7 cycles | 8 and 6 cycles |  | RTL assertions in every bench run |
+| Cells as placed | about 276,000 and 64 macros | 84,762 and 16 macros | 371,374 and 64 macros (spine 32,326) | final stage, `make check-cells` |
+| Synthesized cells | 62,000 tile, 28,000 spine (estimates) | 75,567 | 28,040 (330,308 with the tiles) | sign-off `size` |
+| Kit DRC beyond a stock block's | 0 | 0 | 0 | sign-off `drc` |
+| LVS, equivalence with the RTL | pass | pass, pass | pass, pass | sign-off `lvs`, `equiv` |
+| Lines and branches covered | 90% | 100%, 100% | 99.85%, 99.65% (2 reasoned exclusions) | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Bench on the synthesized and final netlists | pass | 24 of 24 runs | 24 of 24 runs | sign-off `gatesim` |
 | Scan shift through every chain | pass | 4 chains, 14,131 flops | 18 chains, 63,238 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
 | Control outputs known after reset | pass | pass | pass | `make tile-four-state`, `make cluster-four-state` |
-| Updates a cycle | 8 | 8.000 | | sign-off `bench`, `+test=workload` |
-| Events a cycle | 8 | 8.000 | | sign-off `bench`, `+test=workload` |
-| Step length | | 606.5 cycles | | sign-off `bench`, `+test=workload` |
-| Ingress to ring write | 9 cycles | 8 cycles | | RTL assertions |
-| Threshold to egress | 7 cycles | 6 cycles | | RTL assertions |
-| Synthesized cells | 62,000 tile, 28,000 spine (estimates) | 75,567 | 28,040 (329,112 with the tiles) | sign-off `size` |
-| Power of the workload at TT | | 151.0 mW | 621.3 mW | sign-off `power` |
+| Router markers | 0 | 0 | 0 | final stage |
+| Power of the workload at TT |  | 151.2 mW | 621.4 mW | sign-off `power` |
 
 The figure definitions are in [doc/verification.rst](doc/verification.rst),
 and the clock budget per tile instance is in
@@ -73,54 +76,45 @@ and the clock budget per tile instance is in
 - Specification, interface, integration notes and the review table.
 - The whole RTL at full size, with `LANES = 4`, frozen; the tile outline
   derived from its scan netlist.
-- The reference model and the cluster testbench. The bench passes at both
-  levels, coverage is above 90% at both, and the drawn mutants are caught
-  above the bars. The eight survivors left are listed with their reasons in
-  doc/verification.rst, section 7.
-- Both levels placed, clock trees built, routed with no router marker, with
-  a routed ECO stage, GDS, SPEF per corner, and the tile's LEF and Liberty
-  per corner, each corner in a session of its own.
-- A whole run of the sign-off command at each level, recorded in
-  runs/signoff.csv.
-- Equivalence, LVS, timing in both modes at all corners, clocks, electrical
-  rules and power at both levels in the sign-off command.
-- The project's own checks: flat timing, skew and insertion, the clock budget
-  sheet, hold cells, SLVT share, utilization, channels, feed points, the scan
-  shift and four-state netlist simulations. Each fails on its committed bad
-  input.
+- The reference model and the cluster testbench, with the APB access-phase
+  and transfer-count checks in every run and each reset alone in traffic
+  with an access in its first cycle after. The bench passes on the RTL and
+  on the synthesized and final netlists at both levels, coverage and the
+  drawn mutants are above their bars, and the survivors are listed with
+  their reasons in doc/verification.rst, section 7.
+- Both levels placed, clock trees built and routed with no router marker,
+  GDS with the fakerams as black boxes, SPEF per corner, and the tile's LEF
+  and Liberty per corner, each corner in a session of its own.
+- The hand-off folders of both levels (`make handoff`): GDS, netlists with
+  and without physical cells, SPEF and SDC by corner and mode, the tile's
+  views and the clock budget sheet.
+- In the whole runs of the release build, every sign-off check at the tile
+  but the static drop, and at the cluster every check but `levels`, which
+  waits for the tile: timing in both modes at all corners, clocks, electrical
+  rules, equivalence, LVS, kit DRC, power, the spine's static drop, bench,
+  netlist simulation, coverage and mutants.
+- The project's own checks: flat timing of every path, skew and insertion,
+  the clock budget sheet, hold cells, SLVT share, utilization, channels,
+  feed points, the scan shift and four-state netlist simulations. Each
+  fails on its committed bad input.
 
 ### Open
 
 Every open item is listed in `signoff/pending` with its figure.
 
-- Static IR drop at both levels: 1.32% in the tile against 0.5%, and 6.57%
-  (VDD) and 6.84% (VSS) in the spine against 2.5%, so each rail's sum (7.89%
-  and 8.16%) is over 3%. At both levels the worst node is the one at which
-  the analysis draws a macro's or a tile's whole current (the tile's table
-  macros, the tiles' centres), and why that node connects to the grid so
-  weakly is not yet understood. The cluster's whole run could not analyse
-  VSS because the committed feed points were stale, and its figures come
-  from a later `--only ir` run with the refreshed points.
-- Kit DRC: 288 M4.S.2 markers at the tile's fakeram pins, between each
-  macro's own supply bar and its own edge pin in the layout that the GDS
-  draws from the fakerams' LEF, since the kit has no fakeram layout.
-  The cluster's 912 markers are the same ones inside its four tiles.
-- Netlist simulation at the tile: its whole run failed because the bench
-  judged outputs and the design's assertions before the resets had acted.
-  The bench is mended, a later `--only gatesim` run at the tile passes all
-  22 runs, and the cluster's whole run passes it, but the tile's whole run
-  has not been repeated.
-- The cluster's `levels` check stays open while the tile's run is not a
-  pass.
+- Static IR drop in the tile: 0.593% on VDD, at a clock leaf buffer, and
+  0.508% on VSS, at a table macro, against the tile's 0.5% share, after three
+  grids (1.32%, 0.78%, 0.59%; runs/06). Each rail of tile and spine adds to
+  2.76% and 2.86%, under the 3% a rail, but the tile's share is missed, so
+  the IR split and the cluster's `levels` check fail with it.
 - The timer's own check lists four unconstrained endpoints at the cluster:
-  `apb_penable`, which the APB slave does not read, and the first stages of
-  the three reset synchronizers, which the sign-off command's `constrained`
-  check accepts as bounded.
-- The locked planned sizes are twice the requirements' estimates (124,000
-  cells for a tile and 56,000 for the spine against 62,000 and 28,000), so
-  the sign-off size check is looser than the requirements.
-- The parasitics step reruns on every make, and the tile's and cluster's
-  `place.tcl` are identical copies.
+  `apb_penable`, which the APB slave does not read (the interface,
+  section 1.1), and the first stages of the three reset synchronizers,
+  which the sign-off command's `constrained` check accepts as bounded.
+- The sign-off command's release bars (`--release`) were not applied, since
+  neither level passes.
+- Every path through a fakeram and the macros' power rest on the kit's
+  typical-only fakeram views, so those figures are estimates.
 
 ## Building
 
@@ -130,7 +124,7 @@ every result and is never committed.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: the checks that CI runs on every landing |
-| `make handoff` | both levels from RTL to GDS with the hand-off views |
+| `make handoff` | both levels from RTL to GDS, and the hand-off folders `build/handoff/tile` and `build/handoff/cluster` |
 | `make tile-place`, `make cluster-route` and so on | one level up to one stage |
 | `make pictures` | the layout pictures |
 | `make check-floorplan` | the floorplan and scan check of the placed levels |
@@ -140,7 +134,8 @@ every result and is never committed.
 | `make tile-scan-sim`, `make cluster-scan-sim` | scan shift through every chain of the final netlists |
 | `make tile-four-state`, `make cluster-four-state` | control outputs known after reset, final netlists |
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
-| `make signoff` | both levels from a clean build, the sign-off command at each and every own check (not yet run end to end as one command; its parts were run one by one for the figures above) |
+| `make signoff` | both levels from a clean build, the sign-off command at each and every own check; `SIGNOFF_FLAGS=--record` records the figures |
+| `make ir-paths` | the static drop of the last whole runs split by layer along the worst path |
 
 Each layout stage saves a database and reruns only when the content of its
 inputs changes. The make include, the synthesis script and the notes on
