@@ -25,9 +25,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name fakerams -macro -cells {fakeram_256.*} -halo [list $macro_halo $macro_gap] -voltage_domains CORE
 add_pdn_connect -grid fakerams -layers {M4 M5}
 
-# The table macro is only 14.6 um wide, so the columns would cross its thin M4 bars 2.2 um from
-# their middle, and the bars' own resistance set the macro's drop. Its own M5 straps, a pair every
-# 0.72 um, take the current off every bar within 0.36 um.
+# The table macro is only 14.6 um wide, so the columns would cross its thin M4 bars up to a column
+# pitch from their middle, and the bars' own resistance would set the macro's drop. Its own M5
+# straps, a pair every 0.72 um, take the current off every bar within 0.36 um.
 define_pdn_grid -name tables -macro -cells {fakeram7_.*} -halo [list $macro_halo $macro_gap] -voltage_domains CORE
 add_pdn_stripe -grid tables -layer M5 -width $table_m5_width -spacing $table_m5_spacing -pitch $table_m5_pitch -offset $table_m5_offset
 add_pdn_connect -grid tables -layers {M4 M5}

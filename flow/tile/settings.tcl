@@ -47,9 +47,11 @@ set tap_distance  25
 
 set rail_width    0.018
 set rail_pitch    0.54
+# M5 columns of each rail every 2.16 um: a clock leaf buffer's current runs along the thin rails to
+# the nearest column, which at 4.32 um set the tile's drop
 set m5_width      0.12
 set m5_spacing    0.072
-set m5_pitch      4.32
+set m5_pitch      2.16
 set m5_offset     1.50
 set m6_width      0.288
 set m6_spacing    0.096
@@ -57,8 +59,8 @@ set m6_pitch      4.32
 set m6_offset     1.504
 
 # Table macro straps, a pair every 0.72 um
-set table_m5_width   0.12
-set table_m5_spacing 0.24
+set table_m5_width   0.216
+set table_m5_spacing 0.144
 set table_m5_pitch   0.72
 set table_m5_offset  0.3
 
