@@ -493,11 +493,12 @@ in the spine, because the drops add.
 The static analysis draws an instance's current at one node tied to the
 middle of each of its supply pins, so the grid must reach the middle of
 every pin. In the tile, M1 and M2 rails meet M5 columns, one of each rail
-every 4.32 um, and M6 straps every 4.32 um, which are the tile's supply pins.
-The ring and state banks' M4 bars are crossed by the columns. The table
-macro is only 14.6 um wide, and its eight 96 nm bars would reach a column
-only 2.1 um from their middle, so each table macro has its own M5 straps, a
-pair every 0.72 um. The spine joins each tile's M6 straps with M7 every
+every 2.16 um, so that a clock leaf buffer's current runs at most about 1 um
+along the rails, and M6 straps every 4.32 um, which are the tile's supply
+pins. The ring and state banks' M4 bars are crossed by the columns. The
+table macro is only 14.6 um wide, and its eight 96 nm bars would reach a
+column up to a column pitch from their middle, so each table macro has its
+own M5 straps, 0.216 um wide and a pair every 0.72 um. The spine joins each tile's M6 straps with M7 every
 2.7 um over the tile, since a tile's 151 mW enters the cluster grid along
 the middles of its straps, and with M7 every 10.8 um elsewhere. M8 and M9
 carry each rail every 6.25 um at 2 um, the kit's widest strap on those

@@ -30,6 +30,16 @@ except the IR split, for the same tile drop. At the release commit these
 three items are listed in `signoff/pending` with their figures, so the same
 runs report them as open, and they are under Open below.
 
+After the release, the tile's grid was made denser (M5 columns of each rail
+every 2.16 um in place of 4.32, and the table macros' straps 0.216 um wide),
+the third grid of runs/06_grid_closure.rst. A partial sign-off run (`--only
+ir`) on that tile's layout gave 0.321% on VDD and 0.294% on VSS, within the
+tile's 0.5%, and the layouts of both levels closed timing in the flow (tile
++12.7 ps setup, +8.0 ps hold; cluster +19.5 and +8.6 ps). No whole run has
+been made on it, so its other checks and the cluster above it are not signed
+off. Since the head of main is expected to close the drop, `signoff/pending`
+there no longer lists it; the next `make signoff` decides.
+
 ## Targets and results
 
 Every target of the requirements is set against the figure of the release
@@ -100,13 +110,16 @@ and the clock budget per tile instance is in
 
 ### Open
 
-Every open item is listed in `signoff/pending` with its figure.
+These items are open in release 1.0. At the head of main, `signoff/pending`
+lists those that no later change addresses.
 
 - Static IR drop in the tile: 0.593% on VDD, at a clock leaf buffer, and
   0.508% on VSS, at a table macro, against the tile's 0.5% share, after three
-  grids (1.32%, 0.78%, 0.59%; runs/06). Each rail of tile and spine adds to
-  2.76% and 2.86%, under the 3% a rail, but the tile's share is missed, so
-  the IR split and the cluster's `levels` check fail with it.
+  grids in whole or partial runs (1.32%, 0.78%, 0.59%; runs/06). Each rail of
+  tile and spine adds to 2.76% and 2.86%, under the 3% a rail, but the
+  tile's share is missed, so the IR split and the cluster's `levels` check
+  fail with it. The denser grid at the head passes the tile's share in a
+  partial run (0.32% and 0.29%) and waits for a whole run.
 - The timer's own check lists four unconstrained endpoints at the cluster:
   `apb_penable`, which the APB slave does not read (the interface,
   section 1.1), and the first stages of the three reset synchronizers,
