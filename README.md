@@ -18,7 +18,7 @@ are in [doc/interface.rst](doc/interface.rst), and the integration notes in
 
 ## Release 1.0
 
-Release 1.0 is commit 8eab40b. Its layouts and every figure below come from
+Release 1.0 is commit 509c4e3. Its layouts and every figure below come from
 one `make signoff` of commit 0b0f21b, whose inputs the release commit leaves
 unchanged, from a clean checkout with an empty build (runs/07_release.rst).
 
