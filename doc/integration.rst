@@ -44,8 +44,8 @@ and the cluster's                                 them, plain SDC with every bud
 ============================== ======= ========== ==================================================
 
 The mode files are Tcl for the project's timer. They set the fakeram derates only when the fakeram
-Liberty is loaded, and they take the mean clock arrival at the registers from a helper of the
-installed sign-off command. A timer without that helper reads the resolved functional file, in
+Liberty is loaded, and they take the mean clock arrival at the registers from a procedure of the
+installed sign-off command. A timer without that procedure reads the resolved functional file, in
 which each budget names its reference register pin.
 
 3 Placement, pins and power
