@@ -99,8 +99,10 @@ Also M5 every 2.16 um, straps 0.216 0.321%      0.294%      ``--only ir``
 The third attempt's worst node on both rails is a buffer of the SRAM clock at
 the tile's north edge (``ram_clock_3_buffer_3``). Its layout closed at +12.7
 ps of setup and +8.0 ps of hold in the flow's own final timing, with no
-router marker. Its other sign-off checks and the cluster above it have not
-been run in a whole run.
+router marker. A second ``--only slack,clocks,drc,lvs`` run on the same
+layout passed all four checks (setup +15.7 ps, hold +7.9 ps, no kit DRC
+marker beyond a stock block's). Its other sign-off checks and the cluster
+above it have not been run in a whole run.
 
 3 Static drop in the cluster
 ============================
