@@ -38,8 +38,9 @@ tile's 0.5%, and the layouts of both levels closed timing in the flow (tile
 +12.7 ps setup, +8.0 ps hold; cluster +19.5 and +8.6 ps). A partial run of
 slack, clocks, DRC and LVS on that tile passed (setup +15.7 ps, hold +7.9
 ps). No whole run has been made on it, so its other checks and the cluster
-above it are not signed off. Since the head of main is expected to close the drop, `signoff/pending`
-there no longer lists it; the next `make signoff` decides.
+above it are not signed off. Since the head of main is expected to close the
+drop, `signoff/pending` there no longer lists it; the next `make signoff`
+decides.
 
 ## Targets and results
 
