@@ -30,7 +30,11 @@ add_pdn_connect -grid fakerams -layers {M4 M5}
 # straps, a pair every 0.72 um, take the current off every bar within 0.36 um.
 define_pdn_grid -name tables -macro -cells {fakeram7_.*} -halo [list $macro_halo $macro_gap] -voltage_domains CORE
 add_pdn_stripe -grid tables -layer M5 -width $table_m5_width -spacing $table_m5_spacing -pitch $table_m5_pitch -offset $table_m5_offset
-add_pdn_connect -grid tables -layers {M4 M5}
+# The macro's layout is a black box in the GDS, so a via's M4 landing stands alone there. The kit's
+# wide power via for a 0.216 um strap fills the whole 96 nm height of a bar, and the deck bars an M4
+# shape whose height is an even multiple of its 24 nm minimum (M4.W.3). The plain via, two cuts in
+# one row, lands 24 nm tall, as at the core's columns.
+add_pdn_connect -grid tables -layers {M4 M5} -dont_use_vias {M5_M4widePWR.*} -max_columns 2
 add_pdn_connect -grid tables -layers {M5 M6}
 
 pdngen
