@@ -3,18 +3,22 @@
 # check_flat.py : slack, skew and clock budget of the flat cluster
 # ---------------------------------------------------------------
 """Usage:
-  check_flat.py slack FLAT [--corners C...] [--levels TILE CLUSTER] [--limits TOML]
+  check_flat.py slack FLAT [--corners C...] [--modes M...] [--levels TILE CLUSTER] [--limits TOML]
   check_flat.py skew FLAT [--corners C...] [--limits TOML]
   check_flat.py insertion FLAT [--corners C...] [--limits TOML]
   check_flat.py budget FLAT --out RST [--corners C...] [--limits TOML]
-  check_flat.py boundary FLAT [--sdc SDC]
+  check_flat.py boundary FLAT [--modes M...] [--constraints DIR]
 
 Reads what flow/common/flat_timing.tcl wrote into FLAT for each corner
 (flat_CORNER_summary.txt, flat_CORNER_sinks.tsv and the endpoint reports) and
 exits 1 on a miss or on a file, key or sink group that is missing or empty.
-boundary sets the tile boundaries of the flat run beside those that
+Those names are the functional mode's (func), and shift mode's files are named
+flat_shift_CORNER_*. slack and boundary read both modes unless --modes names
+one, and the clock checks read the functional mode alone. boundary sets the
+tile boundaries of the flat run beside those that
 flow/common/boundary_timing.tcl wrote through the tile's views
-(abstract_CORNER_boundary.tsv); it lists, and fails only on missing input."""
+(abstract_CORNER_boundary.tsv, abstract_shift_CORNER_boundary.tsv); it lists,
+and fails only on missing input."""
 
 import argparse
 import csv
@@ -35,6 +39,7 @@ LIMITS = {
     "port_slack_ps":     0.0,
 }
 CLOCK = "clk"
+MODES = ["func", "shift"]
 
 
 class Unreadable(Exception):
@@ -116,6 +121,11 @@ def read_sinks(flat, corner):
     return groups, branches
 
 
+def stage(prefix, mode, corner):
+    """Stage name of a session: the bare corner in functional mode, the mode before it otherwise."""
+    return f"{prefix}_{corner}" if mode == "func" else f"{prefix}_{mode}_{corner}"
+
+
 def spread(sinks):
     times = [late for _, late in sinks]
     return max(times) - min(times)
@@ -142,44 +152,52 @@ def worst_ends(path, count):
 def check_slack(args):
     limits = read_limits(args.limits)
     failed = 0
-    for corner in args.corners:
-        path = args.flat / f"flat_{corner}_summary.txt"
-        table = read_table(path)
-        print(f"flat timing at {corner.upper()}, ps")
-        failed += check_reference(table, path, corner)
-        for side in ("setup", "hold"):
-            every = number(table, f"{side}_wns", path)
-            tns = number(table, f"{side}_tns", path)
-            print(f"  {side:<6} WNS {every:8.1f}   TNS {tns:10.1f}")
-            for kind, key, limit in (("register", "internal", "register_slack_ps"), ("port", "ports", "port_slack_ps")):
-                wns = number(table, f"{side}_wns_{key}", path)
-                print(f"         {kind + ' paths':<15} {wns:8.1f}   limit {limits[limit]:.1f}")
-                if wns < limits[limit]:
-                    print(f"FAIL {corner}: {side} WNS of {kind} paths is {wns:.1f} ps, limit {limits[limit]:.1f}")
+    for mode in args.modes:
+        for corner in args.corners:
+            name = stage("flat", mode, corner)
+            path = args.flat / f"{name}_summary.txt"
+            table = read_table(path)
+            if table.get("stage") != name:
+                raise Unreadable(f"{path} holds stage {table.get('stage', 'nothing')}, not {name}")
+            tag = corner if mode == "func" else f"{corner} {mode}"
+            scene = corner.upper() if mode == "func" else f"{corner.upper()} in {mode} mode"
+            print(f"flat timing at {scene}, ps")
+            failed += check_reference(table, path, tag)
+            for side in ("setup", "hold"):
+                every = number(table, f"{side}_wns", path)
+                tns = number(table, f"{side}_tns", path)
+                print(f"  {side:<6} WNS {every:8.1f}   TNS {tns:10.1f}")
+                for kind, key, limit in (("register", "internal", "register_slack_ps"),
+                                         ("port", "ports", "port_slack_ps")):
+                    wns = number(table, f"{side}_wns_{key}", path)
+                    print(f"         {kind + ' paths':<15} {wns:8.1f}   limit {limits[limit]:.1f}")
+                    if wns < limits[limit]:
+                        print(f"FAIL {tag}: {side} WNS of {kind} paths is {wns:.1f} ps, limit {limits[limit]:.1f}")
+                        failed += 1
+                # Paths of neither kind, such as those from a macro's output, still count
+                if every < 0:
+                    print(f"FAIL {tag}: {side} WNS is {every:.1f} ps")
                     failed += 1
-            # Paths of neither kind, such as those from a macro's output, still count
-            if every < 0:
-                print(f"FAIL {corner}: {side} WNS is {every:.1f} ps")
-                failed += 1
-            for slack, endpoint in worst_ends(args.flat / f"flat_{corner}_{side}_ends.rpt", 3):
-                print(f"           {slack:8.1f}  {endpoint}")
-        for region in REGIONS:
-            setup = number(table, f"setup_wns_{region}", path)
-            hold = number(table, f"hold_wns_{region}", path)
-            print(f"  {region:<10} setup {setup:8.1f}   hold {hold:8.1f}")
-        for key in ("unannotated_drivers", "partially_annotated"):
-            count = int(number(table, key, path))
-            print(f"  {key.replace('_', ' '):<22} {count:6d}")
-            if count:
-                print(f"FAIL {corner}: {count} {key.replace('_', ' ')}")
-                failed += 1
-        if args.levels:
-            compare_levels(args.levels, corner, table, path)
+                for slack, endpoint in worst_ends(args.flat / f"{name}_{side}_ends.rpt", 3):
+                    print(f"           {slack:8.1f}  {endpoint}")
+            for region in REGIONS:
+                setup = number(table, f"setup_wns_{region}", path)
+                hold = number(table, f"hold_wns_{region}", path)
+                print(f"  {region:<10} setup {setup:8.1f}   hold {hold:8.1f}")
+            for key in ("unannotated_drivers", "partially_annotated"):
+                count = int(number(table, key, path))
+                print(f"  {key.replace('_', ' '):<22} {count:6d}")
+                if count:
+                    print(f"FAIL {tag}: {count} {key.replace('_', ' ')}")
+                    failed += 1
+            # The levels' own reports time the flow's mode, which is functional
+            if args.levels and mode == "func":
+                compare_levels(args.levels, corner, table, path)
     print(f"slack: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
 
-def check_reference(table, path, corner):
+def check_reference(table, path, tag):
     """Port budgets on clk must count from a spine register, as at the cluster alone."""
     key = f"port_reference_{CLOCK}"
     if key not in table:
@@ -190,7 +208,7 @@ def check_reference(table, path, corner):
     print(f"  ports count from {pin}, {arrival:.1f} against the spine's mean {mean:.1f}")
     print(f"  (the constraints alone picked {table.get(f'port_reference_sdc_{CLOCK}', 'nothing')})")
     if pin.split("/")[0] in TILES:
-        print(f"FAIL {corner}: port budgets count from {pin}, inside a tile")
+        print(f"FAIL {tag}: port budgets count from {pin}, inside a tile")
         return 1
     return 0
 
@@ -469,28 +487,35 @@ def hold_uncertainty(sdc):
 
 
 def report_boundary(args):
-    margin = hold_uncertainty(args.sdc)
-    views = {corner: read_boundary(args.flat / f"abstract_{corner}_boundary.tsv") for corner in ("ss", "ff")}
-    flats = {corner: read_boundary(args.flat / f"flat_{corner}_boundary.tsv") for corner in ("ss", "ff")}
     header = ["Tile", "Direction", "Setup SS view", "Setup SS flat", "Difference",
               "Hold FF view", "Hold FF flat", "Difference"]
-    rows = []
-    wide = []
-    for tile in TILES:
-        for direction in ("in", "out"):
-            setup_view, setup_flat = views["ss"][(tile, direction)][0], flats["ss"][(tile, direction)][0]
-            hold_view, hold_flat = views["ff"][(tile, direction)][1], flats["ff"][(tile, direction)][1]
-            label = "into the tile" if direction == "in" else "out of the tile"
-            rows.append([tile, label, f"{setup_view:.1f}", f"{setup_flat:.1f}", f"{setup_view - setup_flat:+.1f}",
-                         f"{hold_view:.1f}", f"{hold_flat:.1f}", f"{hold_view - hold_flat:+.1f}"])
-            for side, view, flat in (("setup SS", setup_view, setup_flat), ("hold FF", hold_view, hold_flat)):
-                if abs(view - flat) > margin:
-                    wide.append(f"{tile} {label}, {side}: view {view:.1f}, flat {flat:.1f}")
-    print("worst slack across the tile boundaries, ps; difference is view minus flat")
-    print("\n".join(rst_table(header, rows)))
-    print(f"differences over the hold uncertainty of {margin:g} ps: {len(wide)}")
-    for line in wide:
-        print(f"  {line}")
+    for mode in args.modes:
+        margin = hold_uncertainty(args.constraints / f"cluster_{mode}.sdc")
+        views = {corner: read_boundary(args.flat / f"{stage('abstract', mode, corner)}_boundary.tsv")
+                 for corner in ("ss", "ff")}
+        flats = {corner: read_boundary(args.flat / f"{stage('flat', mode, corner)}_boundary.tsv")
+                 for corner in ("ss", "ff")}
+        rows = []
+        wide = []
+        largest = (0.0, "")
+        for tile in TILES:
+            for direction in ("in", "out"):
+                setup_view, setup_flat = views["ss"][(tile, direction)][0], flats["ss"][(tile, direction)][0]
+                hold_view, hold_flat = views["ff"][(tile, direction)][1], flats["ff"][(tile, direction)][1]
+                label = "into the tile" if direction == "in" else "out of the tile"
+                rows.append([tile, label, f"{setup_view:.1f}", f"{setup_flat:.1f}", f"{setup_view - setup_flat:+.1f}",
+                             f"{hold_view:.1f}", f"{hold_flat:.1f}", f"{hold_view - hold_flat:+.1f}"])
+                for side, view, flat in (("setup SS", setup_view, setup_flat), ("hold FF", hold_view, hold_flat)):
+                    if abs(view - flat) > abs(largest[0]):
+                        largest = (view - flat, f"{tile} {label}, {side}")
+                    if abs(view - flat) > margin:
+                        wide.append(f"{tile} {label}, {side}: view {view:.1f}, flat {flat:.1f}")
+        print(f"worst slack across the tile boundaries in {mode} mode, ps; difference is view minus flat")
+        print("\n".join(rst_table(header, rows)))
+        print(f"largest difference {largest[0]:+.1f} ps, {largest[1]}")
+        print(f"differences over the hold uncertainty of {margin:g} ps: {len(wide)}")
+        for line in wide:
+            print(f"  {line}")
     return 0
 
 
@@ -503,10 +528,11 @@ def main(argv):
     parser.add_argument("check", choices=["slack", "skew", "insertion", "budget", "boundary"])
     parser.add_argument("flat", type=Path)
     parser.add_argument("--corners", nargs="+", default=["ss", "ff"])
+    parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     parser.add_argument("--levels", nargs=2, metavar=("TILE", "CLUSTER"))
     parser.add_argument("--limits", type=Path)
     parser.add_argument("--out", type=Path)
-    parser.add_argument("--sdc", type=Path, default=Path("flow/constraints/cluster_func.sdc"))
+    parser.add_argument("--constraints", type=Path, default=Path("flow/constraints"))
     args = parser.parse_args(argv[1:])
     if args.check == "budget" and args.out is None:
         parser.error("budget needs --out")

@@ -10,10 +10,17 @@ set extra_libs    [list $tile_dir/npe_tile_%s.lib]
 set mesh_layer_rc {}
 source [file dirname [info script]]/views.tcl
 
+# MODE names the cluster's SDC, func or shift, as in the flat timing. Shift mode reads the functional
+# views too. The scan flops check SI whatever scan_en holds, so the views keep the setup and hold of
+# scan_in and the clock arcs to scan_out.
+set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set design npe_cluster
-set sdc    flow/constraints/cluster_func.sdc
+set sdc    flow/constraints/cluster_$mode.sdc
 set tiles  {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
-set stage  abstract_$corner_tag
+set stage  abstract_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner_tag
+if {![file exists $sdc]} {
+    error "boundary_timing: no constraints for mode $mode ($sdc)"
+}
 file mkdir $results
 
 set_thread_count $threads

@@ -8,12 +8,17 @@ set extra_libs    {}
 set mesh_layer_rc {}
 source [file dirname [info script]]/views.tcl
 
+# MODE names the cluster's SDC, func or shift. The functional files keep the bare corner in their names.
+set mode        [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set design      npe_cluster
-set sdc         flow/constraints/cluster_func.sdc
+set sdc         flow/constraints/cluster_$mode.sdc
 set tile_dir    $::env(TILE_DIR)
 set cluster_dir $::env(CLUSTER_DIR)
 set tiles       {u_tile_sw u_tile_se u_tile_nw u_tile_ne}
-set stage       flat_$corner_tag
+set stage       flat_[expr {$mode eq "func" ? "" : "${mode}_"}]$corner_tag
+if {![file exists $sdc]} {
+    error "flat_timing: no constraints for mode $mode ($sdc)"
+}
 file mkdir $results
 
 set_thread_count $threads
@@ -36,7 +41,8 @@ foreach tile $tiles {
     }
 }
 
-# Functional mode behind the built trees, as the final reports time it
+# The mode behind the built trees. Functional mode holds scan_en at 0, as the final reports time it,
+# and the shift SDC holds it at 1 whatever scan_en_free says.
 set ::clock_tree_built 1
 set ::scan_en_free     0
 read_sdc $sdc
@@ -313,6 +319,7 @@ close $channel
 
 set summary [open $results/${stage}_summary.txt w]
 puts $summary [format "%-28s %s" stage $stage]
+puts $summary [format "%-28s %s" sdc $sdc]
 puts $summary [format "%-28s %s" tile_dir $tile_dir]
 puts $summary [format "%-28s %s" cluster_dir $cluster_dir]
 puts $summary [format "%-28s %s" cluster_spef $cluster_spef]
