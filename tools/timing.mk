@@ -14,20 +14,33 @@ BUDGET_SHEET  ?= runs/clock_budget.rst
 
 FLAT_TCL      := flow/common/flat_timing.tcl
 FLAT_CHECK    := python3 scripts/check_flat.py
-FLAT_INPUTS    = $(FLAT_TCL) flow/common/views.tcl flow/constraints/cluster_func.sdc \
-                 $(TILE_DIR)/final.v $(CLUSTER_DIR)/final.v
+FLAT_NETLISTS  = $(FLAT_TCL) flow/common/views.tcl $(TILE_DIR)/final.v $(CLUSTER_DIR)/final.v
+FLAT_INPUTS    = $(FLAT_NETLISTS) flow/constraints/cluster_func.sdc
+SHIFT_INPUTS   = $(FLAT_NETLISTS) flow/constraints/cluster_shift.sdc
 FLAT_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner)_summary.txt)
+SHIFT_RESULTS  = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_shift_$(corner)_summary.txt)
 
 BOUNDARY_TCL  := flow/common/boundary_timing.tcl
-VIEW_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/abstract_$(corner)_boundary.tsv)
+VIEW_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/abstract_$(corner)_boundary.tsv \
+                                                  $(FLAT_DIR)/abstract_shift_$(corner)_boundary.tsv)
 
 flat_upper     = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
-# flat_session CORNER FOLDER ENV: one corner in a session of its own, ENV naming other parasitics
-# for the cluster where a case needs them
-flat_session   = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) RESULTS=$(2) TILE_DIR=$(TILE_DIR) \
-                 CLUSTER_DIR=$(CLUSTER_DIR) $(3) $(PNR) -exit $(FLAT_TCL) > $(2)/flat_$(1).log 2>&1 \
-                 || { tail -n 20 $(2)/flat_$(1).log; exit 1; }
+# Session names: the bare corner in functional mode, the mode before it otherwise
+mode_corner    = $(if $(filter-out func,$(2)),$(2)_)$(1)
+
+# flat_session CORNER FOLDER ENV MODE: one corner and one mode in a session of its own, functional
+# unless MODE is given, ENV naming other parasitics for the cluster where a case needs them
+flat_session   = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) MODE=$(or $(4),func) RESULTS=$(2) \
+                 TILE_DIR=$(TILE_DIR) CLUSTER_DIR=$(CLUSTER_DIR) $(3) $(PNR) -exit $(FLAT_TCL) \
+                 > $(2)/flat_$(call mode_corner,$(1),$(4)).log 2>&1 \
+                 || { tail -n 20 $(2)/flat_$(call mode_corner,$(1),$(4)).log; exit 1; }
+
+# boundary_session CORNER FOLDER MODE: the cluster alone at one corner and in one mode
+boundary_session = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) MODE=$(3) RESULTS=$(2) TILE_DIR=$(TILE_DIR) \
+                   CLUSTER_DIR=$(CLUSTER_DIR) $(PNR) -exit $(BOUNDARY_TCL) \
+                   > $(2)/abstract_$(call mode_corner,$(1),$(3)).log 2>&1 \
+                   || { tail -n 20 $(2)/abstract_$(call mode_corner,$(1),$(3)).log; exit 1; }
 
 # expect_failure NAME COMMAND REASON: the check has to end with 1 and give the reason
 expect_failure = mkdir -p $(FLAT_CASE_DIR); $(2) > $(FLAT_CASE_DIR)/$(1).out; status=$$?; \
@@ -40,19 +53,30 @@ expect_failure = mkdir -p $(FLAT_CASE_DIR); $(2) > $(FLAT_CASE_DIR)/$(1).out; st
 $(FLAT_DIR)/flat_%_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
 	$(call flat_session,$*,$(@D))
 
+# Shift mode; make takes this rule over the one above, whose stem would be the longer
+$(FLAT_DIR)/flat_shift_%_summary.txt: $(SHIFT_INPUTS) $(TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
+	$(call flat_session,$*,$(@D),,shift)
+
 # The cluster's net into u_tile_se/clk at 200 times its resistance, which delays that tile's tree by
-# about 200 ps at FF
-$(FLAT_CASE_DIR)/flat_ff_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_ff.spef $(CLUSTER_DIR)/final_ff.spef \
-                                      tests/cases/flat_late_branch.py
-	mkdir -p $(@D)
-	python3 tests/cases/flat_late_branch.py $(CLUSTER_DIR)/final_ff.spef $(@D)/late_branch_ff.spef
+# about 200 ps at FF, for both modes
+$(FLAT_CASE_DIR)/late_branch_ff.spef: $(CLUSTER_DIR)/final_ff.spef tests/cases/flat_late_branch.py
+	python3 tests/cases/flat_late_branch.py $(CLUSTER_DIR)/final_ff.spef $@
+
+$(FLAT_CASE_DIR)/flat_ff_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_ff.spef $(FLAT_CASE_DIR)/late_branch_ff.spef
 	$(call flat_session,ff,$(@D),CLUSTER_SPEF=$(@D)/late_branch_ff.spef)
 
-# The cluster alone at one corner, each tile by its Liberty view, for the tile boundaries
+$(FLAT_CASE_DIR)/flat_shift_ff_summary.txt: $(SHIFT_INPUTS) $(TILE_DIR)/final_ff.spef $(FLAT_CASE_DIR)/late_branch_ff.spef
+	$(call flat_session,ff,$(@D),CLUSTER_SPEF=$(@D)/late_branch_ff.spef,shift)
+
+# The cluster alone at one corner, each tile by its Liberty view, for the tile boundaries. Shift mode
+# reads the same views as the functional one.
 $(FLAT_DIR)/abstract_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl flow/constraints/cluster_func.sdc \
                                      $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(TILE_DIR)/npe_tile_%.lib
-	mkdir -p $(@D) && CORNER=$(call flat_upper,$*) RESULTS=$(@D) TILE_DIR=$(TILE_DIR) CLUSTER_DIR=$(CLUSTER_DIR) \
-	    $(PNR) -exit $(BOUNDARY_TCL) > $(@D)/abstract_$*.log 2>&1 || { tail -n 20 $(@D)/abstract_$*.log; exit 1; }
+	$(call boundary_session,$*,$(@D),func)
+
+$(FLAT_DIR)/abstract_shift_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl flow/constraints/cluster_shift.sdc \
+                                           $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(TILE_DIR)/npe_tile_%.lib
+	$(call boundary_session,$*,$(@D),shift)
 
 # ===============================================================
 # Checks
@@ -61,7 +85,7 @@ $(FLAT_DIR)/abstract_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl flow/
 .PHONY: flat-timing check-clocks clock-budget boundary-timing flat-timing-case check-clocks-case clock-budget-case \
         timing-cases
 
-flat-timing: $(FLAT_RESULTS)
+flat-timing: $(FLAT_RESULTS) $(SHIFT_RESULTS)
 	$(FLAT_CHECK) slack $(FLAT_DIR) --levels $(TILE_DIR) $(CLUSTER_DIR)
 
 check-clocks: $(FLAT_RESULTS)
@@ -73,26 +97,28 @@ check-clocks: $(FLAT_RESULTS)
 clock-budget: $(FLAT_RESULTS)
 	$(FLAT_CHECK) budget $(FLAT_DIR) --out $(BUDGET_SHEET)
 
-# Worst slack across each tile's boundary through the tile's views against the flat run; a listing
-boundary-timing: $(FLAT_RESULTS) $(VIEW_RESULTS)
+# Worst slack across each tile's boundary through the tile's views against the flat run, in both
+# modes; a listing
+boundary-timing: $(FLAT_RESULTS) $(SHIFT_RESULTS) $(VIEW_RESULTS)
 	$(FLAT_CHECK) boundary $(FLAT_DIR)
 
 # ===============================================================
 # Failing cases
 # ===============================================================
 
-# The late branch to u_tile_se: spine-to-tile paths must miss hold. Port paths must miss a margin above
-# their measured slack, with register paths inside theirs, and ports that count from the register the
-# constraints alone pick, a tile's, must fail.
-flat-timing-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_RESULTS)
-	$(call expect_failure,slack,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff,FAIL ff: hold WNS)
-	$(call expect_failure,slack_ports,$(FLAT_CHECK) slack $(FLAT_DIR) --limits $(PORT_LIMITS),FAIL ff: hold WNS of port paths)
+# The late branch to u_tile_se: spine-to-tile paths must miss hold, in either mode. Port paths must miss
+# a margin above their measured slack, with register paths inside theirs, and ports that count from the
+# register the constraints alone pick, a tile's, must fail.
+flat-timing-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_CASE_DIR)/flat_shift_ff_summary.txt $(FLAT_RESULTS)
+	$(call expect_failure,slack,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff --modes func,FAIL ff: hold WNS)
+	$(call expect_failure,slack_shift,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff --modes shift,FAIL ff shift: hold WNS)
+	$(call expect_failure,slack_ports,$(FLAT_CHECK) slack $(FLAT_DIR) --modes func --limits $(PORT_LIMITS),FAIL ff: hold WNS of port paths)
 	! grep -q 'WNS of register paths' $(FLAT_CASE_DIR)/slack_ports.out
 	mkdir -p $(FLAT_CASE_DIR)/tile_reference
 	cp $(FLAT_DIR)/flat_ss_setup_ends.rpt $(FLAT_DIR)/flat_ss_hold_ends.rpt $(FLAT_CASE_DIR)/tile_reference/
 	awk '$$1 == "port_reference_sdc_clk" { pin = $$2 } $$1 == "port_reference_clk" { $$2 = pin } { print }' \
 	    $(FLAT_DIR)/flat_ss_summary.txt > $(FLAT_CASE_DIR)/tile_reference/flat_ss_summary.txt
-	$(call expect_failure,reference,$(FLAT_CHECK) slack $(FLAT_CASE_DIR)/tile_reference --corners ss,FAIL ss: port budgets count from u_tile_)
+	$(call expect_failure,reference,$(FLAT_CHECK) slack $(FLAT_CASE_DIR)/tile_reference --corners ss --modes func,FAIL ss: port budgets count from u_tile_)
 
 # The late branch must break the hierarchy's skew, and an insertion limit below the measured
 # figure must fail
