@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------
+# drc_windows.py : drawn DRC windows over the table macros
+# ---------------------------------------------------------------
+"""List which windows of a sign-off DRC run overlap each table macro of the tile.
+
+Usage: drc_windows.py SIGNOFF_OUT TILE_DEF [X:Y:ORIENT ...]
+
+SIGNOFF_OUT is the folder of a sign-off run (its drc/window*.gds files). A window's extent is
+taken as the box around its via shapes, since wider wires are drawn whole. Each X:Y:ORIENT is a
+placement of the tile in the cluster, as its DEF gives it (orientation N or FN), and the macros
+are then listed in cluster coordinates. Exits 1 when the run holds no windows or the DEF no
+table macro."""
+
+import glob
+import re
+import sys
+
+import klayout.db as db
+
+VIA_LAYERS = (21, 25, 35, 45, 55)
+MACRO_SIZE = (14.63, 6.0)
+
+
+def table_macros(def_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    width = int(re.search(r"DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) ", text).group(1)) / units
+    macros = {}
+    pattern = r"- (\S*u_table\.u_macro) fakeram7_64x28 \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)"
+    for match in re.finditer(pattern, text):
+        x = int(match.group(2)) / units
+        y = int(match.group(3)) / units
+        macros[match.group(1).replace("\\", "")] = (x, y, x + MACRO_SIZE[0], y + MACRO_SIZE[1])
+    return macros, width
+
+
+def window_box(path):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    box = db.DBox()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).layer in VIA_LAYERS:
+            box += top.dbbox_per_layer(index)
+    return box
+
+
+def main():
+    if len(sys.argv) < 3:
+        print(__doc__)
+        return 1
+    run, def_path = sys.argv[1], sys.argv[2]
+    placements = [argument.split(":") for argument in sys.argv[3:]] or [["0", "0", "N"]]
+    windows = sorted(glob.glob(f"{run}/drc/window*.gds"), key=lambda p: int(re.search(r"(\d+)\.gds$", p).group(1)))
+    macros, width = table_macros(def_path)
+    if not windows or not macros:
+        print(f"FAIL  {len(windows)} windows in {run}, {len(macros)} table macros in {def_path}")
+        return 1
+    boxes = {path.rsplit("/", 1)[1]: window_box(path) for path in windows}
+    print(f"{run}: {len(boxes)} windows")
+    for x_text, y_text, orient in placements:
+        dx, dy = float(x_text), float(y_text)
+        for name, (x0, y0, x1, y1) in sorted(macros.items()):
+            if orient == "FN":
+                x0, x1 = width - x1, width - x0
+            x0, x1, y0, y1 = x0 + dx, x1 + dx, y0 + dy, y1 + dy
+            hits = [f"{window} ({box.left:.1f}..{box.right:.1f}, {box.bottom:.1f}..{box.top:.1f})"
+                    for window, box in boxes.items()
+                    if not box.empty() and box.left < x1 and box.right > x0 and box.bottom < y1 and box.top > y0]
+            print(f"{orient} {name} at ({x0:.1f}, {y0:.1f}): {', '.join(hits) if hits else 'none'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
