@@ -6,6 +6,8 @@ set design        npe_cluster
 set sdc           flow/constraints/cluster_func.sdc
 set tile_views    [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile"}]
 set mesh_layer_rc {M8 8.4e-3 M9 8.9e-3}
+# Asynchronous inputs, each bounded by set_max_delay into its synchronizers; the final stage reports their paths
+set async_inputs  {rst_n presetn}
 
 source [file dirname [info script]]/../common/views.tcl
 source [file dirname [info script]]/../common/cluster_shape.tcl

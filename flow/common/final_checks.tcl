@@ -8,8 +8,12 @@ set block [ord::get_db_block]
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained_text [sta::redirect_string_end]
+# The count is worded in the singular for one endpoint; a warning that it does not parse stops the stage
 set unconstrained 0
-regexp {There are ([0-9]+) unconstrained endpoints} $unconstrained_text -> unconstrained
+if {[string match *unconstrained* $unconstrained_text] &&
+    ![regexp {There (?:are|is) ([0-9]+) unconstrained endpoints?} $unconstrained_text -> unconstrained]} {
+    error "final_checks: cannot read the unconstrained endpoints from: $unconstrained_text"
+}
 
 sta::redirect_string_begin
 catch {read_sdc $::sdc} sdc_error
@@ -56,4 +60,10 @@ close $checks
 puts "final checks: $unconstrained unconstrained, $unmatched unmatched, $illegal unplaced, $unconnected supply pins open, $unrouted unrouted"
 if {$unconstrained > 0} {
     puts [string range $unconstrained_text 0 4000]
+}
+
+# Paths from the asynchronous inputs, where the level has any
+if {[info exists ::async_inputs]} {
+    source [file dirname [info script]]/async_paths.tcl
+    report_async_paths $reports/${stage}_async_inputs.rpt
 }

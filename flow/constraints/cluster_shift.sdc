@@ -92,13 +92,20 @@ set_output_delay {*}$outside -min 0    [get_ports {apb_prdata* apb_pready apb_ps
 # ===============================================================
 
 # rst_n is asynchronous at the pin and enters only the synchronizer u_rst_sync.
-# The bound keeps its wire within one core cycle.
+# An input delay of 0 against the capturing clock makes the pin a clocked startpoint for every
+# timer, so that the synchronizer's first stage is a timed endpoint; the bound below, not the
+# clock's period, sets the required time and keeps its wire within one core cycle.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to clk, so its hold check is dropped and the bound above stays.
 set_false_path -hold -from [get_ports rst_n]
 
 # presetn is asynchronous at the pin and enters only the synchronizers u_prst_sync (pclk) and u_prst_clk_sync (clk).
-# The bound keeps its wire within one core cycle.
+# An input delay of 0 against each capturing clock makes the pin a clocked startpoint for every
+# timer; the bound below, not the clocks' periods, sets the required time and keeps its wire
+# within one core cycle.
+set_input_delay -clock pclk 0 [get_ports presetn]
+set_input_delay -clock clk  0 -add_delay [get_ports presetn]
 set_max_delay 833 -ignore_clock_latency -from [get_ports presetn]
 # presetn has no hold relation to pclk, so its hold check is dropped and the bound above stays.
 set_false_path -hold -from [get_ports presetn]
