@@ -112,7 +112,7 @@ STAGES := 1_floorplan:synth:flow/LEVEL/floorplan.tcl: \
           8_global_route:7_cts:flow/common/global_route.tcl:$(REPORT_TCL) \
           9_route:8_global_route:flow/common/route.tcl:$(REPORT_TCL) \
           10_eco:9_route:flow/common/eco.tcl:$(REPORT_TCL) \
-          final:10_eco:flow/common/final.tcl:$(REPORT_TCL),flow/common/final_checks.tcl
+          final:10_eco:flow/common/final.tcl:$(REPORT_TCL),flow/common/final_checks.tcl,flow/common/async_paths.tcl
 
 field = $(subst LEVEL,$(2),$(subst $(comma), ,$(word $(3),$(subst :, ,$(1)))))
 
