@@ -126,7 +126,7 @@ foreach pin [macro_clock_pins] {
 # ===============================================================
 
 repair_timing -setup {*}$final_repair
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 buffer_bare_ports
 

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup {*}$final_repair
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt

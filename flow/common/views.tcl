@@ -31,9 +31,12 @@ foreach {flavour tag} $flavours {
 set physical_cells [concat $tap_cell $filler_cells]
 
 # Cells that steps may not add or resize to
-#   *x1p* and *xp*: poor pin access, as the platform bars them, but the HB hold cells are freed for SRAM hold
+#   *x1p* and *xp*: poor pin access, as the platform bars them
 #   DFFHQx4, DFFLQx4 and DFFASRHQN: no scan twin
 set dont_use  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# The HB delay cells serve hold repair alone, SRAM hold among it. Electrical and setup repair took
+# them as plain buffers, and a delay cell then drove a long wire on a port's path.
 set hold_use  {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 set slvt_use  {*_ASAP7_75t_SL}
 
@@ -112,8 +115,13 @@ proc set_layer_rc_extra {} {
 
 # The platform's bars, and more for one step
 proc bar_cells {{more {}}} {
-    set_dont_use [concat $::dont_use $more]
+    set_dont_use [concat $::dont_use $::hold_use $more]
+}
+
+proc repair_hold {args} {
     unset_dont_use $::hold_use
+    repair_timing -hold {*}$args
+    set_dont_use $::hold_use
 }
 
 proc free_cells {patterns} {

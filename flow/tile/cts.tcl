@@ -97,7 +97,7 @@ bar_cells $slvt_use
 repair_timing -setup
 free_cells $slvt_use
 repair_timing -setup {*}$final_repair
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 buffer_bare_ports
 detailed_placement
