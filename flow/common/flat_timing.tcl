@@ -134,15 +134,26 @@ proc spine_reference {clock} {
     list [lindex $nearest 1] [lindex $nearest 2] $mean
 }
 
-# Port delays as the timer holds them, one line each: {command clock reference port line}
+# Port delays as the timer holds them, one line each: {command clock reference port line}. An
+# asynchronous input, which a set_max_delay from the port bounds, keeps its plain delay.
 proc port_delays {file} {
     write_sdc $file
     set channel [open $file]
+    set lines [split [string map [list "\\\n" " "] [read $channel]] \n]
+    close $channel
+    set bounded {}
+    foreach line $lines {
+        if {[regexp {^set_max_delay .*-from (.*?)(?: -to |$)} $line -> from]} {
+            lappend bounded {*}[regexp -all -inline -- {get_ports \{[^\}]+\}} $from]
+        }
+    }
+    set bounded [lmap item $bounded {string range $item 11 end-1}]
     set form {^(set_\w+) .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$}
+    set plain {^set_input_delay [-.0-9]+ -clock \[get_clocks \{\S+\}\]( -add_delay)? \[get_ports \{([^\}]+)\}\]$}
     set found {}
-    foreach line [split [read $channel] \n] {
+    foreach line $lines {
+        if {[regexp $plain $line -> add port] && $port in $bounded} continue
         if {[regexp {^set_(?:input|output)_delay } $line] && ![regexp $form $line -> command clock pin port]} {
-            close $channel
             error "flat_timing: port delay without a reference pin or in an unknown form: $line"
         }
         if {[info exists command]} {
@@ -150,7 +161,6 @@ proc port_delays {file} {
             unset command
         }
     }
-    close $channel
     return $found
 }
 
