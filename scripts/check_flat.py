@@ -325,9 +325,20 @@ def read_port_budgets(folder):
         raise Unreadable(f"{path} is missing")
     pattern = re.compile(r"set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*"
                          r"\[get_ports \{([^}\[]+)(?:\[(\d+)\])?\}\]\s*$")
+    lines = path.read_text().replace("\\\n", " ").splitlines()
+    # Asynchronous inputs keep a plain delay under the set_max_delay that bounds them, and have no budget
+    bounded = set()
+    for line in lines:
+        if line.startswith("set_max_delay ") and "-from" in line:
+            source = line.split("-from", 1)[1].split(" -to ", 1)[0]
+            bounded.update(re.findall(r"get_ports \{([^}]+)\}", source))
+    plain = re.compile(r"set_input_delay -?[\d.]+ -clock \[get_clocks \{\S+\}\]( -add_delay)? \[get_ports \{([^}]+)\}\]\s*$")
     budgets = {}
-    for line in path.read_text().splitlines():
+    for line in lines:
         if not re.match(r"set_(input|output)_delay ", line):
+            continue
+        unbounded = plain.match(line)
+        if unbounded and unbounded.group(2) in bounded:
             continue
         match = pattern.match(line)
         if not match:
