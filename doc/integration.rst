@@ -8,7 +8,7 @@ Darmstadtium-NPE integration notes
 ``npe_cluster`` is a hard macro of 449.928 x 459.540 um that the chip places 16 times. It contains
 four instances of the hardened tile ``npe_tile`` (193.86 x 223.56 um) around a vertical spine. The
 cluster routes signals on M1 to M7 and carries VDD and VSS on M8 and M9. The figures of these notes
-come from the release build of 1.0 that the README names, unless a row names another source.
+come from the release build of 1.1 that the README names, unless a row names another source.
 
 The design is **not signed off**. Section 8 lists what is open and what was not checked.
 
@@ -142,9 +142,9 @@ driving cell.
 =================================================== ========= ========= =========================================
 Figure                                              SS (ps)   FF (ps)   Source
 =================================================== ========= ========= =========================================
-Mean arrival at the spine's ``clk`` registers       405.9     240.1     ``make flat-timing``, release build
-Latest sink from the ``clk`` pin (limit 650)        449.4     294.0     ``runs/clock_budget.rst``
-Skew across the hierarchy (limit 120)               65.7      73.5      ``runs/clock_budget.rst``
+Mean arrival at the spine's ``clk`` registers       403.4     238.8     ``make flat-timing``, release build
+Latest sink from the ``clk`` pin (limit 650)        444.5     286.9     ``runs/clock_budget.rst``
+Skew across the hierarchy (limit 120)               72.8      59.9      ``runs/clock_budget.rst``
 =================================================== ========= ========= =========================================
 
 The insertion per branch, the tiles' insertion to flops and to SRAM clock pins, and the tiles' own
@@ -214,19 +214,15 @@ late, but every path through a fakeram, every tile timing view and every figure 
 sheet that involves an SRAM clock pin rests on that view, so those figures are estimates. The
 fakerams have no layout in the kit, so the GDS leaves them as empty cells.
 
-The following items are open in release 1.0, each with its figure in the
+The following items are open in release 1.1, each with its figure in the
 README and in ``signoff/pending``.
 
-- Static IR drop in the tile: 0.593% on VDD and 0.508% on VSS against its
-  0.5% share. With the spine's 2.16% and 2.35% each rail adds to 2.76% and
-  2.86%, under the 3% a rail. A denser tile grid made after the release
-  passes the tile's share in a partial sign-off run, and has not been
-  through a whole run.
-- The cluster's ``levels`` check, which fails while the tile's run is not a
-  pass.
-- Four endpoints that the timer lists as unconstrained at the cluster
-  (``apb_penable``, which the APB slave does not read, and the first stages
-  of the three reset synchronizers).
+- Skew within each tile, flops and SRAM clock pins, 60.9 to 61.1 ps at SS
+  against the tile's 60 ps. The sign-off command's own skew and port-skew
+  checks pass at both levels, and the skew across the hierarchy is 72.8 ps
+  against 120 ps.
+- One endpoint that the timer lists as unconstrained at the cluster,
+  ``apb_penable``, which the APB slave of release 1.1 does not read.
 
 The following were not checked for the hand-off views.
 
@@ -238,32 +234,52 @@ The following were not checked for the hand-off views.
 ============================
 
 The cluster times itself with each tile as its timing view (``npe_tile_CORNER.lib``) and its
-abstract, while the flat timing reads both netlists and the SPEF of each tile copy. The table sets
+abstract, while the flat timing reads both netlists and the SPEF of each tile copy. The tables set
 the worst slack of the paths across each tile's boundary in the two against each other, setup at SS
-and hold at FF. A path into the tile passes one of the tile's data inputs and a path out of it one of
-its outputs. The figures come from the layouts in ``build/`` of commit 55daba2, whose flow is that of
-the current one, and are listed by ``make boundary-timing``. Both timings count the port budgets from
-the same spine register, picked with the wires annotated. The difference is the view's slack minus the
+and hold at FF, in functional and in scan shift mode. A path into the tile passes one of the tile's
+data inputs and a path out of it one of its outputs. The figures come from the layouts of the release
+build of 1.1 and are listed by ``make boundary-timing``. Both timings count the port budgets from the
+same spine register, picked with the wires annotated. The difference is the view's slack minus the
 flat slack, so a positive difference is slack that the view promises and the flat timing does not
-find.
+find. The functional mode gives the following figures.
 
 ========= =============== ======== ======== ========== ======== ======== ==========
 Tile      Direction       Setup SS Setup SS Difference Hold FF  Hold FF  Difference
                           view     flat                view     flat
 ========= =============== ======== ======== ========== ======== ======== ==========
-u_tile_sw into the tile   141.4    140.8    +0.7       53.6     53.5     +0.0
-u_tile_sw out of the tile 162.0    163.0    -1.0       43.1     42.9     +0.2
-u_tile_se into the tile   214.5    212.2    +2.3       50.1     52.8     -2.6
-u_tile_se out of the tile 151.4    154.6    -3.1       45.5     43.2     +2.3
-u_tile_nw into the tile   191.0    188.9    +2.1       45.0     46.2     -1.3
-u_tile_nw out of the tile 138.1    141.0    -2.9       48.9     47.6     +1.3
-u_tile_ne into the tile   174.5    173.0    +1.5       27.6     28.1     -0.6
-u_tile_ne out of the tile 140.6    142.8    -2.1       52.6     52.2     +0.4
+u_tile_sw into the tile   106.2    103.8    +2.4       60.1     61.7     -1.6
+u_tile_sw out of the tile 89.9     93.2     -3.3       42.6     41.2     +1.4
+u_tile_se into the tile   115.8    114.4    +1.5       55.3     55.7     -0.5
+u_tile_se out of the tile 99.9     102.6    -2.7       45.4     44.9     +0.6
+u_tile_nw into the tile   121.0    121.3    -0.3       24.2     23.8     +0.4
+u_tile_nw out of the tile 72.9     73.4     -0.5       50.0     50.5     -0.5
+u_tile_ne into the tile   167.4    167.8    -0.4       27.5     26.9     +0.6
+u_tile_ne out of the tile 128.9    129.1    -0.1       45.3     45.5     -0.2
 ========= =============== ======== ======== ========== ======== ======== ==========
 
-All times are in ps. No difference exceeds 3.1 ps, well inside the 8 ps of hold uncertainty. An
-integrator can therefore take the views' slack at a tile boundary as correct to within about 3 ps at
-these two corners. The views are optimistic by up to 2.3 ps for setup into a tile and for hold out of
-it. The worst paths of the table start and end at flops, and several start at the ``scan_in`` ports.
-Only the worst path of each row was compared, the TT view and hold at SS were not, and the tiles'
-inner timing still rests on the typical-only fakeram view (section 8).
+In scan shift mode (``flow/constraints/cluster_shift.sdc``, ``scan_en`` held at 1, both clocks at
+100 MHz) the views are the same. They are written in functional mode, yet they keep the setup and
+hold checks of every ``scan_in`` pin and the clock arcs to every ``scan_out`` pin, because the scan
+flops check their scan input whatever ``scan_en`` holds. The shift mode gives the following figures.
+
+========= =============== ======== ======== ========== ======== ======== ==========
+Tile      Direction       Setup SS Setup SS Difference Hold FF  Hold FF  Difference
+                          view     flat                view     flat
+========= =============== ======== ======== ========== ======== ======== ==========
+u_tile_sw into the tile   6356.2   6353.8   +2.4       60.1     61.7     -1.6
+u_tile_sw out of the tile 6386.3   6390.4   -4.0       42.6     41.2     +1.4
+u_tile_se into the tile   6365.8   6364.4   +1.5       55.3     55.7     -0.5
+u_tile_se out of the tile 6349.9   6352.6   -2.7       45.4     44.9     +0.6
+u_tile_nw into the tile   6431.0   6431.3   -0.3       24.2     23.8     +0.4
+u_tile_nw out of the tile 6608.1   6608.2   -0.1       50.0     50.5     -0.5
+u_tile_ne into the tile   6488.3   6488.7   -0.4       27.5     26.9     +0.6
+u_tile_ne out of the tile 6614.1   6614.0   +0.1       45.3     45.5     -0.2
+========= =============== ======== ======== ========== ======== ======== ==========
+
+All times are in ps. No difference exceeds 4.0 ps, well inside the 8 ps of hold uncertainty. An
+integrator can therefore take the views' slack at a tile boundary as correct to within about 4 ps at
+these two corners, in both modes. The views are optimistic by up to 2.4 ps for setup into a tile and
+1.4 ps for hold out of it. The hold columns of the two modes are equal, since hold depends neither on
+the period nor on the zero minimum budgets. Only the worst path of each row was compared, the TT view
+and hold at SS were not, and the tiles' inner timing still rests on the typical-only fakeram view
+(section 8).

@@ -498,7 +498,11 @@ along the rails, and M6 straps every 4.32 um, which are the tile's supply
 pins. The ring and state banks' M4 bars are crossed by the columns. The
 table macro is only 14.6 um wide, and its eight 96 nm bars would reach a
 column up to a column pitch from their middle, so each table macro has its
-own M5 straps, 0.216 um wide and a pair every 0.72 um. The spine joins each tile's M6 straps with M7 every
+own M5 straps, 0.216 um wide and a pair every 0.72 um. Each strap meets a
+bar with a two-cut via whose M4 landing is 24 nm tall, since the macro's
+layout is a black box in the GDS and a landing the full 96 nm height of the
+bar would stand alone there against the rule on even multiples of the M4
+width. The spine joins each tile's M6 straps with M7 every
 2.7 um over the tile, since a tile's 151 mW enters the cluster grid along
 the middles of its straps, and with M7 every 10.8 um elsewhere. M8 and M9
 carry each rail every 6.25 um at 2 um, the kit's widest strap on those

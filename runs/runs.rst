@@ -199,6 +199,27 @@ routing, DRC the router's markers, and area the standard-cell area.
      - 0
      - 5,177
      - on the views of the tile above (runs/06); not signed off
+   * - 1.1 release build
+     - tile
+     - final
+     - +9.6
+     - 0
+     - +9.7
+     - 2
+     - 0
+     - 13,019
+     - commit af6e871: plain vias on the table straps, hold cells for hold
+       repair alone (runs/08); the sign-off run read +13.8 and +9.5
+   * - 1.1 release build
+     - cluster
+     - final
+     - +31.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 5,138
+     - commit af6e871 (runs/08); the sign-off run read +29.7 and +6.7
 
 2 Records
 =========
@@ -211,6 +232,10 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``05_first_signoff.rst``: the first whole sign-off runs of both levels.
 - ``06_grid_closure.rst``: kit DRC at the fakerams and the static drop at
   both levels.
+- ``07_release.rst``: the release build of 1.0.
+- ``08_release_1_1.rst``: kit DRC at the table macros, the cluster's setup
+  figure, the reset inputs, flat timing in shift mode and the release build
+  of 1.1.
 - ``clock_budget.rst``: the clock budget sheet per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
 - ``signoff.csv``: the figures that the sign-off command recorded.

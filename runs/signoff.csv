@@ -3,32 +3,32 @@ cluster,bench_cycles,3056
 cluster,bench_events_per_cycle,8
 cluster,bench_step_cycles,606.5
 cluster,bench_updates_per_cycle,8
-cluster,cell_area_um2,5157.22
+cluster,cell_area_um2,5138.05
 cluster,core_area_um2,204800
 cluster,die_area_um2,206760
-cluster,excepted_endpoints,352
+cluster,excepted_endpoints,360
 cluster,exceptions,18
-cluster,hold_slack_ns,0.00876
+cluster,hold_slack_ns,0.006654
 cluster,max_delays_ns,0.833
 cluster,period_ns,0.833
-cluster,power_mw,621.355
-cluster,setup_slack_ns,0.032812
+cluster,power_mw,620.583
+cluster,setup_slack_ns,0.029723
 cluster,synth_cells,28040
 cluster,timed_endpoints,28642
-cluster,wire_length_um,374132
+cluster,wire_length_um,372325
 tile,bench_cycles,3056
 tile,bench_events_per_cycle,8
 tile,bench_step_cycles,606.5
 tile,bench_updates_per_cycle,8
-tile,cell_area_um2,13056.9
+tile,cell_area_um2,13018.7
 tile,core_area_um2,38257.9
 tile,die_area_um2,43339.3
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.009658
+tile,hold_slack_ns,0.009528
 tile,period_ns,0.833
-tile,power_mw,151.225
-tile,setup_slack_ns,0.010535
+tile,power_mw,151.129
+tile,setup_slack_ns,0.0138
 tile,synth_cells,75567
 tile,timed_endpoints,59730
-tile,wire_length_um,879979
+tile,wire_length_um,904436

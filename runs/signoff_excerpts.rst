@@ -2,8 +2,100 @@
 Sign-off report excerpts
 ==========================
 
-1 Tile, release build
-=====================
+1 Tile, release build of 1.1
+============================
+
+The whole run of the sign-off command at the tile in the release build of
+commit af6e871 (``signoff run signoff/tile.toml -j 12 --record``, run by
+``make signoff``; runs/08) took about 55 minutes on twelve cores. The lines
+below are its summary without the notes.
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 74 s
+    PASS  placement    4 of 4 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 102 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  bench        15 of 15 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 184 s
+    PASS  grid         7 of 7 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  crossings    2 of 2 items passed, 288 s
+    PASS  lvs          7 of 7 items passed, 773 s
+    PASS  electrical   13 of 13 items passed, 1415 s
+    PASS  parasitics   3 of 3 items passed, 1428 s
+    PASS  macros       15 of 15 items passed, 1430 s
+    PASS  gatesim      24 of 24 items passed, 1430 s
+    PASS  slack        36 of 36 items passed, 1432 s
+    PASS  corners      11 of 11 items passed, 1433 s
+    PASS  power        3 of 3 items passed, 1778 s
+    PASS  drc          3 of 3 items passed, 1986 s
+    PASS  rtl          7 of 7 items passed, 2002 s
+    PASS  mutants      2 of 2 items passed, 2068 s
+    PASS  ir           2 of 2 items passed, 2093 s
+    PASS  routing      6 of 6 items passed, 2158 s
+    PASS  exceptions   3 of 3 items passed, 3152 s
+    PASS  constrained  19 of 19 items passed, 3152 s
+    PASS  clocks       10 of 10 items passed, 3153 s
+    PASS  sdc          20 of 20 items passed, 3153 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=75567 die_area_um2=43339 core_area_um2=38258 cell_area_um2=13019 wire_length_um=9.0444e+05 power_mw=151.13 period_ns=0.833 setup_slack_ns=0.0138 hold_slack_ns=0.009528 timed_endpoints=59730 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+2 Cluster, release build of 1.1
+===============================
+
+The whole run at the cluster in the same build took about 70 minutes on
+twelve cores, most of it in ``drc``.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 55 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  design       14 of 14 items passed, 65 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed, 157 s
+    PASS  bench        16 of 16 items passed, 176 s
+    PASS  equiv        6 of 6 items passed, 186 s
+    PASS  coverage     5 of 5 items passed, 210 s
+    PASS  placement    4 of 4 items passed, 238 s
+    PASS  rtl          6 of 6 items passed, 573 s
+    PASS  gatesim      24 of 24 items passed, 633 s
+    PASS  electrical   13 of 13 items passed, 704 s
+    PASS  parasitics   3 of 3 items passed, 704 s
+    PASS  slack        36 of 36 items passed, 708 s
+    PASS  corners      11 of 11 items passed, 708 s
+    PASS  grid         7 of 7 items passed, 922 s
+    PASS  power        4 of 4 items passed, 1364 s
+    PASS  macros       7 of 7 items passed, 1368 s
+    PASS  constrained  19 of 19 items passed, 1601 s
+    PASS  clocks       16 of 16 items passed, 1601 s
+    PASS  exceptions   3 of 3 items passed, 1601 s
+    PASS  sdc          21 of 21 items passed, 1605 s
+    PASS  mutants      2 of 2 items passed, 1759 s
+    PASS  lvs          7 of 7 items passed, 2007 s
+    PASS  ir           2 of 2 items passed, 2036 s
+    PASS  routing      6 of 6 items passed, 2152 s
+    PASS  drc          3 of 3 items passed, 4223 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=28040 die_area_um2=2.0676e+05 core_area_um2=2.048e+05 cell_area_um2=5138.1 wire_length_um=3.7232e+05 power_mw=620.58 period_ns=0.833 setup_slack_ns=0.029723 hold_slack_ns=0.006654 timed_endpoints=28642 exceptions=18 excepted_endpoints=360 max_delays_ns=0.833
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+3 Tile, release build of 1.0
+============================
 
 The whole run of the sign-off command at the tile in the release build of
 commit 0b0f21b (``signoff run signoff/tile.toml -j 6 --record``, run by
@@ -50,8 +142,8 @@ its summary without the notes.
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL tile (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-2 Cluster, release build
-========================
+4 Cluster, release build of 1.0
+===============================
 
 The cluster's run in the same build took 108 minutes on six cores, most of
 them in the kit DRC deck.
@@ -95,7 +187,7 @@ them in the kit DRC deck.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL cluster (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-3 Run 05: Tile, whole run
+5 Run 05: Tile, whole run
 =========================
 
 The whole run of the sign-off command at the tile (``signoff run
@@ -163,7 +255,7 @@ DRC markers beyond a stock block's     288
 The timing of every path through a fakeram macro rests on its typical-only
 view, so the slack figures are estimates.
 
-4 Run 05: Tile, netlist simulation again
+6 Run 05: Tile, netlist simulation again
 ========================================
 
 After the bench was mended (commit d2993ac), the netlist simulation alone was
@@ -175,7 +267,7 @@ pending row, still listed then, failed.
     FAIL  gatesim      22 of 23 items passed, 1752 s
           fail pending/*: nothing fails under the pending row tile:gatesim: remove the row
 
-5 Run 05: Cluster, whole run
+7 Run 05: Cluster, whole run
 ============================
 
 The whole run at the cluster (``signoff run signoff/cluster.toml --record``)

@@ -16,31 +16,30 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 509c4e3. Its layouts and every figure below come from
-one `make signoff` of commit 0b0f21b, whose inputs the release commit leaves
-unchanged, from a clean checkout with an empty build (runs/07_release.rst).
+Release 1.1 is the commit that carries this README. Its layouts and every
+figure below come from one `make signoff` of commit af6e871 from a clean
+checkout with an empty build (runs/08_release_1_1.rst). The release commit
+adds to it only a fix of the clock budget sheet, documents and records, so
+its layouts are the same.
 
-The design is **not signed off**. The build's whole run at the tile passed
-27 checks and failed only on the static drop (0.593% on VDD and 0.508% on
-VSS against the tile's 0.5%), and the cluster's passed 28 checks and failed
-only on `levels`, which waits for a passing tile run. Every own check passed
-except the IR split, for the same tile drop. At the release commit these
-three items are listed in `signoff/pending` with their figures, so the same
-runs report them as open, and they are under Open below.
+Both levels pass the sign-off command: `SIGNOFF PASS tile: 28 passed` and
+`SIGNOFF PASS cluster: 29 passed`. The design is still **not signed off**,
+since the skew within each tile, SRAM clock pins included, is 60.9 to 61.1
+ps at SS against the tile's 60 ps (54.9 ps in release 1.0), which fails the
+own skew check and is marked in the clock budget sheet. Both stand in
+`signoff/pending` with the figure and are under Open below. Every other own
+check passes. Runs of the sign-off
+command with its release bars (`--release`) on the same build were not done
+when this README was written.
 
-After the release, the tile's grid was made denser (M5 columns of each rail
-every 2.16 um in place of 4.32, and the table macros' straps 0.216 um wide),
-the third grid of runs/06_grid_closure.rst. A partial sign-off run (`--only
-ir`) on that tile's layout gave 0.321% on VDD and 0.294% on VSS, within the
-tile's 0.5%, and the layouts of both levels closed timing in the flow (tile
-+12.7 ps setup, +8.0 ps hold; cluster +19.5 and +8.6 ps). A partial run of
-slack, clocks, DRC and LVS on that tile passed (setup +15.7 ps, hold +7.9
-ps). No whole run has been made on it, so its other checks and the cluster
-above it are not signed off. Since the head of main is expected to close the
-drop, `signoff/pending` there no longer lists it; the next `make signoff`
-decides.
+Release 1.1 changes, against release 1.0 (commit 509c4e3): a denser tile
+grid that brings the tile's drop within its 0.5%; table straps that land
+on the macros with the plain via, whose 24 nm landing the kit's deck
+accepts at the cluster; hold delay cells kept for hold repair, which took
+the cluster's setup from +11.1 to +29.7 ps; the reset inputs timed against
+their capturing clocks; and flat timing in scan shift mode.
 
 ## Targets and results
 
@@ -52,22 +51,22 @@ typical-only fakeram views, so those figures are estimates.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +10.5 ps | +32.8 ps | sign-off `slack` |
-| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +9.7 ps | +8.8 ps | sign-off `slack` |
-| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | setup +15.2 ps (SS), hold +7.9 ps (FF); at the other corners +170.8 and +21.2 ps | `make flat-timing` |
+| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +13.8 ps | +29.7 ps | sign-off `slack` |
+| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +9.5 ps | +6.7 ps | sign-off `slack` |
+| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | functional: setup +9.6 ps (SS), hold +6.7 ps (FF); shift: setup +466.4 ps (SS), hold +6.7 ps (FF) | `make flat-timing` |
 | Port budgets: ingress 333 ps, egress 375 ps, step barrier 458 ps, APB 2.5 ns | met |  | met, in the cluster's setup and hold above | sign-off `slack`, `clocks` |
-| Skew within a tile | 60 ps | 54.9 ps (SS), 48.0 ps (FF) |  | `make check-clocks`, flat |
-| Skew across the hierarchy | 120 ps |  | 65.7 ps (SS), 73.5 ps (FF) | `make check-clocks`, flat |
-| Insertion from the cluster's clock pin | 650 ps |  | 449.4 ps (SS), 294.0 ps (FF) | `make check-clocks`, flat |
-| Hold buffers | under 7% of cell area | 1.09% | 2.11% | `make check-cells` |
-| SLVT cells | at most 32% | 3.08% | 0.84% | `make check-cells` |
-| Tile utilization, fixing the outline | 63% | 63.0% (scan netlist), 64.5% placed; 193.86 x 223.56 um |  | `make check-floorplan` |
+| Skew within a tile | 60 ps | **60.9 to 61.1 ps (SS)**, 45.8 ps (FF) |  | `make check-clocks`, flat |
+| Skew across the hierarchy | 120 ps |  | 72.8 ps (SS), 59.9 ps (FF) | `make check-clocks`, flat |
+| Insertion from the cluster's clock pin | 650 ps |  | 444.5 ps (SS), 286.9 ps (FF) | `make check-clocks`, flat |
+| Hold buffers | under 7% of cell area | 1.03% | 0.84% | `make check-cells` |
+| SLVT cells | at most 32% | 2.67% | 0.14% | `make check-cells` |
+| Tile utilization, fixing the outline | 63% | 63.0% (scan netlist), 64.6% placed; 193.86 x 223.56 um |  | `make check-floorplan` |
 | Channels between tiles | at most 12 um |  | 10.1 um | `make check-floorplan` |
 | Cluster aspect | at most 1.3 |  | 1.02 (449.9 x 459.5 um) | `make check-floorplan` |
-| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | **0.593% VDD, 0.508% VSS** (share 0.5%) | 2.16% VDD, 2.35% VSS (share 2.5%); with the tile 2.76% and 2.86% | sign-off `ir`, `make ir-split` |
+| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | 0.417% VDD, 0.414% VSS (share 0.5%) | 2.16% VDD, 2.35% VSS (share 2.5%); with the tile 2.58% and 2.76% | sign-off `ir`, `make ir-split` |
 | Updates and events a cycle | 8 and 8 | 8.000 and 8.000 |  | sign-off `bench`, `+test=workload` |
 | Ingress to ring write, threshold to egress | 9 and 7 cycles | 8 and 6 cycles |  | RTL assertions in every bench run |
-| Cells as placed | about 276,000 and 64 macros | 84,762 and 16 macros | 371,374 and 64 macros (spine 32,326) | final stage, `make check-cells` |
+| Cells as placed | about 276,000 and 64 macros | 85,107 and 16 macros | 372,331 and 64 macros (spine 31,903) | final stage, `make check-cells` |
 | Synthesized cells | 62,000 tile, 28,000 spine (estimates) | 75,567 | 28,040 (330,308 with the tiles) | sign-off `size` |
 | Kit DRC beyond a stock block's | 0 | 0 | 0 | sign-off `drc` |
 | LVS, equivalence with the RTL | pass | pass, pass | pass, pass | sign-off `lvs`, `equiv` |
@@ -77,7 +76,7 @@ typical-only fakeram views, so those figures are estimates.
 | Scan shift through every chain | pass | 4 chains, 14,131 flops | 18 chains, 63,238 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
 | Control outputs known after reset | pass | pass | pass | `make tile-four-state`, `make cluster-four-state` |
 | Router markers | 0 | 0 | 0 | final stage |
-| Power of the workload at TT |  | 151.2 mW | 621.4 mW | sign-off `power` |
+| Power of the workload at TT |  | 151.1 mW | 620.6 mW | sign-off `power` |
 
 The figure definitions are in [doc/verification.rst](doc/verification.rst),
 and the clock budget per tile instance is in
@@ -100,34 +99,27 @@ and the clock budget per tile instance is in
 - The hand-off folders of both levels (`make handoff`): GDS, netlists with
   and without physical cells, SPEF and SDC by corner and mode, the tile's
   views and the clock budget sheet.
-- In the whole runs of the release build, every sign-off check at the tile
-  but the static drop, and at the cluster every check but `levels`, which
-  waits for the tile: timing in both modes at all corners, clocks, electrical
-  rules, equivalence, LVS, kit DRC, power, the spine's static drop, bench,
-  netlist simulation, coverage and mutants.
-- The project's own checks: flat timing of every path, skew and insertion,
-  the clock budget sheet, hold cells, SLVT share, utilization, channels,
-  feed points, the scan shift and four-state netlist simulations. Each
-  fails on its committed bad input.
+- The whole sign-off runs of the release build at both levels: `SIGNOFF
+  PASS` at the tile (28 checks) and at the cluster (29 checks), with timing
+  in both modes at all corners, clocks, electrical rules, equivalence, LVS,
+  kit DRC, power, the static drop of tile and spine, bench, netlist
+  simulation, coverage, mutants and the cluster's `levels`.
+- The project's own checks but the skew within a tile: flat timing of every
+  path in both modes, skew across the hierarchy and insertion, hold cells,
+  SLVT share, utilization, channels, feed points, the IR split, the scan
+  shift and four-state netlist simulations. Each fails on its committed bad
+  input.
 
 ### Open
 
-These items are open in release 1.0. At the head of main, `signoff/pending`
-lists those that no later change addresses.
+These items are open in release 1.1, and `signoff/pending` lists the first two.
 
-- Static IR drop in the tile: 0.593% on VDD, at a clock leaf buffer, and
-  0.508% on VSS, at a table macro, against the tile's 0.5% share, after three
-  grids in whole or partial runs (1.32%, 0.78%, 0.59%; runs/06). Each rail of
-  tile and spine adds to 2.76% and 2.86%, under the 3% a rail, but the
-  tile's share is missed, so the IR split and the cluster's `levels` check
-  fail with it. The denser grid at the head passes the tile's share in a
-  partial run (0.32% and 0.29%) and waits for a whole run.
-- The timer's own check lists four unconstrained endpoints at the cluster:
-  `apb_penable`, which the APB slave does not read (the interface,
-  section 1.1), and the first stages of the three reset synchronizers,
-  which the sign-off command's `constrained` check accepts as bounded.
-- The sign-off command's release bars (`--release`) were not applied, since
-  neither level passes.
+- Skew within each tile, flops and SRAM clock pins: 60.9 to 61.1 ps at SS
+  against 60 ps (flat timing, `make check-clocks`), up from 54.9 ps in
+  release 1.0. Its cause within the tile's tree was not isolated.
+- The timer's own check lists one unconstrained endpoint at the cluster,
+  `apb_penable`, which the APB slave of release 1.1 does not read (the
+  interface, section 1.1).
 - Every path through a fakeram and the macros' power rest on the kit's
   typical-only fakeram views, so those figures are estimates.
 
