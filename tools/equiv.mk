@@ -43,7 +43,7 @@ rm -rf $(2)
 mkdir -p $(2)/in
 $(SYNTH) ref --top $(equiv_top_$(1)) $(equiv_boxes_$(1)) $(addprefix --lib ,$(EQUIV_LIBRARIES)) \
     --remove-port scan_out --threads $(EQUIV_THREADS) -o $(2)/in/ref.v --findings $(2)/in/ref.found \
-    $(RTL_FILES) > $(2)/ref.log 2>&1
+    $(or $(equiv_rtl_$(1)),$(RTL_FILES)) > $(2)/ref.log 2>&1
 python3 tools/equiv_netlist.py $(BUILD)/$(1)/final.v --out $(2)/in/final.v --drop scan_out $(3)
 sed -e "s|@TOP@|$(equiv_top_$(1))|" \
     -e "s|@LIBRARIES@|$(call equiv_quoted,$(EQUIV_LIBRARIES))|" \

@@ -118,8 +118,9 @@ field = $(subst LEVEL,$(2),$(subst $(comma), ,$(word $(3),$(subst :, ,$(1)))))
 
 $(foreach level,tile cluster,$(foreach spec,$(STAGES),$(eval $(call stage_rules,$(level),$(call field,$(spec),$(level),1),$(call field,$(spec),$(level),2),$(call field,$(spec),$(level),3),$(call field,$(spec),$(level),4)))))
 
-# The cluster is floorplanned, placed and timed against the tile's views
-$(CLUSTER_DIR)/1_floorplan.stamp: $(TILE_VIEWS)
+# The cluster is floorplanned, placed and timed against the tile's views. Stage rules name the
+# cluster's folder in full, since the own checks of the ECO's cluster run with CLUSTER_DIR set to it.
+$(BUILD)/cluster/1_floorplan.stamp: $(TILE_VIEWS)
 
 # ===============================================================
 # Hand-off views
@@ -157,11 +158,11 @@ $(BUILD)/%/gds.stamp: $(BUILD)/%/final.stamp scripts/merge_gds.py FORCE
 $(TILE_DIR)/final.gds: $(TILE_DIR)/gds.stamp | $(TILE_DIR)/final.odb
 	$(STREAM) scripts/merge_gds.py --def $(TILE_DIR)/final.def --out $@ > $(TILE_DIR)/gds.log 2>&1
 
-$(CLUSTER_DIR)/gds.stamp: $(TILE_DIR)/final.gds $(TILE_DIR)/npe_tile.lef
+$(BUILD)/cluster/gds.stamp: $(TILE_DIR)/final.gds $(TILE_DIR)/npe_tile.lef
 
-$(CLUSTER_DIR)/final.gds: $(CLUSTER_DIR)/gds.stamp | $(CLUSTER_DIR)/final.odb
-	$(STREAM) scripts/merge_gds.py --def $(CLUSTER_DIR)/final.def --lef $(TILE_DIR)/npe_tile.lef \
-	    --gds $(TILE_DIR)/final.gds --out $@ > $(CLUSTER_DIR)/gds.log 2>&1
+$(BUILD)/cluster/final.gds: $(BUILD)/cluster/gds.stamp | $(BUILD)/cluster/final.odb
+	$(STREAM) scripts/merge_gds.py --def $(BUILD)/cluster/final.def --lef $(TILE_DIR)/npe_tile.lef \
+	    --gds $(TILE_DIR)/final.gds --out $@ > $(BUILD)/cluster/gds.log 2>&1
 
 # Pictures of the final layouts, drawn from the DEF
 $(BUILD)/%/picture.stamp: $(BUILD)/%/final.stamp scripts/layout_picture.tcl FORCE
