@@ -65,10 +65,16 @@ def main():
             if orient == "FN":
                 x0, x1 = width - x1, width - x0
             x0, x1, y0, y1 = x0 + dx, x1 + dx, y0 + dy, y1 + dy
-            hits = [f"{window} ({box.left:.1f}..{box.right:.1f}, {box.bottom:.1f}..{box.top:.1f})"
-                    for window, box in boxes.items()
+            over = [(window, box) for window, box in boxes.items()
                     if not box.empty() and box.left < x1 and box.right > x0 and box.bottom < y1 and box.top > y0]
-            print(f"{orient} {name} at ({x0:.1f}, {y0:.1f}): {', '.join(hits) if hits else 'none'}")
+            covered = db.Region()
+            for _, box in over:
+                covered.insert(db.DBox(max(box.left, x0), max(box.bottom, y0), min(box.right, x1),
+                                       min(box.top, y1)).to_itype(0.001))
+            share = covered.merged().area() / ((x1 - x0) * (y1 - y0) * 1e6)
+            hits = [f"{window} ({box.left:.1f}..{box.right:.1f}, {box.bottom:.1f}..{box.top:.1f})" for window, box in over]
+            print(f"{orient} {name} at ({x0:.1f}, {y0:.1f}), {100 * share:.0f}% covered: "
+                  f"{', '.join(hits) if hits else 'none'}")
     return 0
 
 
