@@ -7,6 +7,7 @@ include tools/equiv.mk
 include tools/timing.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
@@ -38,7 +39,7 @@ check-floorplan-cluster-case:
 
 # The sign-off configuration's feed points must be those of the built grid
 check-power-sources: $(CLUSTER_DIR)/2_pdn.odb
-	python3 scripts/check_sources.py signoff/cluster.toml $(CLUSTER_DIR)/power_sources.toml
+	python3 scripts/check_sources.py signoff/cluster_common.toml $(CLUSTER_DIR)/power_sources.toml
 
 # The check must fail on a feed point that a wider die left behind
 check-power-sources-case:
@@ -50,7 +51,8 @@ check-power-sources-case:
 # ===============================================================
 
 .PHONY: check-flow check-flow-case check-cells check-cells-case check-floorplan-cluster-case \
-        check-power-sources check-power-sources-case ir-split ir-split-case ci signoff
+        check-power-sources check-power-sources-case check-eco-frozen check-eco-frozen-case ir-split ir-split-case \
+        ci signoff
 
 check-flow:
 	python3 scripts/check_flow.py tile $(TILE_DIR) signoff/pending
@@ -69,6 +71,14 @@ check-cells-case:
 	out=$$(python3 scripts/check_cells.py tile tests/cases/cells_bad_tile); status=$$?; echo "$$out"; \
 	    test $$status -eq 1 && test $$(echo "$$out" | grep -c '^FAIL') -eq 2
 
+# The ECO's frozen exceptions must be the names that its edits add to the tree and remove
+check-eco-frozen: $(ECO_DIR)/edits.tcl
+	python3 scripts/check_frozen.py signoff/$(ECO_NAME).toml $(ECO_DIR)/frozen_except.txt
+
+# The check must fail on edits that remove one cell where the configuration lists 95
+check-eco-frozen-case:
+	python3 scripts/check_frozen.py signoff/$(ECO_NAME).toml tests/cases/eco_frozen_short.txt; test $$? -eq 1
+
 # Drops of the last whole sign-off run of each level, the cluster's made after the tile's, since the
 # cluster's run takes each tile's power from the tile's run
 ir-split:
@@ -86,19 +96,22 @@ ir-split-case:
 ci:
 	scripts/ci.sh
 
-# Both levels from a clean build to GDS, the sign-off command on each, tile first, and then the
-# hand-off folders and the project's own checks; every one runs, and the target fails if any failed.
-# SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
+# Both levels from a clean build to GDS and the ECO on the routed cluster, the sign-off command on
+# each, tile first, and then the hand-off folders and the project's own checks, on the ECO's cluster
+# too; every one runs, and the target fails if any failed. SIGNOFF_FLAGS = --record writes the runs'
+# figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff: tile-handoff cluster-handoff
+signoff: tile-handoff cluster-handoff eco-handoff
 	status=0; \
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in handoff-folders check-floorplan check-flow check-cells check-power-sources flat-timing \
 	              check-clocks clock-budget tile-scan-sim cluster-scan-sim tile-four-state cluster-four-state \
 	              ir-split; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status

@@ -67,11 +67,13 @@ own_check() {
     check lock          signoff lock
     check tile-bench    signoff run signoff/tile.toml    --only lock,design,bench,mutants -j 6 --out $out/tile-bench
     check cluster-bench signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 6 --out $out/cluster-bench
+    check eco-bench     sh -c "make eco-sources && signoff run signoff/cluster-eco1.toml --only lock,design,bench,mutants -j 6 --out $out/eco-bench"
     echo "$passed $failed$failures" > $out/function.count
 ) &
 function_job=$!
 
 check flow make -k handoff
+check eco-flow make -k eco-handoff
 
 wait $function_job
 read function_passed function_failed function_failures < <(cat $out/function.count)
@@ -108,6 +110,10 @@ check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signof
 check tile-equiv      make tile-equiv
 check cluster-equiv   make cluster-equiv
 check equiv-case      make tile-equiv-case
+check eco-flow-check  python3 scripts/check_flow.py cluster-eco1 build/cluster-eco1 signoff/pending
+check eco-frozen      make check-eco-frozen
+check eco-frozen-case make check-eco-frozen-case
+check eco-equiv       make eco-equiv
 
 # ===============================================================
 # The project's own checks across the levels
