@@ -85,7 +85,7 @@ of this block and are placed by the chip.
 The mesh is drawn on M8 and M9 with 2 um straps, each rail every 6.25 um, and it assumes the chip's
 bump array gives each rail a 16 um bump every 50 um in both directions. VDD bumps sit on the 25 um
 lines and VSS bumps are offset by half a pitch (``flow/cluster/settings.tcl``). The IR analysis
-feeds the M9 straps that cross each pad, 234 feed points on VDD and 144 on VSS (``signoff/cluster.toml``,
+feeds the M9 straps that cross each pad, 234 feed points on VDD and 144 on VSS (``signoff/cluster_common.toml``,
 table ``[power]``, written by the power-grid stage). A chip whose bumps differ from this pattern
 invalidates the cluster's IR figures.
 
@@ -109,7 +109,7 @@ Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 5 fF (``flow/constrai
 
 Every budget counts from the mean clock arrival at the cluster's registers of the port's clock, and
 the minimum delay of every port is 0. The budgets of mode ``func`` are the following
-(``flow/constraints/cluster_func.sdc``, scan rows from ``signoff/cluster.toml``).
+(``flow/constraints/cluster_func.sdc``, scan rows from ``signoff/cluster_common.toml``).
 
 ===================================================== ===== ========== ==================
 Ports                                                 Clock Dir        Budget (ps)
@@ -283,3 +283,18 @@ these two corners, in both modes. The views are optimistic by up to 2.4 ps for s
 the period nor on the zero minimum budgets. Only the worst path of each row was compared, the TT view
 and hold at SS were not, and the tiles' inner timing still rests on the typical-only fakeram view
 (section 8).
+
+10 APB port with ECO 1
+======================
+
+ECO 1 changes the APB slave on the routed cluster of release 1.1, and its views are in
+``build/handoff/cluster-eco1`` (``make eco-handoff``), with the same files as the cluster's folder. The
+ports, pins, outline and tiles are those of release 1.1, and so are the tile's views.
+
+With a master that keeps to APB3 the port behaves as in release 1.1: the transfer is taken at the end
+of its setup phase and has the same wait states. The slave now reads ``apb_penable``. An access phase
+without a setup phase is refused with ``apb_pslverr`` and has no effect, and a transfer whose master
+drops ``apb_psel`` before ``apb_pready`` gets no ``apb_pready``, although its register access is done
+once. A setup phase in the first edges after ``presetn`` rises is recorded and taken when the slave
+leaves reset. The interface, section 1.2, gives every case. ``apb_penable`` now has a path to
+registers of ``pclk`` and keeps its budget of 2.5 ns.

@@ -43,8 +43,8 @@ valid and ready are both high. The sender holds valid and the data until the
 beat moves, and ready may change in any cycle. Scan bit 4t + c is chain c of
 tile t, bit 16 the spine's ``clk`` chain and bit 17 its ``pclk`` chain.
 
-1.1 APB access phase
---------------------
+1.1 APB access phase in release 1.1
+-----------------------------------
 
 The APB slave takes a transfer when it is idle and samples ``apb_psel`` high.
 With an APB3 master that is the rising edge that ends the setup phase, and the
@@ -73,6 +73,63 @@ The testbench checks at every rising edge of ``pclk`` in every run that
 the setup phases and the completions each equal the transfers issued. The run
 apb_protocol covers back-to-back transfers, wait states and the refusals
 (Darmstadtium-NPE cluster verification, section 3).
+
+1.2 APB transfers with ECO 1
+----------------------------
+
+ECO 1 changes the APB slave on the routed cluster of release 1.1, and the
+slave then reads ``apb_penable``. It still takes a transfer at the
+rising edge that ends its setup phase, where it is idle and samples
+``apb_psel`` high and ``apb_penable`` low. The address, direction and write
+data are captured at that edge. Taking the transfer there, and not at the end
+of its first access cycle, starts the crossing to ``clk`` one cycle earlier,
+so the wait states stay as they were in release 1.1, while APB3 already holds
+the address, direction and write data from the setup phase on.
+
+A setup phase that the slave cannot take at once, because it is busy or still
+held by its reset synchronizer, is recorded while ``apb_psel`` stays high.
+The slave then takes the transfer at its first idle edge, with more wait
+states. The recording register samples the bus at every edge, also in reset.
+An access phase that the slave sees when idle, with no setup phase recorded,
+is not taken. The outcome of every case is given below. Cases 1 to 4 arise
+with any APB3 master, cases 5 and 6 break the protocol, and cases 7 and 8
+follow ``presetn``.
+
+=== =================================== ===================================================
+No. Case                                Outcome
+=== =================================== ===================================================
+1   Transfer from idle                  Taken at the end of its setup phase and completed
+                                        after at least two wait states, with
+                                        ``apb_pready`` high for one cycle
+2   Back-to-back transfers with         The setup phase that follows the completing edge
+    ``apb_psel`` held high              is taken as in case 1
+3   Wait states                         The master holds ``apb_psel``, ``apb_penable`` and
+                                        the request, and the transfer is taken once
+4   Access during a core reset or ring  Refused: ``apb_pready`` and ``apb_pslverr`` in the
+    clearing                            first access cycle, no register effect
+5   Access phase without a setup phase  Not taken: ``apb_pready`` and ``apb_pslverr`` in
+                                        the cycle after the slave sees it, no register
+                                        effect
+6   ``apb_psel`` dropped before         The register access already started is done
+    ``apb_pready``                      exactly once, and no ``apb_pready`` is given for
+                                        it. A setup phase seen before the slave is idle
+                                        again is recorded and taken as above
+7   ``presetn`` falls in mid-transfer   The slave is idle within three ``pclk`` edges and
+                                        gives no further response. The register access is
+                                        done once if ``clk`` took the request before its
+                                        own reset, and otherwise not at all.
+                                        ``apb_pready`` can stay high for three edges, so
+                                        ``presetn`` must reset the master too
+8   Access in the first cycle after     The setup phase is recorded while the slave is
+    ``presetn`` rises                   still in reset, and the transfer is taken at the
+                                        slave's first idle edge, with up to two more wait
+                                        states
+=== =================================== ===================================================
+
+With a master that keeps ``apb_psel`` high up to ``apb_pready``,
+``apb_pready`` is high only in an access phase. A master that drops
+``apb_psel`` in the very cycle in which ``apb_pready`` is high abandons a
+transfer that the slave has already completed.
 
 2 Tile ports
 ============

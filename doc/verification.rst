@@ -226,6 +226,48 @@ applied in every lane of every tile. Each lane is a separate instance, and a
 fault in one of them shows only in that lane's neurons, ring words and the
 counts of its tile.
 
+3.2 APB checks of ECO 1
+-----------------------
+
+ECO 1 changes the APB slave (interface, section 1.2). Its
+bench is the bench above with a patch of its own, ``eco/apb_access_phase_tb.patch``,
+which adds the cases below to two runs. The sign-off command allows no more
+than twelve runs, so no run was added. Every run passes on the patched RTL,
+and the access-phase check at every edge stays on in the cases that break the
+protocol, since the bench never drops ``apb_psel`` in a cycle in which
+``apb_pready`` is high.
+
+==== ============ =====================================================================
+Case Run          What it checks
+==== ============ =====================================================================
+4    apb_protocol Writes of ``STEP``, ``WIN_ADDR``, ``CTRL`` and ``DROPS`` during ring
+                  clearing end with ``apb_pslverr`` in the first access cycle, and the
+                  registers keep their reset values
+5    apb_protocol Seven access phases without a setup phase, from idle and right after
+                  a completion, each refused with ``apb_pslverr`` after one wait state,
+                  with no effect and normal transfers after
+6    apb_protocol Window writes with ``apb_psel`` dropped after 0 to 7 access cycles,
+                  each followed by a ``WIN_ADDR`` read set up while the slave is busy;
+                  ``WIN_ADDR`` advances once a write and the table entries are read
+                  back; a dropped ``STEP`` write, window read and ``DROPS`` write, and a
+                  back-to-back write dropped after its setup phase
+8    apb_reset    Window writes set up one to four edges after ``presetn`` rises, each
+                  completed without error, landing once, with at most two wait states
+                  more than the same write from idle (7, 6, 5 and 5 against 5)
+==== ============ =====================================================================
+
+At the end of each run, setup phases must equal transfers and dropped
+transfers, and completions must equal transfers and refused access phases.
+On the RTL of release 1.1, apb_protocol fails with 24 errors in cases 5 and
+6, and apb_reset passes, since the old slave also took such a transfer in its
+access phase. The case 8 checks failed on scratch copies whose setup record
+was cleared in reset or whose reset was held three edges longer, the clearing
+refusals on a copy that took its ready flag from the core reset, and the end
+counts on a bench copy without the new counters. Case 7 is covered by the
+existing apb_reset checks. A second drop while the slave is still busy, an
+access phase without a setup phase while it is busy, and a drop in the cycle
+in which ``apb_pready`` is high are not tested.
+
 4 Figures
 =========
 
@@ -388,7 +430,7 @@ tile      100 %            100 %            ``signoff run signoff/tile.toml``,
 At the cluster level 1,367 of 1,369 lines and 562 of 564 branches are
 covered, and at the tile level all 841 lines and 351 branches.
 
-Two exclusions in ``signoff/cluster.toml`` take out the three unused codes of
+Two exclusions in ``signoff/cluster_common.toml`` take out the three unused codes of
 the barrier's state register and the wait of the APB slave's ``DRAIN`` state.
 That wait needs the previous acknowledge to stay high for more than one pclk
 cycle, which takes a core clock slower than the 0.833 ns that every run

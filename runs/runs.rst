@@ -220,6 +220,17 @@ routing, DRC the router's markers, and area the standard-cell area.
      - 0
      - 5,138
      - commit af6e871 (runs/08); the sign-off run read +29.7 and +6.7
+   * - ECO 1
+     - cluster
+     - final
+     - +31.7
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 5,141
+     - the APB slave's cones on the routed 1.1 cluster, 141 cells added and
+       95 removed (runs/09); no whole sign-off run
 
 2 Records
 =========
@@ -236,6 +247,7 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``08_release_1_1.rst``: kit DRC at the table macros, the cluster's setup
   figure, the reset inputs, flat timing in shift mode and the release build
   of 1.1.
+- ``09_eco_apb.rst``: the APB access-phase ECO on the routed cluster.
 - ``clock_budget.rst``: the clock budget sheet per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
 - ``signoff.csv``: the figures that the sign-off command recorded.

@@ -41,6 +41,13 @@ accepts at the cluster; hold delay cells kept for hold repair, which took
 the cluster's setup from +11.1 to +29.7 ps; the reset inputs timed against
 their capturing clocks; and flat timing in scan shift mode.
 
+ECO 1, the APB slave reading `apb_penable` (interface, section 1.2), is
+made by `make` as a stage on the routed cluster of release 1.1, with its own
+sign-off configuration `signoff/cluster-eco1.toml` (runs/09_eco_apb.rst).
+It is not a release: its whole sign-off run and its own checks were not made.
+Partial sign-off runs of it, its equivalence with the patched RTL and its
+bench pass.
+
 ## Targets and results
 
 Every target of the requirements is set against the figure of the release
