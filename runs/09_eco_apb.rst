@@ -102,11 +102,40 @@ request fields, which shows only when the bus changes while a back-to-back
 transfer still waits to send its request; the bench's dropped transfers now
 change the bus at the drop, and the second draw caught it.
 
-4 Not run
+4 Release build
+===============
+
+Commit 77a9fda was cloned into an empty folder with an empty build folder,
+and ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` was run there. It
+built the tile, the 1.1 cluster and the ECO, and ran the sign-off command on
+each and every own check, on the ECO's cluster too::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cluster-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ECO's ``frozen`` (7 items, 2 clock-tree and 95 placement exceptions)
+and ``goals`` (9 items) passed. Its sign-off slack is +30.8 ps setup at SS
+and +12.6 ps hold at FF. The stage's changes equal those of the scratch
+build: 141 cells added, 95 removed, none resized or moved, 307 nets
+rerouted; the flow's figures are those of section 3.
+
+``make eco-checks`` ran: the frozen check, the flow check (no negative slack,
+no router marker, no unconstrained endpoint), cells, flat timing in both
+modes (functional setup +9.6 ps at SS, hold +19.5 ps at FF; shift setup
++197.6 ps, hold +9.7 ps), insertion, the scan shift and four-state netlist
+simulations passed. The skew within each tile failed, 60.9 to 61.1 ps at SS
+against 60 ps, as in release 1.1, since the tiles are unchanged, and the
+clock budget sheet carries the same miss. Release 1.2 is therefore not
+signed off.
+
+5 Not run
 =========
 
-No whole sign-off run of the ECO's cluster was made, and the own checks of
-its netlist (flat timing in both modes, clocks, cells, scan shift and
-four-state simulations, ``make eco-checks``) were not run, so release 1.2 is
-not signed off. ``make signoff`` at the head builds the ECO after release 1.1
-and runs both.
+The sign-off command's release bars (``--release``) were not run on the
+ECO's cluster. The tile skew was traced only as far as the tile's stage
+reports: the spread of registers and SRAM clock pins is 45.9 ps after the
+tree, 64.7 ps after global routing and 78.5 ps after routing, and the
+routed repair stage's resizing of the SRAM clock chains brings it to
+60.9 ps, with two SRAMs left leading by 41.1 and 41.8 ps, beyond their
+30 to 40 ps band.

@@ -230,7 +230,8 @@ routing, DRC the router's markers, and area the standard-cell area.
      - 0
      - 5,141
      - the APB slave's cones on the routed 1.1 cluster, 141 cells added and
-       95 removed (runs/09); no whole sign-off run
+       95 removed (runs/09); release 1.2 build of commit 77a9fda, whose
+       sign-off run read +30.8 and +12.6
 
 2 Records
 =========

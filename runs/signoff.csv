@@ -16,6 +16,23 @@ cluster,setup_slack_ns,0.029723
 cluster,synth_cells,28040
 cluster,timed_endpoints,28642
 cluster,wire_length_um,372325
+cluster-eco1,bench_cycles,3056
+cluster-eco1,bench_events_per_cycle,8
+cluster-eco1,bench_step_cycles,606.5
+cluster-eco1,bench_updates_per_cycle,8
+cluster-eco1,cell_area_um2,5141.05
+cluster-eco1,core_area_um2,204800
+cluster-eco1,die_area_um2,206760
+cluster-eco1,excepted_endpoints,360
+cluster-eco1,exceptions,18
+cluster-eco1,hold_slack_ns,0.012587
+cluster-eco1,max_delays_ns,0.833
+cluster-eco1,period_ns,0.833
+cluster-eco1,power_mw,620.587
+cluster-eco1,setup_slack_ns,0.030762
+cluster-eco1,synth_cells,28276
+cluster-eco1,timed_endpoints,28650
+cluster-eco1,wire_length_um,375820
 tile,bench_cycles,3056
 tile,bench_events_per_cycle,8
 tile,bench_step_cycles,606.5

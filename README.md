@@ -31,8 +31,8 @@ ps at SS against the tile's 60 ps (54.9 ps in release 1.0), which fails the
 own skew check and is marked in the clock budget sheet. Both stand in
 `signoff/pending` with the figure and are under Open below. Every other own
 check passes. Runs of the sign-off
-command with its release bars (`--release`) on the same build were not done
-when this README was written.
+command with its release bars (`--release`) were not made, since they are
+owed only once every own check passes.
 
 Release 1.1 changes, against release 1.0 (commit 509c4e3): a denser tile
 grid that brings the tile's drop within its 0.5%; table straps that land
@@ -41,12 +41,29 @@ accepts at the cluster; hold delay cells kept for hold repair, which took
 the cluster's setup from +11.1 to +29.7 ps; the reset inputs timed against
 their capturing clocks; and flat timing in scan shift mode.
 
-ECO 1, the APB slave reading `apb_penable` (interface, section 1.2), is
-made by `make` as a stage on the routed cluster of release 1.1, with its own
-sign-off configuration `signoff/cluster-eco1.toml` (runs/09_eco_apb.rst).
-It is not a release: its whole sign-off run and its own checks were not made.
-Partial sign-off runs of it, its equivalence with the patched RTL and its
-bench pass.
+## Release 1.2 (ECO 1)
+
+Release 1.2 is release 1.1 with ECO 1: the APB slave reads `apb_penable`
+and takes a transfer only after its setup phase (interface, section 1.2).
+`make` builds it as a stage on the routed cluster of release 1.1, with its
+own sign-off configuration `signoff/cluster-eco1.toml` (runs/09_eco_apb.rst).
+Release 1.2 is the commit that carries this README. Its figures come from
+one `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit 77a9fda
+from a clean checkout with an empty build; the later commits change only
+documents and records.
+
+| Level | Verdict of the sign-off command | Own checks |
+|---|---|---|
+| Tile (1.1 and 1.2) | `SIGNOFF PASS tile: 28 passed` | skew within a tile fails (61.1 ps) |
+| Cluster 1.1 | `SIGNOFF PASS cluster: 29 passed` | skew within a tile fails, sheet marked |
+| Cluster 1.2 (ECO 1) | `SIGNOFF PASS cluster-eco1: 30 passed` (frozen and goals included) | flow, frozen, cells, flat timing, clocks but the tile skew, scan shift and four-state pass |
+
+ECO 1 added 141 cells, removed 95, resized and moved none, and rerouted 307
+nets; its sign-off slack is +30.8 ps setup (SS) and +12.6 ps hold (FF), and
+its flat timing +9.6 ps setup (SS) and +9.7 ps hold (FF, shift mode). The
+flow's timer has no unconstrained endpoint on it. Release 1.2 is **not
+signed off** for the same reason as 1.1: the tiles are unchanged, and their
+skew misses 60 ps by 1.1 ps.
 
 ## Targets and results
 
