@@ -308,10 +308,13 @@ def budget_rows(groups, branches):
 
 
 def read_stamp(folder):
-    """The content stamp of a level's final stage, which names the layout that the figures come from."""
+    """The content stamp of a level's final stage, or of an ECO's one stage, which names the layout that
+    the figures come from."""
     path = Path(folder) / "final.stamp"
     if not path.exists():
-        raise Unreadable(f"{path} is missing")
+        path = Path(folder) / "layout.stamp"
+    if not path.exists():
+        raise Unreadable(f"{Path(folder) / 'final.stamp'} is missing, and so is {path}")
     text = path.read_text().split()
     if not text or not re.fullmatch(r"[0-9a-f]{64}", text[0]):
         raise Unreadable(f"{path}: no stamp in it")

@@ -38,13 +38,6 @@ sdc  = ["flow/constraints/cluster_shift.sdc"]
 # Macros
 # ===============================================================
 
-# The tile, hardened apart and placed four times
-[[macro]]
-name = "npe_tile"
-lef  = "build/tile/npe_tile.lef"
-gds  = "build/tile/final.gds"
-lib  = { slow = "build/tile/npe_tile_ss.lib", typical = "build/tile/npe_tile_tt.lib", fast = "build/tile/npe_tile_ff.lib" }
-
 # The memories inside the tiles, with the project's overwrite models
 [[macro]]
 name  = "fakeram_256x64"
