@@ -7,6 +7,7 @@
 # ===============================================================
 
 FLAT_DIR      ?= $(BUILD)/flat
+FLAT_TILE_DIR ?= $(TILE_DIR)
 FLAT_CASE_DIR ?= $(BUILD)/flat-case
 PORT_LIMITS   := tests/cases/flat_tight_ports.toml
 FLAT_CORNERS  := ss ff
@@ -14,7 +15,7 @@ BUDGET_SHEET  ?= runs/clock_budget.rst
 
 FLAT_TCL      := flow/common/flat_timing.tcl
 FLAT_CHECK    := python3 scripts/check_flat.py
-FLAT_NETLISTS  = $(FLAT_TCL) flow/common/views.tcl $(TILE_DIR)/final.v $(CLUSTER_DIR)/final.v
+FLAT_NETLISTS  = $(FLAT_TCL) flow/common/views.tcl $(FLAT_TILE_DIR)/final.v $(CLUSTER_DIR)/final.v
 FLAT_INPUTS    = $(FLAT_NETLISTS) flow/constraints/cluster_func.sdc
 SHIFT_INPUTS   = $(FLAT_NETLISTS) flow/constraints/cluster_shift.sdc
 FLAT_RESULTS   = $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/flat_$(corner)_summary.txt)
@@ -32,12 +33,12 @@ mode_corner    = $(if $(filter-out func,$(2)),$(2)_)$(1)
 # flat_session CORNER FOLDER ENV MODE: one corner and one mode in a session of its own, functional
 # unless MODE is given, ENV naming other parasitics for the cluster where a case needs them
 flat_session   = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) MODE=$(or $(4),func) RESULTS=$(2) \
-                 TILE_DIR=$(TILE_DIR) CLUSTER_DIR=$(CLUSTER_DIR) $(3) $(PNR) -exit $(FLAT_TCL) \
+                 TILE_DIR=$(FLAT_TILE_DIR) CLUSTER_DIR=$(CLUSTER_DIR) $(3) $(PNR) -exit $(FLAT_TCL) \
                  > $(2)/flat_$(call mode_corner,$(1),$(4)).log 2>&1 \
                  || { tail -n 20 $(2)/flat_$(call mode_corner,$(1),$(4)).log; exit 1; }
 
 # boundary_session CORNER FOLDER MODE: the cluster alone at one corner and in one mode
-boundary_session = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) MODE=$(3) RESULTS=$(2) TILE_DIR=$(TILE_DIR) \
+boundary_session = mkdir -p $(2) && CORNER=$(call flat_upper,$(1)) MODE=$(3) RESULTS=$(2) TILE_DIR=$(FLAT_TILE_DIR) \
                    CLUSTER_DIR=$(CLUSTER_DIR) $(PNR) -exit $(BOUNDARY_TCL) \
                    > $(2)/abstract_$(call mode_corner,$(1),$(3)).log 2>&1 \
                    || { tail -n 20 $(2)/abstract_$(call mode_corner,$(1),$(3)).log; exit 1; }
@@ -50,11 +51,11 @@ expect_failure = mkdir -p $(FLAT_CASE_DIR); $(2) > $(FLAT_CASE_DIR)/$(1).out; st
 # Flat sessions
 # ===============================================================
 
-$(FLAT_DIR)/flat_%_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
+$(FLAT_DIR)/flat_%_summary.txt: $(FLAT_INPUTS) $(FLAT_TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
 	$(call flat_session,$*,$(@D))
 
 # Shift mode; make takes this rule over the one above, whose stem would be the longer
-$(FLAT_DIR)/flat_shift_%_summary.txt: $(SHIFT_INPUTS) $(TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
+$(FLAT_DIR)/flat_shift_%_summary.txt: $(SHIFT_INPUTS) $(FLAT_TILE_DIR)/final_%.spef $(CLUSTER_DIR)/final_%.spef
 	$(call flat_session,$*,$(@D),,shift)
 
 # The cluster's net into u_tile_se/clk at 200 times its resistance, which delays that tile's tree by
@@ -62,20 +63,20 @@ $(FLAT_DIR)/flat_shift_%_summary.txt: $(SHIFT_INPUTS) $(TILE_DIR)/final_%.spef $
 $(FLAT_CASE_DIR)/late_branch_ff.spef: $(CLUSTER_DIR)/final_ff.spef tests/cases/flat_late_branch.py
 	python3 tests/cases/flat_late_branch.py $(CLUSTER_DIR)/final_ff.spef $@
 
-$(FLAT_CASE_DIR)/flat_ff_summary.txt: $(FLAT_INPUTS) $(TILE_DIR)/final_ff.spef $(FLAT_CASE_DIR)/late_branch_ff.spef
+$(FLAT_CASE_DIR)/flat_ff_summary.txt: $(FLAT_INPUTS) $(FLAT_TILE_DIR)/final_ff.spef $(FLAT_CASE_DIR)/late_branch_ff.spef
 	$(call flat_session,ff,$(@D),CLUSTER_SPEF=$(@D)/late_branch_ff.spef)
 
-$(FLAT_CASE_DIR)/flat_shift_ff_summary.txt: $(SHIFT_INPUTS) $(TILE_DIR)/final_ff.spef $(FLAT_CASE_DIR)/late_branch_ff.spef
+$(FLAT_CASE_DIR)/flat_shift_ff_summary.txt: $(SHIFT_INPUTS) $(FLAT_TILE_DIR)/final_ff.spef $(FLAT_CASE_DIR)/late_branch_ff.spef
 	$(call flat_session,ff,$(@D),CLUSTER_SPEF=$(@D)/late_branch_ff.spef,shift)
 
 # The cluster alone at one corner, each tile by its Liberty view, for the tile boundaries. Shift mode
 # reads the same views as the functional one.
 $(FLAT_DIR)/abstract_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl flow/constraints/cluster_func.sdc \
-                                     $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(TILE_DIR)/npe_tile_%.lib
+                                     $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(FLAT_TILE_DIR)/npe_tile_%.lib
 	$(call boundary_session,$*,$(@D),func)
 
 $(FLAT_DIR)/abstract_shift_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl flow/constraints/cluster_shift.sdc \
-                                           $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(TILE_DIR)/npe_tile_%.lib
+                                           $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final_%.spef $(FLAT_TILE_DIR)/npe_tile_%.lib
 	$(call boundary_session,$*,$(@D),shift)
 
 # ===============================================================
@@ -86,7 +87,7 @@ $(FLAT_DIR)/abstract_shift_%_boundary.tsv: $(BOUNDARY_TCL) flow/common/views.tcl
         timing-cases
 
 flat-timing: $(FLAT_RESULTS) $(SHIFT_RESULTS)
-	$(FLAT_CHECK) slack $(FLAT_DIR) --levels $(TILE_DIR) $(CLUSTER_DIR)
+	$(FLAT_CHECK) slack $(FLAT_DIR) --levels $(FLAT_TILE_DIR) $(CLUSTER_DIR)
 
 check-clocks: $(FLAT_RESULTS)
 	status=0; \
