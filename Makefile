@@ -8,6 +8,7 @@ include tools/timing.mk
 include tools/sim.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/eco_skew.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
@@ -96,22 +97,25 @@ ir-split-case:
 ci:
 	scripts/ci.sh
 
-# Both levels from a clean build to GDS and the ECO on the routed cluster, the sign-off command on
-# each, tile first, and then the hand-off folders and the project's own checks, on the ECO's cluster
-# too; every one runs, and the target fails if any failed. SIGNOFF_FLAGS = --record writes the runs'
-# figures to runs/signoff.csv.
+# Both levels from a clean build to GDS, the APB ECO on the routed cluster and the clock ECO on the
+# routed tile, the sign-off command on each, tile first, and then the hand-off folders and the
+# project's own checks, on each release's cluster; every one runs, and the target fails if any
+# failed. SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff: tile-handoff cluster-handoff eco-handoff
+signoff: tile-handoff cluster-handoff eco-handoff skew-handoff
 	status=0; \
 	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(SKEW_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/cluster-eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in handoff-folders check-floorplan check-flow check-cells check-power-sources flat-timing \
 	              check-clocks clock-budget tile-scan-sim cluster-scan-sim tile-four-state cluster-four-state \
 	              ir-split; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) skew-checks || status=1; \
 	exit $$status

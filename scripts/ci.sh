@@ -74,6 +74,7 @@ function_job=$!
 
 check flow make -k handoff
 check eco-flow make -k eco-handoff
+check skew-flow make -k skew-handoff
 
 wait $function_job
 read function_passed function_failed function_failures < <(cat $out/function.count)
@@ -114,6 +115,9 @@ check eco-flow-check  python3 scripts/check_flow.py cluster-eco1 build/cluster-e
 check eco-frozen      make check-eco-frozen
 check eco-frozen-case make check-eco-frozen-case
 check eco-equiv       make eco-equiv
+check skew-flow-check python3 scripts/check_flow.py tile build/tile-eco2 signoff/pending
+check skew-frozen     python3 scripts/check_frozen.py signoff/tile-eco2.toml build/tile-eco2/frozen_except.txt
+check skew-equiv      make skew-equiv
 
 # ===============================================================
 # The project's own checks across the levels
@@ -123,6 +127,7 @@ own_check flat_timing        make flat-timing
 own_check hierarchy_skew     make check-clocks
 own_check clock_budget_sheet make clock-budget BUDGET_SHEET=$out/clock_budget.rst
 check     timing-cases       make timing-cases
+check     skew-clocks        make skew-clocks
 own_check scan_shift_tile    make tile-scan-sim
 own_check four_state_tile    make tile-four-state
 own_check four_state_cluster make cluster-four-state
