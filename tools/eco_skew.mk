@@ -154,8 +154,11 @@ equiv_top_$(SKEW_NAME)    := npe_tile
 equiv_clocks_$(SKEW_NAME) := clk
 equiv_rule_$(SKEW_NAME)   := on
 
-skew-equiv: $(SKEW_DIR)/final.odb $(SKEW_START)/synth_stages/hints.lec
-	ln -sfn $(abspath $(SKEW_START))/synth_stages $(SKEW_DIR)/synth_stages
+# The hints are those of the start's synthesis, linked in before the recipe names their folder
+$(SKEW_DIR)/synth_stages: | $(SKEW_DIR)/final.odb
+	ln -sfn $(abspath $(SKEW_START))/synth_stages $@
+
+skew-equiv: $(SKEW_DIR)/final.odb $(SKEW_DIR)/synth_stages $(SKEW_START)/synth_stages/hints.lec
 	$(call equiv_prepare,$(SKEW_NAME),$(call equiv_folder,$(SKEW_NAME),equiv))
 	$(call equiv_run,$(call equiv_folder,$(SKEW_NAME),equiv),0)
 
