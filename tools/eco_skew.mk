@@ -61,13 +61,13 @@ $(SKEW_DIR)/physical_netlist.stamp: $(SKEW_DIR)/layout.stamp flow/common/physica
 $(SKEW_DIR)/final_physical.v: $(SKEW_DIR)/physical_netlist.stamp | $(SKEW_DIR)/final.odb
 	$(call skew_pnr,flow/common/physical_netlist.tcl,physical_netlist)
 
+# The picture stays in the build folder: a change of Vt does not show in it
 $(SKEW_DIR)/picture.stamp: $(SKEW_DIR)/layout.stamp scripts/layout_picture.tcl FORCE
 	$(stamp)
 
 $(SKEW_DIR)/final.png: $(SKEW_DIR)/picture.stamp | $(SKEW_DIR)/final.odb
 	LEVEL=tile RESULTS=$(SKEW_DIR) TILE_VIEWS=$(SKEW_DIR) QT_QPA_PLATFORM=offscreen \
 	    $(VIEWER) -exit scripts/layout_picture.tcl > $(SKEW_DIR)/picture.log 2>&1
-	cp $@ runs/$(SKEW_NAME).png
 
 # ===============================================================
 # Cluster of release 1.3
