@@ -5,12 +5,8 @@
 source flow/tile/settings.tcl
 
 # The routed tile of the release at the slow corner, where the skew binds, with its own extraction
-set ::clock_tree_built 1
-set ::scan_en_free     0
-set ::session_corners  [list $corner]
-read_db $::env(START_DB)
-read_libraries
-read_constraints
+source flow/common/routed_session.tcl
+open_routed $::env(START_DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $::env(START_SPEF)
 
@@ -94,30 +90,28 @@ if {$skew > $skew_target} {
 # Changes against the start
 # ===============================================================
 
-set added   0
-set resized 0
-set moved   0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name]} {
-        incr added
+# Only masters may change here; the other figures are counted so that the listing shows it
+set figures [dict create cells_added 0 cells_removed 0 cells_resized 0 cells_moved 0 nets_rerouted 0]
+dict for {name start} $start_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        dict incr figures cells_removed
         continue
     }
-    lassign [dict get $start_cells $name] master location
-    if {$master ne [[$inst getMaster] getName]} {
-        incr resized
+    if {[lindex $start 0] ne [[$inst getMaster] getName]} {
+        dict incr figures cells_resized
     }
-    if {$location ne [$inst getLocation]} {
-        incr moved
+    if {[lindex $start 1] ne [$inst getLocation]} {
+        dict incr figures cells_moved
     }
 }
 
+dict set figures cells_added [expr {[llength [$block getInsts]] - [dict size $start_cells] + [dict get $figures cells_removed]}]
+
 set changes [open $reports/${stage}_changes.txt w]
-puts $changes [format "%-16s %6d" cells_added   $added]
-puts $changes [format "%-16s %6d" cells_removed 0]
-puts $changes [format "%-16s %6d" cells_resized $resized]
-puts $changes [format "%-16s %6d" cells_moved   $moved]
-puts $changes [format "%-16s %6d" nets_rerouted 0]
+dict for {figure value} $figures {
+    puts $changes [format "%-16s %6d" $figure $value]
+}
 puts $changes [format "%-16s %8.1f ps" skew_ss $skew]
 close $changes
 
