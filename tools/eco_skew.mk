@@ -23,7 +23,7 @@ skew_pnr = LEVEL=tile RESULTS=$(SKEW_DIR) NETLIST=$(SKEW_START)/synth.v TILE_VIE
 
 # One stage on the routed tile of release 1.1 and its slow-corner extraction: chain buffers to the
 # SRAM clock pins change their threshold voltage, and nothing moves or is routed again
-$(SKEW_DIR)/layout.stamp: $(SKEW_START)/final.stamp $(SKEW_START)/parasitics.stamp $(SKEW_TCL) \
+$(SKEW_DIR)/layout.stamp: $(SKEW_START)/final.stamp $(SKEW_START)/parasitics.stamp $(SKEW_TCL) flow/common/routed_session.tcl \
                           $(call level_inputs,tile) $(STAGE_REPORTS) flow/common/final_checks.tcl \
                           flow/common/async_paths.tcl FORCE
 	$(call stamp,$(PNR_OPTIONS))
@@ -85,7 +85,8 @@ $(SKEW_CLUSTER)/linked: $(ECO_DIR)/final_ss.spef $(ECO_DIR)/final_tt.spef $(ECO_
 	for file in $(SKEW_LINKED); do ln -sfn $(abspath $(ECO_DIR))/$$file $(@D)/$$file; done
 	touch $@
 
-$(SKEW_CLUSTER)/sdc.stamp: $(ECO_DIR)/layout.stamp flow/common/resolved_sdc.tcl flow/constraints/cluster_func.sdc FORCE
+$(SKEW_CLUSTER)/sdc.stamp: $(ECO_DIR)/layout.stamp flow/common/resolved_sdc.tcl flow/common/routed_session.tcl \
+                           flow/constraints/cluster_func.sdc FORCE
 	$(stamp)
 
 $(SKEW_CLUSTER)/final.sdc: $(SKEW_CLUSTER)/sdc.stamp | $(ECO_DIR)/final.odb $(SKEW_VIEWS)
