@@ -220,7 +220,8 @@ README and in ``signoff/pending``.
 - Skew within each tile, flops and SRAM clock pins, 60.9 to 61.1 ps at SS
   against the tile's 60 ps. The sign-off command's own skew and port-skew
   checks pass at both levels, and the skew across the hierarchy is 72.8 ps
-  against 120 ps.
+  against 120 ps. Release 1.2 keeps these tiles, and release 1.3 mends the
+  miss (section 11).
 - One endpoint that the timer lists as unconstrained at the cluster,
   ``apb_penable``, which the APB slave of release 1.1 does not read.
 
@@ -298,3 +299,23 @@ drops ``apb_psel`` before ``apb_pready`` gets no ``apb_pready``, although its re
 once. A setup phase in the first edges after ``presetn`` rises is recorded and taken when the slave
 leaves reset. The interface, section 1.2, gives every case. ``apb_penable`` now has a path to
 registers of ``pclk`` and keeps its budget of 2.5 ns.
+
+11 Tile clock with ECO 2
+========================
+
+ECO 2 changes three clock buffers inside the routed tile of release 1.1, and release 1.3 is the
+cluster of release 1.2 with that tile. The tile's views are in ``build/handoff/tile-eco2`` and the
+cluster's in ``build/handoff/cluster-eco2`` (``make skew-handoff``), with the same files as the
+folders of release 1.1.
+
+Nothing changes at the ports of either level. The tile's LEF, netlist connections, placement and
+wiring are those of release 1.1. Three SRAM clock pins in each tile are clocked about 8 ps later at SS
+and 3 ps later at FF, so the tile's Liberty views give a later earliest clock tree path (6.7 ps at
+SS) and the same port timing. The tile's GDS differs only in the implant layers of those three
+buffers. The skew within each tile is 54.4 to 54.6 ps at SS and 45.8 ps at FF, and the clock budget
+sheet of release 1.3 is in its cluster folder and committed as ``runs/clock_budget_1_3.rst``.
+
+The resolved functional SDC of release 1.3 (``npe_cluster_func_resolved.sdc``) holds ``scan_en`` at 0
+by case analysis, as that of release 1.1 does. The one in the folder of release 1.2 leaves
+``scan_en`` free with a zero input delay and a two-cycle multicycle path, so that it times the shift
+paths in functional mode too. An integrator that took that file should take release 1.3's.

@@ -268,6 +268,18 @@ existing apb_reset checks. A second drop while the slave is still busy, an
 access phase without a setup phase while it is busy, and a drop in the cycle
 in which ``apb_pready`` is high are not tested.
 
+3.3 Checks of ECO 2
+-------------------
+
+ECO 2 changes the threshold voltage of three clock buffers in the routed tile
+and no logic, so it has no bench patch. Its tile netlist is proved equal to the
+frozen RTL (``make skew-equiv``), and the sign-off command runs the bench on
+it and on its synthesized netlist. The changed cells are held to the
+configuration's ``[frozen]`` exceptions by ``scripts/check_frozen.py``, and
+the skew within each tile and across the hierarchy is measured by flat timing
+of the cluster with the new tiles (``make skew-clocks``), against the same
+limits as in release 1.1.
+
 4 Figures
 =========
 

@@ -232,6 +232,18 @@ routing, DRC the router's markers, and area the standard-cell area.
      - the APB slave's cones on the routed 1.1 cluster, 141 cells added and
        95 removed (runs/09); release 1.2 build of commit 77a9fda, whose
        sign-off run read +30.8 and +12.6
+   * - ECO 2
+     - tile
+     - final
+     - +9.6
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 13,019
+     - three SRAM clock buffers from low to regular Vt on the routed 1.1
+       tile, no cell moved and no net rerouted; skew within the tile 54.5
+       ps at SS, from 60.9 (runs/10)
 
 2 Records
 =========
@@ -249,7 +261,9 @@ routing, DRC the router's markers, and area the standard-cell area.
   figure, the reset inputs, flat timing in shift mode and the release build
   of 1.1.
 - ``09_eco_apb.rst``: the APB access-phase ECO on the routed cluster.
-- ``clock_budget.rst``: the clock budget sheet per tile instance, generated.
+- ``10_eco_skew.rst``: the clock ECO on the routed tile and release 1.3.
+- ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
+  releases 1.1 and 1.3 per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
 - ``signoff.csv``: the figures that the sign-off command recorded.
 

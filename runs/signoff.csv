@@ -33,6 +33,23 @@ cluster-eco1,setup_slack_ns,0.030762
 cluster-eco1,synth_cells,28276
 cluster-eco1,timed_endpoints,28650
 cluster-eco1,wire_length_um,375820
+cluster-eco2,bench_cycles,3056
+cluster-eco2,bench_events_per_cycle,8
+cluster-eco2,bench_step_cycles,606.5
+cluster-eco2,bench_updates_per_cycle,8
+cluster-eco2,cell_area_um2,5141.05
+cluster-eco2,core_area_um2,204800
+cluster-eco2,die_area_um2,206760
+cluster-eco2,excepted_endpoints,360
+cluster-eco2,exceptions,18
+cluster-eco2,hold_slack_ns,0.012587
+cluster-eco2,max_delays_ns,0.833
+cluster-eco2,period_ns,0.833
+cluster-eco2,power_mw,620.584
+cluster-eco2,setup_slack_ns,0.030762
+cluster-eco2,synth_cells,28276
+cluster-eco2,timed_endpoints,28650
+cluster-eco2,wire_length_um,375820
 tile,bench_cycles,3056
 tile,bench_events_per_cycle,8
 tile,bench_step_cycles,606.5
@@ -49,3 +66,19 @@ tile,setup_slack_ns,0.0138
 tile,synth_cells,75567
 tile,timed_endpoints,59730
 tile,wire_length_um,904436
+tile-eco2,bench_cycles,3056
+tile-eco2,bench_events_per_cycle,8
+tile-eco2,bench_step_cycles,606.5
+tile-eco2,bench_updates_per_cycle,8
+tile-eco2,cell_area_um2,13018.7
+tile-eco2,core_area_um2,38257.9
+tile-eco2,die_area_um2,43339.3
+tile-eco2,excepted_endpoints,0
+tile-eco2,exceptions,2
+tile-eco2,hold_slack_ns,0.009528
+tile-eco2,period_ns,0.833
+tile-eco2,power_mw,151.128
+tile-eco2,setup_slack_ns,0.0138
+tile-eco2,synth_cells,75567
+tile-eco2,timed_endpoints,59730
+tile-eco2,wire_length_um,904436

@@ -18,11 +18,11 @@ are in [doc/interface.rst](doc/interface.rst), and the integration notes in
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this README. Its layouts and every
-figure below come from one `make signoff` of commit af6e871 from a clean
-checkout with an empty build (runs/08_release_1_1.rst). The release commit
-adds to it only a fix of the clock budget sheet, documents and records, so
-its layouts are the same.
+Release 1.1 is commit 995069b. Its layouts and every figure in the table
+below, unless a row names release 1.3, come from one `make signoff` of
+commit af6e871 from a clean checkout with an empty build
+(runs/08_release_1_1.rst). The release commit adds to it only a fix of the
+clock budget sheet, documents and records, so its layouts are the same.
 
 Both levels pass the sign-off command: `SIGNOFF PASS tile: 28 passed` and
 `SIGNOFF PASS cluster: 29 passed`. The design is still **not signed off**,
@@ -47,7 +47,7 @@ Release 1.2 is release 1.1 with ECO 1: the APB slave reads `apb_penable`
 and takes a transfer only after its setup phase (interface, section 1.2).
 `make` builds it as a stage on the routed cluster of release 1.1, with its
 own sign-off configuration `signoff/cluster-eco1.toml` (runs/09_eco_apb.rst).
-Release 1.2 is the commit that carries this README. Its figures come from
+Release 1.2 is commit 8f0b24d. Its figures come from
 one `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit 77a9fda
 from a clean checkout with an empty build; the later commits change only
 documents and records.
@@ -65,6 +65,45 @@ flow's timer has no unconstrained endpoint on it. Release 1.2 is **not
 signed off** for the same reason as 1.1: the tiles are unchanged, and their
 skew misses 60 ps by 1.1 ps.
 
+## Release 1.3 (ECO 2)
+
+Release 1.3 is release 1.2 with ECO 2, a clock ECO on the routed tile of
+release 1.1: the last buffer before three early SRAM clock pins goes from
+low to regular Vt, with the same layout, so that no cell moves and no net
+is routed again (runs/10_eco_skew.rst). The skew within each tile falls
+from 60.9 to 61.1 ps to 54.4 to 54.6 ps at SS, and every SRAM leads its
+launching registers by 30 to 40 ps as planned. The cluster is that of
+release 1.2, streamed with the new tile. `make` builds ECO 2 as a stage of
+its own with its own sign-off configurations, `signoff/tile-eco2.toml`
+(with `[frozen]` and the ECO's targets) and `signoff/cluster-eco2.toml`.
+
+Release 1.3 is the commit that carries this README. Its figures come from
+one `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit ac74870
+in a clean checkout with an empty build folder, which make had first filled
+with `make tile-handoff cluster-handoff eco-handoff skew-handoff`; the later
+commits change only documents and records. The build's layouts equal those
+of the release builds of 1.1 and 1.2 (the same stage stamps in the clock
+budget sheet of 1.1).
+
+| Level | Verdict of the sign-off command | Own checks |
+|---|---|---|
+| Tile 1.1 | `SIGNOFF PASS tile: 28 passed` | skew within a tile fails (61.1 ps) |
+| Cluster 1.1 | `SIGNOFF PASS cluster: 29 passed` | skew within a tile fails, sheet marked |
+| Cluster 1.2 (ECO 1) | `SIGNOFF PASS cluster-eco1: 30 passed` (frozen and goals included) | flow, frozen, cells, flat timing, clocks but the tile skew, scan shift and four-state pass |
+| Tile 1.3 (ECO 2) | `SIGNOFF PASS tile-eco2: 29 passed` (frozen and goals included) | frozen list, flow and cells pass; `make skew-equiv` proves its netlist equal to the RTL (scratch build of the same layout) |
+| Cluster 1.3 | `SIGNOFF PASS cluster-eco2: 29 passed` (levels reads the tile's run) | flat timing in both modes, skew 54.4 to 54.6 ps within a tile, insertion, tile views against flat timing, cells, scan shift and four-state pass; the clock budget sheet meets every limit |
+
+ECO 2 resized three cells by Vt and added, removed and moved none, and
+rerouted no net. The tile's sign-off slack stays at +13.8 ps setup (SS) and
++9.5 ps hold (FF), and flat timing of release 1.3 is that of 1.2: +9.6 ps
+setup (SS) and +9.7 ps hold (FF, shift mode).
+
+Release 1.3 is the first release in which both levels give `SIGNOFF PASS`
+and every own check of the release passes. `make signoff` itself still
+ends with an error, because it also runs the own checks of releases 1.1
+and 1.2, whose tile skew fails as `signoff/pending` lists. The sign-off
+command's release bars (`--release`) were not run.
+
 ## Targets and results
 
 Every target of the requirements is set against the figure of the release
@@ -79,8 +118,8 @@ typical-only fakeram views, so those figures are estimates.
 | Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +9.5 ps | +6.7 ps | sign-off `slack` |
 | Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | functional: setup +9.6 ps (SS), hold +6.7 ps (FF); shift: setup +466.4 ps (SS), hold +6.7 ps (FF) | `make flat-timing` |
 | Port budgets: ingress 333 ps, egress 375 ps, step barrier 458 ps, APB 2.5 ns | met |  | met, in the cluster's setup and hold above | sign-off `slack`, `clocks` |
-| Skew within a tile | 60 ps | **60.9 to 61.1 ps (SS)**, 45.8 ps (FF) |  | `make check-clocks`, flat |
-| Skew across the hierarchy | 120 ps |  | 72.8 ps (SS), 59.9 ps (FF) | `make check-clocks`, flat |
+| Skew within a tile | 60 ps | 1.1 and 1.2: **60.9 to 61.1 ps (SS)**, 45.8 ps (FF); 1.3: 54.4 to 54.6 ps (SS), 45.8 ps (FF) |  | `make check-clocks`, `make skew-clocks`, flat |
+| Skew across the hierarchy | 120 ps |  | 1.1 and 1.2: 72.8 ps (SS), 59.9 ps (FF); 1.3: 66.3 ps (SS), 59.9 ps (FF) | `make check-clocks`, `make skew-clocks`, flat |
 | Insertion from the cluster's clock pin | 650 ps |  | 444.5 ps (SS), 286.9 ps (FF) | `make check-clocks`, flat |
 | Hold buffers | under 7% of cell area | 1.03% | 0.84% | `make check-cells` |
 | SLVT cells | at most 32% | 2.67% | 0.14% | `make check-cells` |
@@ -133,17 +172,28 @@ and the clock budget per tile instance is in
   SLVT share, utilization, channels, feed points, the IR split, the scan
   shift and four-state netlist simulations. Each fails on its committed bad
   input.
+- ECO 1 (release 1.2) and ECO 2 (release 1.3) as stages on the routed
+  databases, each with its own sign-off configuration, `[frozen]` table and
+  targets, all passed in the release build of 1.3, with their hand-off
+  folders, equivalence and own checks.
+- Release 1.3: both levels pass the sign-off command and every own check of the release
+  passes, in the release build of commit ac74870 (runs/10_eco_skew.rst).
 
 ### Open
 
-These items are open in release 1.1, and `signoff/pending` lists the first two.
+These items are open, and `signoff/pending` lists the first two with their
+figures.
 
-- Skew within each tile, flops and SRAM clock pins: 60.9 to 61.1 ps at SS
-  against 60 ps (flat timing, `make check-clocks`), up from 54.9 ps in
-  release 1.0. Its cause within the tile's tree was not isolated.
-- The timer's own check lists one unconstrained endpoint at the cluster,
-  `apb_penable`, which the APB slave of release 1.1 does not read (the
-  interface, section 1.1).
+- Skew within each tile of releases 1.1 and 1.2, flops and SRAM clock pins:
+  60.9 to 61.1 ps at SS against 60 ps (`make check-clocks`). The routed
+  repair sizes each SRAM clock chain against the registers that launch into
+  that SRAM, not against the tile's latest flop (runs/10_eco_skew.rst).
+  Release 1.3 mends it with ECO 2: 54.4 to 54.6 ps (`make skew-clocks`).
+- The timer's own check lists one unconstrained endpoint at the cluster of
+  release 1.1, `apb_penable`, which its APB slave does not read (the
+  interface, section 1.1). Releases 1.2 and 1.3 read it.
+- Runs of the sign-off command with its release bars (`--release`) were not
+  made at any level.
 - Every path through a fakeram and the macros' power rest on the kit's
   typical-only fakeram views, so those figures are estimates.
 
@@ -165,7 +215,9 @@ every result and is never committed.
 | `make tile-scan-sim`, `make cluster-scan-sim` | scan shift through every chain of the final netlists |
 | `make tile-four-state`, `make cluster-four-state` | control outputs known after reset, final netlists |
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
-| `make signoff` | both levels from a clean build, the sign-off command at each and every own check; `SIGNOFF_FLAGS=--record` records the figures |
+| `make eco-handoff`, `make eco-checks` | ECO 1 on the routed cluster, its hand-off folder `build/handoff/cluster-eco1` and its own checks |
+| `make skew-handoff`, `make skew-checks`, `make skew-equiv` | ECO 2 on the routed tile, the folders `build/handoff/tile-eco2` and `build/handoff/cluster-eco2`, the own checks and equivalence of release 1.3 |
+| `make signoff` | both levels and both ECOs from a clean build, the sign-off command at each and every own check; `SIGNOFF_FLAGS=--record` records the figures |
 | `make ir-paths` | the static drop of the last whole runs split by layer along the worst path |
 
 Each layout stage saves a database and reruns only when the content of its
