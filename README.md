@@ -98,8 +98,8 @@ rerouted no net. The tile's sign-off slack stays at +13.8 ps setup (SS) and
 +9.5 ps hold (FF), and flat timing of release 1.3 is that of 1.2: +9.6 ps
 setup (SS) and +9.7 ps hold (FF, shift mode).
 
-Release 1.3 is the first release in which both levels give `SIGNOFF PASS`
-and every own check of the release passes. `make signoff` itself still
+Release 1.3 is the first release whose levels all give `SIGNOFF PASS` and
+whose own checks all pass. `make signoff` itself still
 ends with an error, because it also runs the own checks of releases 1.1
 and 1.2, whose tile skew fails as `signoff/pending` lists. The sign-off
 command's release bars (`--release`) were not run.
