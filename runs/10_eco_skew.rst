@@ -191,8 +191,11 @@ since ``runs/signoff.csv`` had no row for the new configuration yet.
 6 Not run
 =========
 
-The sign-off command's release bars (``--release``) were not run at any
-level. The clean build and the sign-off runs were made by two calls of make
+The sign-off command's release bars (``--release``) were run on the tile
+of release 1.3 alone, in the same build after ``make signoff``
+(``signoff run signoff/tile-eco2.toml --release -j 12``), and it gave
+``SIGNOFF PASS tile-eco2: 30 passed``, its ``record`` check comparing the
+figures just recorded. The cluster's run with them was not made. The clean build and the sign-off runs were made by two calls of make
 in the same folder, not by one. The three delayed SRAMs were not traced
 further than their chains: why the repair stage of release 1.1 left two of
 them out of their band was not isolated. The tile's picture is the same as

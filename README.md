@@ -101,8 +101,9 @@ setup (SS) and +9.7 ps hold (FF, shift mode).
 Release 1.3 is the first release whose levels all give `SIGNOFF PASS` and
 whose own checks all pass. `make signoff` itself still
 ends with an error, because it also runs the own checks of releases 1.1
-and 1.2, whose tile skew fails as `signoff/pending` lists. The sign-off
-command's release bars (`--release`) were not run.
+and 1.2, whose tile skew fails as `signoff/pending` lists. A run of the
+tile with the sign-off command's release bars, in the same build, gave
+`SIGNOFF PASS tile-eco2: 30 passed`; the cluster's was not run.
 
 ## Targets and results
 
@@ -192,8 +193,9 @@ figures.
 - The timer's own check lists one unconstrained endpoint at the cluster of
   release 1.1, `apb_penable`, which its APB slave does not read (the
   interface, section 1.1). Releases 1.2 and 1.3 read it.
-- Runs of the sign-off command with its release bars (`--release`) were not
-  made at any level.
+- The run of the sign-off command with its release bars (`--release`) on
+  the cluster of release 1.3. The tile's passed (30 checks); none was made
+  for releases 1.1 and 1.2.
 - Every path through a fakeram and the macros' power rest on the kit's
   typical-only fakeram views, so those figures are estimates.
 
