@@ -65,9 +65,9 @@ own_check() {
 # The benches and mutants of both levels run while the flow builds both levels
 (
     check lock          signoff lock
-    check tile-bench    signoff run signoff/tile.toml    --only lock,design,bench,mutants -j 6 --out $out/tile-bench
-    check cluster-bench signoff run signoff/cluster.toml --only lock,design,bench,mutants -j 6 --out $out/cluster-bench
-    check eco-bench     sh -c "make eco-sources && signoff run signoff/cluster-eco1.toml --only lock,design,bench,mutants -j 6 --out $out/eco-bench"
+    check tile-bench    signoff run signoff/tile.toml    --only lock,design,bench,coverage,mutants -j 6 --out $out/tile-bench
+    check cluster-bench signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/cluster-bench
+    check eco-bench     sh -c "make eco-sources && signoff run signoff/cluster-eco1.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/eco-bench"
     echo "$passed $failed$failures" > $out/function.count
 ) &
 function_job=$!
