@@ -106,30 +106,39 @@ $(SKEW_CLUSTER)/final.gds: $(SKEW_CLUSTER)/gds.stamp | $(ECO_DIR)/final.odb $(SK
 # Hand-off folders
 # ===============================================================
 
+# Both folders of release 1.3 hold its clock budget sheet, that of the tiles of ECO 2 in the cluster
+# of ECO 1, and their manifests open with a note that says so
 SKEW_HANDOFF  := $(HANDOFF_DIR)/$(SKEW_NAME)
-SKEW_FILES    := $(SKEW_DIR)/final.gds:npe_tile.gds $(SKEW_DIR)/final.v:npe_tile.v \
+SKEW_FLAT     := $(BUILD)/flat-eco2
+SKEW_SHEET    := $(SKEW_CLUSTER)/clock_budget.rst
+SKEW_SHEET_NOTE := clock_budget.rst: the clock budget sheet of release 1.3, flat timing of the tiles of ECO 2 \
+                   ($(SKEW_DIR)) in the cluster of ECO 1 ($(ECO_DIR)), final netlists and extracted parasitics
+SKEW_TILE_NOTE    := release 1.3 hand-off of npe_tile: the routed tile of release 1.1 after ECO 2 ($(SKEW_DIR))
+SKEW_CLUSTER_NOTE := release 1.3 hand-off of npe_cluster: the routed cluster of ECO 1 ($(ECO_DIR)) streamed with the tile \
+                     of ECO 2
+SKEW_FILES    := $(SKEW_SHEET):clock_budget.rst $(SKEW_DIR)/final.gds:npe_tile.gds $(SKEW_DIR)/final.v:npe_tile.v \
                  $(SKEW_DIR)/final_physical.v:npe_tile_physical.v $(SKEW_DIR)/final.sdc:npe_tile_func_resolved.sdc \
                  $(foreach corner,$(CORNERS),$(SKEW_DIR)/final_$(corner).spef:npe_tile_$(corner).spef) \
                  $(foreach view,$(SKEW_VIEWS),$(view):$(notdir $(view))) \
                  $(foreach mode,$(MODES),flow/constraints/tile_$(mode).sdc:npe_tile_$(mode).sdc)
 
-# handoff_folder FILES: each SOURCE:NAME copied, then a manifest of sha256 and size in bytes
+# handoff_folder FILES NOTE: each SOURCE:NAME copied, then a manifest that opens with the release's
+# note and the sheet's note as comment lines and lists each file with its sha256 and size in bytes
 define handoff_folder
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for view in $(1); do cp $${view%%:*} $(@D)/$${view##*:} || exit 1; done
-	cd $(@D) && for file in $$(ls | grep -v manifest.txt); do \
-	    printf '%s %12d  %s\n' $$(sha256sum < $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
-	done > manifest.txt
+	cd $(@D) && { printf '# %s\n' '$(2)' '$(SKEW_SHEET_NOTE)'; \
+	    for file in $$(ls | grep -v manifest.txt); do \
+	        printf '%s %12d  %s\n' $$(sha256sum < $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
+	    done; } > manifest.txt
 endef
 
 $(SKEW_HANDOFF)/manifest.txt: $(foreach view,$(SKEW_FILES),$(firstword $(subst :, ,$(view))))
-	$(call handoff_folder,$(SKEW_FILES))
+	$(call handoff_folder,$(SKEW_FILES),$(SKEW_TILE_NOTE))
 
 # The cluster's folder holds the APB ECO's views with the new stream and the clock budget sheet of
 # release 1.3
-SKEW_FLAT     := $(BUILD)/flat-eco2
-SKEW_SHEET    := $(SKEW_CLUSTER)/clock_budget.rst
 SKEW_CLUSTER_FILES := $(SKEW_CLUSTER)/final.gds:npe_cluster.gds $(SKEW_CLUSTER)/final.sdc:npe_cluster_func_resolved.sdc \
                       $(SKEW_SHEET):clock_budget.rst \
                       $(filter-out %.gds:npe_cluster.gds %.sdc:npe_cluster_func_resolved.sdc,$(ECO_VIEWS))
@@ -144,7 +153,7 @@ $(SKEW_SHEET): $(SKEW_DIR)/final_ss.spef $(SKEW_DIR)/final_ff.spef $(SKEW_CLUSTE
 	$(FLAT_CHECK) budget $(SKEW_FLAT) --out $@ || test -s $@
 
 $(HANDOFF_DIR)/cluster-eco2/manifest.txt: $(foreach view,$(SKEW_CLUSTER_FILES),$(firstword $(subst :, ,$(view))))
-	$(call handoff_folder,$(SKEW_CLUSTER_FILES))
+	$(call handoff_folder,$(SKEW_CLUSTER_FILES),$(SKEW_CLUSTER_NOTE))
 
 # ===============================================================
 # Equivalence
