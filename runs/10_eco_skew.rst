@@ -164,9 +164,9 @@ modes, the skew and insertion of section 3, the tile views against flat
 timing (largest difference 4.0 ps, none over the 8 ps hold uncertainty), and
 the scan shift and four-state simulations of both final netlists. The
 equivalence of the ECO's tile netlist with the RTL (``make skew-equiv``,
-which CI runs) was proved on the scratch build, whose netlist is the same::
-
-    eqcheck: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+which CI runs) was proved on the scratch build, whose netlist is the same;
+the tool's verdict line is quoted in the equivalence notes of the tools
+folder (tools/equiv.rst, section 5).
 
 ``make signoff`` as a whole ended with an error, since the own checks of
 releases 1.1 and 1.2 that it also runs still fail on their tile skew

@@ -219,7 +219,9 @@ every result and is never committed.
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
 | `make eco-handoff`, `make eco-checks` | ECO 1 on the routed cluster, its hand-off folder `build/handoff/cluster-eco1` and its own checks |
 | `make skew-handoff`, `make skew-checks`, `make skew-equiv` | ECO 2 on the routed tile, the folders `build/handoff/tile-eco2` and `build/handoff/cluster-eco2`, the own checks and equivalence of release 1.3 |
-| `make signoff` | both levels and both ECOs from a clean build, the sign-off command at each and every own check; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | judges release 1.3: every layout from a clean build, the sign-off command on the tile and cluster of release 1.1 (the ECOs' starts) and, with the release bars, on `cluster-eco1`, `tile-eco2` and `cluster-eco2`, then `make release-checks`; `SIGNOFF_FLAGS=--record` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
+| `make release-checks` | the own checks of release 1.3: hand-off folders, floorplan, feed points, the flow's and frozen checks of both ECOs, `make skew-checks`, the clock budget and the IR split of the runs of release 1.3 |
+| `make checks-1.1-1.2` | the own checks of releases 1.1 and 1.2, which `make signoff` does not call; the tile skew that both inherit fails them, as `signoff/pending` lists |
 | `make ir-paths` | the static drop of the last whole runs split by layer along the worst path |
 
 Each layout stage saves a database and reruns only when the content of its
