@@ -140,3 +140,23 @@ clock-budget-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_RESULTS)
 	    --out $(FLAT_CASE_DIR)/no_sram/clock_budget.rst,no SRAM clock pins in u_tile_nw)
 
 timing-cases: flat-timing-case check-clocks-case clock-budget-case
+
+# ===============================================================
+# SRAM clock leads by stage
+# ===============================================================
+
+# Each SRAM clock pin's arrival, lead and chain in the tile as routed, after the routed repair and as
+# finally extracted, at SS; a table a stage
+LEAD_PROBE_DIR   := $(BUILD)/lead-probe
+LEAD_PROBE_STAGES := 9_route:9_route.spef 10_eco:10_eco.spef final:final_ss.spef
+
+.PHONY: lead-probe
+lead-probe: $(TILE_DIR)/final.odb $(TILE_DIR)/final_ss.spef
+	mkdir -p $(LEAD_PROBE_DIR)
+	for spec in $(LEAD_PROBE_STAGES); do \
+	    stage=$${spec%%:*}; \
+	    LEVEL=tile RESULTS=$(LEAD_PROBE_DIR) NETLIST=$(TILE_DIR)/synth.v TILE_VIEWS=$(TILE_DIR) \
+	    PROBE_DB=$(TILE_DIR)/$$stage.odb PROBE_SPEF=$(TILE_DIR)/$${spec##*:} PROBE_CORNERS=SS \
+	    PROBE_OUT=$(LEAD_PROBE_DIR)/$$stage.tsv $(PNR) -exit flow/tile/lead_probe.tcl \
+	        > $(LEAD_PROBE_DIR)/$$stage.log 2>&1 || { tail -n 20 $(LEAD_PROBE_DIR)/$$stage.log; exit 1; }; \
+	done
