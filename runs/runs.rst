@@ -262,6 +262,8 @@ routing, DRC the router's markers, and area the standard-cell area.
   of 1.1.
 - ``09_eco_apb.rst``: the APB access-phase ECO on the routed cluster.
 - ``10_eco_skew.rst``: the clock ECO on the routed tile and release 1.3.
+- ``11_sram_chain_drift.rst``: why the routed repair left two SRAM clock
+  chains outside their lead band.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
   releases 1.1 and 1.3 per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
