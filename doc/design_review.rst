@@ -154,7 +154,138 @@ gave S1 to S5.
        outstanding.
      - ``window``
 
-3 Note on the lane count
+3 Review of the changes for release 2.0
+=======================================
+
+The spare cells of section 8.3 and the sizing of the SRAM clock chains in
+section 9.1 were reviewed in the same way before any flow script changed,
+against the requirements and the changed sections alone, with the layout
+figures of release 1.x that the changes rest on. The findings P1 to P8
+concern the spares and C1 to C7 the chains. The sections were corrected as
+the table says. The runs named in the last column are those of the release
+2.0 layout flow, and none had been made when the sections were corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A uniform grid of 16 groups holds ECO 1's 57 AO32 gates only across
+       15 groups in all 8 rows, up to 400 um from the APB slave at the
+       north edge.
+     - high
+     - Control groups with twice the inverters and AO32 gates, 8 of them
+       north of the sensor keep-out, hold ECO 1 within about 35 um of the
+       spine's control logic.
+     - the spare list of the routed cluster, counted by region
+   * - P2
+     - The tile held 48 inverters and 48 AO32 gates, 16 of each in its
+       band, not as many as ECO 1 used.
+     - high
+     - 8 control groups in the band, 27.7 um apart, and a table of what
+       each region holds.
+     - the spare list of the routed tile, counted by region
+   * - P3
+     - Plain spare flops cannot join a scan chain, so a fix that used one
+       would leave a flop out of scan. The clock for a used spare flop was
+       not named.
+     - high
+     - Spare flops are the kit's scan flop with every input tied, joined to
+       a chain by the fix. The fix clocks it from an ungated leaf of its
+       logic's clock.
+     - the spare list; the scan shift simulations with spares in place
+   * - P4
+     - One tie cell drove all 51 inputs of a group, about 30 fF, and
+       repair could buffer the tie net.
+     - medium
+     - Each tie cell drives at most 14 inputs, and tie nets are not
+       buffered.
+     - the flow's electrical report and the sign-off ``electrical`` check
+   * - P5
+     - The plan did not say what becomes of the cells that a metal-only fix
+       removes; inputs left open would fail LVS.
+     - medium
+     - Such a cell keeps its inputs on their nets or tied low, loses only
+       its output, and joins the list of spares.
+     - the next fix's LVS
+   * - P6
+     - The requirements ask that every cell serve the function, and spares
+       serve none.
+     - medium
+     - The requirement binds the RTL. Spares are layout cells outside it,
+       stated so in section 8.3.
+     - section 8.3
+   * - P7
+     - The leakage rested on a state average, not on the inputs held low.
+     - low
+     - The figure is marked as an estimate. The reviewer's rounding point
+       did not hold, since the figures came from unrounded group leakage.
+     - the sign-off ``power`` check with spares
+   * - P8
+     - The spares' area would take the tile's utilization past 63% as the
+       floorplan counts it.
+     - low
+     - The 63% is counted on the frozen scan netlist without spares, and
+       the floorplan check gives both figures.
+     - the floorplan check
+   * - C1
+     - An SRAM whose launching registers arrive more than 23 ps before the
+       latest flop has no arrival that meets both bounds, and the rounds
+       would never end.
+     - high
+     - The stage derives each range first and stops on an empty one with
+       the SRAM's name. It fails after six rounds.
+     - the routed tile's stage log, 16 ranges
+   * - C2
+     - Resizing first buffers changes the shared root's load, so rounds
+       could feed on themselves.
+     - high
+     - The first buffer of each chain keeps its cell. Only later buffers
+       are sized, in size and Vt.
+     - the routed tile's stage log, root arrival in each round
+   * - C3
+     - The lead counts to the mean of the launching registers, while hold is
+       checked at each input.
+     - medium
+     - No change. The lead sets the number of hold buffers. Hold is
+       repaired at each input and signed off at FF, as section 9.1 now
+       says.
+     - sign-off ``slack`` hold at FF
+   * - C4
+     - The 30 to 40 ps lead does not by itself cover the 50 ps macro hold
+       with 8 ps uncertainty.
+     - medium
+     - No change to the band. Repair pads the rest, and the hold cells'
+       share (1.03% in release 1.1) is checked against 7%. The final stage
+       reports the leads at FF.
+     - ``make check-cells``; the final stage's FF leads
+   * - C5
+     - After the rounds, repair and routing can still move a chain, and
+       only the spread was to be checked. A script that skips pins without
+       an arrival would pass a broken chain.
+     - medium
+     - The final stage checks every lead and the spread, and requires an
+       arrival at exactly 16 SRAM clock pins and every flop but the spares.
+     - the final stage, made to fail on the routed tile of release 1.1
+   * - C6
+     - The 6 ps margin was not derived.
+     - medium
+     - Section 9.1 derives it from the cluster's slew at the tile pin, the
+       difference between extractions, and a later spare flop.
+     - the flat skew check against sign-off's ``clocks`` check
+   * - C7
+     - A fix that hangs a spare flop on a leaf net can push the spread past
+       54 ps.
+     - low
+     - A fix's own run repeats the spread check.
+     - the next fix's run
+
+4 Note on the lane count
 ========================
 
 At ``LANES = 5`` a lane cannot own 256 neurons, because the 12-bit target

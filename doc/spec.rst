@@ -434,6 +434,114 @@ carries the power mesh on M8 and M9. The mesh is fed from the chip's bump
 array, taken as a 16 um bump for each rail every 50 um in both directions,
 with feed points across each bump's pad.
 
+8.3 Spare cells (release 2.0)
+-----------------------------
+
+From release 2.0 both levels carry spare cells, so that a later functional
+fix can be made in the metal layers alone. The spares are layout cells
+outside the RTL, whose own cells all serve the function. The logic most
+likely to change is the control logic that software and the chip's
+sequencer see: the APB slave, the configuration registers and the step
+barrier in the north of the spine, and the tile's parameter registers and
+queues in its band along the spine edge. ECO 1, the one fix made so far,
+added 141 cells and removed 95 in the spine's APB slave. Of the cells it
+added, 64 were inverters, 57 were AO32 gates, 2 were scan flops and 18 were
+other simple gates. The spares near the spine's control logic, and those in
+the tile's band, each hold a fix of that size in number and kind, with its
+other gates built from the NAND, NOR and inverter spares.
+
+A general group contains the following cells, all at regular Vt, which
+leaks less than low Vt and is fast enough for a fix that replaces a few
+gates of a path. A control group has 4 more ``INVx2``, 4 more ``AO32x1`` and
+2 more ``TIELOx1``, 33 cells and 3.426 um2 in all.
+
+=================== ===== =========== ===============================
+Cell                Count Area (um2)  Use
+=================== ===== =========== ===============================
+``INVx2``           4     0.233       inversion, polarity of a fix
+``AO32x1``          4     0.467       select and enable logic
+``NAND2x1``         2     0.175       general logic
+``NOR2x1``          2     0.175       general logic
+``AOI22x1``         2     0.292       muxing
+``OAI22x1``         1     0.146       muxing
+``XOR2xp5``         1     0.131       parity and compare
+``BUFx4f``          1     0.117       a long new net
+``SDFHx1``          2     0.729       state, scan flop
+``TIELOx1``         4     0.175       ties the group's inputs
+Total               23    2.639
+=================== ===== =========== ===============================
+
+Every input of a group is tied low, each ``TIELOx1`` driving at most 14
+inputs, and every output is left open. The repair steps and the later
+stages neither size nor remove a spare, and the tie nets are not buffered.
+The spare flops are the kit's scan flop with ``CLK``, ``D``, ``SE`` and
+``SI`` tied low. They are in no scan chain, and their tied clock pin keeps
+them out of the clock tree and its balancing. A fix that uses a spare flop
+connects its ``CLK`` to an ungated leaf net of the clock that its logic runs
+on (``pclk`` for the APB slave, ``clk`` elsewhere), and stitches it into a
+chain through ``SI``, ``SE`` and ``Q`` so that scan stays full. The fix's own
+timing run then checks its hold, and the tile's spread of section 9.1. A
+cell that a fix removes stays in the base layers with its output cut and its
+inputs on their nets or tied low, and joins the list of spares.
+
+The spares are placed by the layout flow after global placement. Each group
+stands on legal sites around its site, clear of taps, macros and other
+groups, and is fixed there before the rest is legalized. The following
+table gives the groups of each level. Heights count from the south edge of
+the core, and in the spine the columns stand 15 um either side of its center
+line.
+
+======= ================ ======= ========= =================================
+Level   Region           Kind    Groups    Sites
+======= ================ ======= ========= =================================
+tile    band along the   control 8         band center, rows at 1/16, 3/16
+        spine edge                         and so on to 15/16, 27.7 um apart
+tile    each lane        general 2 a lane  the lane logic's center, at 1/4
+                                           and 3/4
+cluster spine north of   control 8         2 columns, 4 rows evenly between
+        the sensor                         the keep-out's north edge and the
+        keep-out                           core's, about 24 um apart
+cluster rest of the      general 12        2 columns, rows at 1/16, 3/16 and
+        spine                              so on to 11/16, 57.4 um apart
+======= ================ ======= ========= =================================
+
+A spare lies within about 20 um of any logic in the tile's band and within
+about 35 um of any logic in the spine. A lane's logic is the same in every
+lane, so a fix to it is made four times, and each lane holds two groups,
+about 111 um apart. The following table gives what each region holds.
+
+========================= ====== ====== ======== ======== ====== =====
+Region                    INVx2  AO32x1 NAND2,   AOI22,   BUFx4f SDFHx1
+                                        NOR2     OAI22,
+                                                 XOR2
+========================= ====== ====== ======== ======== ====== =====
+tile band                 64     64     32       32       8      16
+one lane                  8      8      8        8        2      4
+spine north               64     64     32       32       8      16
+rest of the spine         48     48     48       48       12     24
+========================= ====== ====== ======== ======== ====== =====
+
+The cost is small. The leakage is the state average of the typical
+corner's Liberty, 1.36 nW for a general group and 1.80 nW for a control
+group, and is an estimate.
+
+======================= ======== ========== ========== =================
+Figure                  Tile     Spine      Cluster,   Share
+                                            all levels
+======================= ======== ========== ========== =================
+Spare cells             448      540        2,332      0.63% of 372,331
+Area (um2)              48.5     59.1       253.2      0.11% of the tile
+                                                       core
+Leakage at TT (nW)      25.3     30.7       131.8      0.21 ppm of the
+                                                       cluster's power
+======================= ======== ========== ========== =================
+
+The tile's outline stays as locked, and its 63% utilization is counted on
+the frozen scan netlist without spares. The floorplan, cell and utilization
+figures are given with and without the spares wherever the spares move
+them, and the hand-off folders list every spare cell with its level,
+instance, type and place.
+
 9 Clocks, scan and power
 ========================
 
@@ -453,6 +561,36 @@ flops, that is to the tile pin's arrival plus the published insertion, so
 the tile clock pins are driven about 250 ps early. Insertion from the
 cluster pin is planned at about 450 ps, against a limit of 650 ps, and all
 flops and SRAM clock pins of the cluster agree within 120 ps.
+
+From release 2.0 the routed repair stage sizes the SRAM clock chains on the
+extracted wires. All 16 chains start on one root net, and in release 1.1 a
+resize of three chains' first buffers moved every other chain by 2.1 to 2.3
+ps (run 11). The first buffer of each chain therefore keeps its cell, so the
+root's load never changes, and only the later buffers are sized, in each
+size of the list and at low or regular Vt. Before sizing, the stage derives
+each SRAM's allowed clock arrival at SS. The SRAM must lead the mean clock
+arrival of its launching registers by 31 to 39 ps, 1 ps inside the band on
+either side, and must be clocked no more than 54 ps before the tile's latest
+flop. An empty range stops the stage with the SRAM's name. Each chain is
+sized to the middle of its range, and after each round every chain is
+measured again. The rounds end when no chain is outside its range, and the
+stage fails after six.
+
+The final stage measures the tile on its own extraction at SS. It requires
+an arrival at exactly 16 SRAM clock pins and at every flop but the spares,
+and fails if a lead lies outside 30 to 40 ps or the spread of flops and
+SRAM clock pins exceeds 54 ps. It also reports the leads at FF. The spread
+is measured as the flat timing measures it, as late arrivals with the 5%
+derate. The 6 ps left of the tile's 60 ps cover the cluster's clock slew at
+the tile pin, which moves a tile's arrivals by 0.2 ps between instances,
+the difference between the flow's extraction and sign-off's, which was
+within 0.2 ps in release 1.3, and a later fix that hangs a spare flop on a
+leaf net, taken at 2 ps.
+
+The lead counts to the mean of the launching registers, because it sets how
+many hold buffers the SRAM inputs need. Hold itself is repaired at each
+input at FF, and the hold cells took 1.03% of the tile's cell area in
+release 1.1, against the limit of 7%.
 
 The following table derives the main margins.
 
