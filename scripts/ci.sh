@@ -58,46 +58,90 @@ own_check() {
     fi
 }
 
+# Runs a function of checks in the background with counts of its own, which collect adds up
+groups=""
+background() {
+    local name=$1
+    shift
+    (
+        passed=0
+        failed=0
+        failures=""
+        "$@"
+        echo "$passed $failed$failures" > "$out/$name.count"
+    ) &
+    groups="$groups $!:$name"
+}
+
+collect() {
+    local entry group_passed group_failed group_failures
+    for entry in $groups; do
+        wait "${entry%%:*}"
+        if ! read -r group_passed group_failed group_failures < "$out/${entry##*:}.count"; then
+            failed=$((failed + 1))
+            failures="$failures ${entry##*:}"
+            echo "FAIL  ${entry##*:}: the group left no count"
+            continue
+        fi
+        passed=$((passed + group_passed))
+        failed=$((failed + group_failed))
+        failures="$failures $group_failures"
+    done
+    groups=""
+}
+
 # ===============================================================
 # Function checks beside the layout flow
 # ===============================================================
 
-# The benches and mutants of both levels run while the flow builds both levels
-(
-    check lock          signoff lock
-    check tile-bench    signoff run signoff/tile.toml    --only lock,design,bench,coverage,mutants -j 6 --out $out/tile-bench
-    check cluster-bench signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/cluster-bench
-    check eco-bench     sh -c "make eco-sources && signoff run signoff/cluster-eco1.toml --only lock,design,bench,coverage,mutants -j 6 --out $out/eco-bench"
-    echo "$passed $failed$failures" > $out/function.count
-) &
-function_job=$!
+# The benches, coverage and mutants of both levels and of the APB ECO's patched RTL run side by side
+# while the flow builds the layouts
+tile_bench() {
+    check tile-bench signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out $out/tile-bench
+}
+cluster_bench() {
+    check cluster-bench signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 \
+        --out $out/cluster-bench
+}
+eco_bench() {
+    check eco-bench sh -c "make eco-sources && signoff run signoff/cluster-eco1.toml \
+        --only lock,design,bench,coverage,mutants -j 4 --out $out/eco-bench"
+}
+
+check lock signoff lock
+background tile-bench    tile_bench
+background cluster-bench cluster_bench
+background eco-bench     eco_bench
 
 check flow make -k handoff
 check eco-flow make -k eco-handoff
 check skew-flow make -k skew-handoff
 
-wait $function_job
-read function_passed function_failed function_failures < <(cat $out/function.count)
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
-failures="$failures $function_failures"
-
 # ===============================================================
 # Checks of the layouts
 # ===============================================================
 
-# The cluster's shift simulation takes about ten minutes and runs beside the other layout checks
-(
-    passed=0
-    failed=0
-    failures=""
+# The cluster's shift simulation takes about ten minutes, and the equivalence proofs and early runs
+# take several each: they run beside the other layout checks
+shift_sim() {
     own_check scan_shift_cluster make cluster-scan-sim
-    echo "$passed $failed$failures" > $out/shift.count
-) &
-shift_job=$!
+}
+equivalence() {
+    check tile-equiv    make tile-equiv
+    check cluster-equiv make cluster-equiv
+    check equiv-case    make tile-equiv-case
+    check eco-equiv     make eco-equiv
+    check skew-equiv    make skew-equiv
+}
+early() {
+    check tile-early    signoff run signoff/tile.toml    --early build/tile/6_place.def    --out $out/tile-early
+    check cluster-early signoff run signoff/cluster.toml --early build/cluster/6_place.def --out $out/cluster-early
+}
+background shift       shift_sim
+background equivalence equivalence
+background early       early
 
-check tile-early      signoff run signoff/tile.toml    --early build/tile/6_place.def    --out $out/tile-early
-check cluster-early   signoff run signoff/cluster.toml --early build/cluster/6_place.def --out $out/cluster-early
 check floorplan       make check-floorplan
 check floorplan-case  make check-floorplan-case
 check floorplan-cluster-case make check-floorplan-cluster-case
@@ -108,16 +152,11 @@ check cells-case      make check-cells-case
 check flow-case       make check-flow-case
 check tile-flow       python3 scripts/check_flow.py tile    build/tile    signoff/pending
 check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signoff/pending
-check tile-equiv      make tile-equiv
-check cluster-equiv   make cluster-equiv
-check equiv-case      make tile-equiv-case
 check eco-flow-check  python3 scripts/check_flow.py cluster-eco1 build/cluster-eco1 signoff/pending
 check eco-frozen      make check-eco-frozen
 check eco-frozen-case make check-eco-frozen-case
-check eco-equiv       make eco-equiv
 check skew-flow-check python3 scripts/check_flow.py tile build/tile-eco2 signoff/pending
 check skew-frozen     python3 scripts/check_frozen.py signoff/tile-eco2.toml build/tile-eco2/frozen_except.txt
-check skew-equiv      make skew-equiv
 
 # ===============================================================
 # The project's own checks across the levels
@@ -137,11 +176,7 @@ check     sim-cases          make sim-cases
 # split itself under make signoff
 check     ir-split-case      make ir-split-case
 
-wait $shift_job
-read shift_passed shift_failed shift_failures < <(cat $out/shift.count)
-passed=$((passed + shift_passed))
-failed=$((failed + shift_failed))
-failures="$failures $shift_failures"
+collect
 
 echo "ci: failed:${failures:- none}"
 echo "$passed passed, $failed failed"
