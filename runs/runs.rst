@@ -264,6 +264,7 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``10_eco_skew.rst``: the clock ECO on the routed tile and release 1.3.
 - ``11_sram_chain_drift.rst``: why the routed repair left two SRAM clock
   chains outside their lead band.
+- ``12_ci_time.rst``: the time of each part of CI, and its new order.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
   releases 1.1 and 1.3 per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
