@@ -146,17 +146,17 @@ timing-cases: flat-timing-case check-clocks-case clock-budget-case
 # ===============================================================
 
 # Each SRAM clock pin's arrival, lead and chain in the tile as routed, after the routed repair and as
-# finally extracted, at SS; a table a stage
+# finally extracted, at SS, and finally at FF; a table a stage and corner
 LEAD_PROBE_DIR   := $(BUILD)/lead-probe
-LEAD_PROBE_STAGES := 9_route:9_route.spef 10_eco:10_eco.spef final:final_ss.spef
+LEAD_PROBE_STAGES := 9_route:9_route.spef:SS 10_eco:10_eco.spef:SS final:final_ss.spef:SS final:final_ff.spef:FF
 
 .PHONY: lead-probe
-lead-probe: $(TILE_DIR)/final.odb $(TILE_DIR)/final_ss.spef
+lead-probe: $(TILE_DIR)/final.odb $(TILE_DIR)/final_ss.spef $(TILE_DIR)/final_ff.spef
 	mkdir -p $(LEAD_PROBE_DIR)
 	for spec in $(LEAD_PROBE_STAGES); do \
-	    stage=$${spec%%:*}; \
+	    stage=$${spec%%:*}; corner=$${spec##*:}; spef=$${spec#*:}; spef=$${spef%:*}; \
 	    LEVEL=tile RESULTS=$(LEAD_PROBE_DIR) NETLIST=$(TILE_DIR)/synth.v TILE_VIEWS=$(TILE_DIR) \
-	    PROBE_DB=$(TILE_DIR)/$$stage.odb PROBE_SPEF=$(TILE_DIR)/$${spec##*:} PROBE_CORNERS=SS \
-	    PROBE_OUT=$(LEAD_PROBE_DIR)/$$stage.tsv $(PNR) -exit flow/tile/lead_probe.tcl \
-	        > $(LEAD_PROBE_DIR)/$$stage.log 2>&1 || { tail -n 20 $(LEAD_PROBE_DIR)/$$stage.log; exit 1; }; \
+	    PROBE_DB=$(TILE_DIR)/$$stage.odb PROBE_SPEF=$(TILE_DIR)/$$spef PROBE_CORNERS=$$corner \
+	    PROBE_OUT=$(LEAD_PROBE_DIR)/$${stage}_$$corner.tsv $(PNR) -exit flow/tile/lead_probe.tcl \
+	        > $(LEAD_PROBE_DIR)/$${stage}_$$corner.log 2>&1 || { tail -n 20 $(LEAD_PROBE_DIR)/$${stage}_$$corner.log; exit 1; }; \
 	done
