@@ -163,7 +163,8 @@ against the requirements and the changed sections alone, with the layout
 figures of release 1.x that the changes rest on. The findings P1 to P8
 concern the spares and C1 to C7 the chains. The sections were corrected as
 the table says. The runs named in the last column are those of the release
-2.0 layout flow, and none had been made when the sections were corrected.
+2.0 layout flow. Where a finding changed again after the first build of
+release 2.0, the table says so.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +240,8 @@ the table says. The runs named in the last column are those of the release
        would never end.
      - high
      - The stage derives each range first and stops on an empty one with
-       the SRAM's name. It fails after six rounds.
+       the SRAM's name. It fails after six rounds. The first build of
+       release 2.0 stopped so at 54 ps, and the spread limit became 56 ps.
      - the routed tile's stage log, 16 ranges
    * - C2
      - Resizing first buffers changes the shared root's load, so rounds
@@ -271,12 +273,14 @@ the table says. The runs named in the last column are those of the release
      - medium
      - The final stage checks every lead and the spread, and requires an
        arrival at exactly 16 SRAM clock pins and every flop but the spares.
-     - the final stage, made to fail on the routed tile of release 1.1
+     - the final stage's check, which failed on the routed tiles of release
+       1.1 (two leads out, 60.9 ps) and 1.3 (54.5 ps against 54)
    * - C6
      - The 6 ps margin was not derived.
      - medium
-     - Section 9.1 derives it from the cluster's slew at the tile pin, the
-       difference between extractions, and a later spare flop.
+     - Section 9.1 derives the margin, now 4 ps, from the cluster's slew at
+       the tile pin and the difference between extractions. A later spare
+       flop repeats the check instead.
      - the flat skew check against sign-off's ``clocks`` check
    * - C7
      - A fix that hangs a spare flop on a leaf net can push the spread past

@@ -566,26 +566,35 @@ From release 2.0 the routed repair stage sizes the SRAM clock chains on the
 extracted wires. All 16 chains start on one root net, and in release 1.1 a
 resize of three chains' first buffers moved every other chain by 2.1 to 2.3
 ps (run 11). The first buffer of each chain therefore keeps its cell, so the
-root's load never changes, and only the later buffers are sized, in each
-size of the list and at low or regular Vt. Before sizing, the stage derives
-each SRAM's allowed clock arrival at SS. The SRAM must lead the mean clock
-arrival of its launching registers by 31 to 39 ps, 1 ps inside the band on
-either side, and must be clocked no more than 54 ps before the tile's latest
-flop. An empty range stops the stage with the SRAM's name. Each chain is
-sized to the middle of its range, and after each round every chain is
-measured again. The rounds end when no chain is outside its range, and the
-stage fails after six.
+root's load never changes, and only the two buffers after it are sized, in
+each size of the list and at low or regular Vt. The stage derives each
+SRAM's allowed clock arrival at SS. The SRAM must lead the mean clock
+arrival of its launching registers by 30 to 40 ps, and must be clocked no
+more than 56 ps before the tile's latest flop. An empty range stops the
+stage with the SRAM's name. Each chain is sized toward the middle of the
+range that a band 1 ps narrower on either side gives, and after each round
+every chain is measured again, until none is outside that narrower range.
+The stage fails after six rounds.
+
+The resized buffers are then legalized and their nets routed again, which
+moved a chain by up to 6.3 ps in the first build of release 2.0. On the new
+extraction each chain outside the band is trimmed by Vt alone, from SLVT to
+regular Vt at its size, which keeps every outline and wire. A chain that a
+trim cannot bring into the band is sized and routed again, at most twice,
+and the stage fails after that.
 
 The final stage measures the tile on its own extraction at SS. It requires
-an arrival at exactly 16 SRAM clock pins and at every flop but the spares,
-and fails if a lead lies outside 30 to 40 ps or the spread of flops and
-SRAM clock pins exceeds 54 ps. It also reports the leads at FF. The spread
-is measured as the flat timing measures it, as late arrivals with the 5%
-derate. The 6 ps left of the tile's 60 ps cover the cluster's clock slew at
-the tile pin, which moves a tile's arrivals by 0.2 ps between instances,
-the difference between the flow's extraction and sign-off's, which was
-within 0.2 ps in release 1.3, and a later fix that hangs a spare flop on a
-leaf net, taken at 2 ps.
+an arrival at every SRAM clock pin and at every flop but the spares, and
+fails if a lead lies outside 30 to 40 ps or the spread of flops and SRAM
+clock pins exceeds 56 ps. ``make lead-probe`` lists the leads at SS and FF.
+The spread is measured as the flat timing measures it, as late arrivals
+with the 5% derate. The 4 ps left of the tile's 60 ps cover the cluster's
+clock slew at the tile pin, which moves a tile's arrivals by 0.2 ps between
+instances, and the difference between the flow's extraction and sign-off's,
+which was within 0.2 ps in release 1.3. A later fix that hangs a spare flop
+on a leaf net must repeat the check. A margin of 6 ps left no arrival for
+one SRAM in the first build of release 2.0, whose launching registers
+arrive 23.4 ps before the latest flop, behind a clock gate.
 
 The lead counts to the mean of the launching registers, because it sets how
 many hold buffers the SRAM inputs need. Hold itself is repaired at each
