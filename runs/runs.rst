@@ -244,6 +244,18 @@ routing, DRC the router's markers, and area the standard-cell area.
      - three SRAM clock buffers from low to regular Vt on the routed 1.1
        tile, no cell moved and no net rerouted; skew within the tile 54.5
        ps at SS, from 60.9 (runs/10)
+   * - release 1.3
+     - both
+     - sign-off
+     - +9.6
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 13,019 and 5,141
+     - one make signoff of commit 007d6a5 from a clean checkout: SIGNOFF
+       PASS at all five configurations, release bars on the three of 1.3,
+       every own check passed; flat slack (runs/13)
 
 2 Records
 =========
@@ -265,6 +277,7 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``11_sram_chain_drift.rst``: why the routed repair left two SRAM clock
   chains outside their lead band.
 - ``12_ci_time.rst``: the time of each part of CI, and its new order.
+- ``13_release_1_3.rst``: the release build of 1.3, which signed it off.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
   releases 1.1 and 1.3 per tile instance, generated.
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.

@@ -5,9 +5,9 @@ Sign-off report excerpts
 1 Tile, release build of 1.3
 ============================
 
-The whole run of the sign-off command on ECO 2's tile in the release build of
-commit ac74870 (``signoff run signoff/tile-eco2.toml -j 12 --record``, run by
-``make signoff``; runs/10) took about 23 minutes on twelve cores. The lines
+The whole run of the sign-off command on ``tile-eco2`` in the release build of
+commit 007d6a5 (``signoff run signoff/tile-eco2.toml -j 10 --release``, run by ``make signoff``; runs/13) took about
+23 minutes on ten cores, with other runs on the machine. The lines
 below are its summary without the notes.
 
 ::
@@ -15,84 +15,84 @@ below are its summary without the notes.
     PASS  lock         1 of 1 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 60 s
-    PASS  size         2 of 2 items passed, 61 s
-    PASS  structure    7 of 7 items passed, 71 s
-    PASS  design       14 of 14 items passed, 120 s
-    PASS  bench        15 of 15 items passed, 141 s
-    PASS  coverage     3 of 3 items passed, 142 s
-    PASS  grid         7 of 7 items passed, 211 s
-    PASS  equiv        6 of 6 items passed, 222 s
-    PASS  crossings    2 of 2 items passed, 238 s
-    PASS  frozen       7 of 7 items passed, 300 s
-    PASS  lvs          7 of 7 items passed, 487 s
-    PASS  electrical   13 of 13 items passed, 524 s
-    PASS  parasitics   3 of 3 items passed, 529 s
-    PASS  slack        36 of 36 items passed, 532 s
-    PASS  corners      11 of 11 items passed, 532 s
-    PASS  macros       15 of 15 items passed, 598 s
-    PASS  gatesim      24 of 24 items passed, 848 s
-    PASS  power        3 of 3 items passed, 972 s
-    PASS  rtl          7 of 7 items passed, 1022 s
-    PASS  drc          3 of 3 items passed, 1089 s
-    PASS  mutants      2 of 2 items passed, 1105 s
-    PASS  ir           2 of 2 items passed, 1136 s
-    PASS  routing      6 of 6 items passed, 1234 s
-    PASS  exceptions   3 of 3 items passed, 1346 s
-    PASS  constrained  19 of 19 items passed, 1346 s
-    PASS  clocks       10 of 10 items passed, 1347 s
-    PASS  sdc          20 of 20 items passed, 1347 s
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  coverage     3 of 3 items passed, 92 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  bench        15 of 15 items passed, 213 s
+    PASS  frozen       7 of 7 items passed, 273 s
+    PASS  macros       15 of 15 items passed, 303 s
+    PASS  crossings    2 of 2 items passed, 347 s
+    PASS  lvs          7 of 7 items passed, 500 s
+    PASS  electrical   13 of 13 items passed, 568 s
+    PASS  parasitics   3 of 3 items passed, 573 s
+    PASS  slack        36 of 36 items passed, 577 s
+    PASS  corners      11 of 11 items passed, 578 s
+    PASS  power        3 of 3 items passed, 1079 s
+    PASS  gatesim      24 of 24 items passed, 1082 s
+    PASS  routing      6 of 6 items passed, 1199 s
+    PASS  drc          3 of 3 items passed, 1264 s
+    PASS  rtl          7 of 7 items passed, 1275 s
+    PASS  exceptions   3 of 3 items passed, 1306 s
+    PASS  constrained  19 of 19 items passed, 1306 s
+    PASS  clocks       10 of 10 items passed, 1306 s
+    PASS  sdc          20 of 20 items passed, 1306 s
+    PASS  ir           2 of 2 items passed, 1321 s
+    PASS  mutants      2 of 2 items passed, 1359 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        9 of 9 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.csv, not compared
-    figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=75567 die_area_um2=43339 core_area_um2=38258 cell_area_um2=13019 wire_length_um=9.0444e+05 power_mw=151.13 period_ns=0.833 setup_slack_ns=0.0138 hold_slack_ns=0.009528 timed_endpoints=59730 exceptions=2 excepted_endpoints=0
-    SIGNOFF PASS tile-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tile-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 2 Cluster, release build of 1.3
 ===============================
 
-The whole run on the cluster of release 1.3 in the same build took about 33
-minutes. Its ``levels`` check reads the tile's run above.
+The whole run of the sign-off command on ``cluster-eco2`` in the release build of
+commit 007d6a5 (``signoff run signoff/cluster-eco2.toml -j 10 --release``, run by ``make signoff``; runs/13) took about
+34 minutes on ten cores, with other runs on the machine. The lines
+below are its summary without the notes.
 
 ::
 
-    PASS  lock         1 of 1 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 26 s
-    PASS  structure    6 of 6 items passed, 26 s
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 24 s
+    PASS  structure    6 of 6 items passed, 24 s
     N/A   antenna      the kit has no antenna rules
-    PASS  crossings    8 of 8 items passed, 64 s
-    PASS  equiv        6 of 6 items passed, 81 s
-    PASS  bench        16 of 16 items passed, 100 s
-    PASS  design       14 of 14 items passed, 107 s
-    PASS  coverage     5 of 5 items passed, 124 s
-    PASS  placement    4 of 4 items passed, 166 s
-    PASS  rtl          6 of 6 items passed, 200 s
-    PASS  gatesim      24 of 24 items passed, 233 s
-    PASS  grid         7 of 7 items passed, 371 s
-    PASS  parasitics   3 of 3 items passed, 441 s
-    PASS  electrical   13 of 13 items passed, 481 s
-    PASS  slack        36 of 36 items passed, 500 s
-    PASS  corners      11 of 11 items passed, 500 s
-    PASS  macros       7 of 7 items passed, 504 s
-    PASS  power        4 of 4 items passed, 678 s
-    PASS  clocks       16 of 16 items passed, 738 s
-    PASS  constrained  19 of 19 items passed, 738 s
-    PASS  exceptions   3 of 3 items passed, 738 s
-    PASS  sdc          21 of 21 items passed, 739 s
-    PASS  lvs          7 of 7 items passed, 838 s
-    PASS  ir           2 of 2 items passed, 1049 s
-    PASS  routing      6 of 6 items passed, 1060 s
-    PASS  mutants      2 of 2 items passed, 1358 s
-    PASS  drc          3 of 3 items passed, 1939 s
+    PASS  crossings    8 of 8 items passed, 59 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  bench        16 of 16 items passed, 130 s
+    PASS  placement    4 of 4 items passed, 137 s
+    PASS  rtl          6 of 6 items passed, 192 s
+    PASS  electrical   13 of 13 items passed, 213 s
+    PASS  parasitics   3 of 3 items passed, 215 s
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  corners      11 of 11 items passed, 219 s
+    PASS  grid         7 of 7 items passed, 376 s
+    PASS  coverage     5 of 5 items passed, 469 s
+    PASS  gatesim      24 of 24 items passed, 471 s
+    PASS  macros       7 of 7 items passed, 492 s
+    PASS  clocks       16 of 16 items passed, 556 s
+    PASS  constrained  19 of 19 items passed, 556 s
+    PASS  exceptions   3 of 3 items passed, 556 s
+    PASS  sdc          21 of 21 items passed, 558 s
+    PASS  power        4 of 4 items passed, 610 s
+    PASS  lvs          7 of 7 items passed, 837 s
+    PASS  routing      6 of 6 items passed, 1030 s
+    PASS  ir           2 of 2 items passed, 1053 s
+    PASS  mutants      2 of 2 items passed, 1538 s
+    PASS  drc          3 of 3 items passed, 2000 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       17 figures were written to runs/signoff.csv, not compared
-    figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=28276 die_area_um2=2.0676e+05 core_area_um2=2.048e+05 cell_area_um2=5141.1 wire_length_um=3.7582e+05 power_mw=620.58 period_ns=0.833 setup_slack_ns=0.030762 hold_slack_ns=0.012587 timed_endpoints=28650 exceptions=18 excepted_endpoints=360 max_delays_ns=0.833
-    SIGNOFF PASS cluster-eco2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cluster-eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 3 Tile, release build of 1.1
 ============================
