@@ -7,8 +7,6 @@ include tools/equiv.mk
 include tools/timing.mk
 include tools/sim.mk
 include tools/handoff.mk
-include tools/eco.mk
-include tools/eco_skew.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
@@ -52,8 +50,8 @@ check-power-sources-case:
 # ===============================================================
 
 .PHONY: check-flow check-flow-case check-cells check-cells-case check-floorplan-cluster-case \
-        check-power-sources check-power-sources-case check-eco-frozen check-eco-frozen-case ir-split ir-split-case \
-        ci signoff release-checks checks-1.1-1.2
+        check-power-sources check-power-sources-case check-eco-frozen-case ir-split ir-split-case \
+        ci signoff release-checks
 
 check-flow:
 	python3 scripts/check_flow.py tile $(TILE_DIR) signoff/pending
@@ -72,13 +70,9 @@ check-cells-case:
 	out=$$(python3 scripts/check_cells.py tile tests/cases/cells_bad_tile); status=$$?; echo "$$out"; \
 	    test $$status -eq 1 && test $$(echo "$$out" | grep -c '^FAIL') -eq 2
 
-# The ECO's frozen exceptions must be the names that its edits add to the tree and remove
-check-eco-frozen: $(ECO_DIR)/edits.tcl
-	python3 scripts/check_frozen.py signoff/$(ECO_NAME).toml $(ECO_DIR)/frozen_except.txt
-
-# The check must fail on edits that remove one cell where the configuration lists 95
+# The frozen list check, kept for the next ECO, must fail on edits that miss a listed name
 check-eco-frozen-case:
-	python3 scripts/check_frozen.py signoff/$(ECO_NAME).toml tests/cases/eco_frozen_short.txt; test $$? -eq 1
+	python3 scripts/check_frozen.py tests/cases/eco_frozen_config.toml tests/cases/eco_frozen_short.txt; test $$? -eq 1
 
 # Drops of the last whole sign-off run of each level, the cluster's made after the tile's, since the
 # cluster's run takes each tile's power from the tile's run
@@ -97,51 +91,30 @@ ir-split-case:
 ci:
 	scripts/ci.sh
 
-# Both levels from a clean build to GDS, the APB ECO on the routed cluster and the clock ECO on the
-# routed tile, and the sign-off command on each configuration that this builds, tile first: the tile
-# and cluster of release 1.1, which are the ECOs' starts, and the three of release 1.3 with the
-# release bars (RELEASE_BARS). Then the project's own checks of release 1.3. Every one runs, and the
-# target fails if any failed. SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv;
-# without it, each run's record check compares its figures with that file.
+# Both levels from a clean build to GDS, the sign-off command on each with the release bars
+# (RELEASE_BARS), tile first, and then the project's own checks of the release. Every one runs, and
+# the target fails if any failed. SIGNOFF_FLAGS = --record writes the runs' figures to
+# runs/signoff.csv; without it, each run's record check compares its figures with that file.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 RELEASE_BARS  ?= --release
 
-signoff: tile-handoff cluster-handoff eco-handoff skew-handoff
+signoff: tile-handoff cluster-handoff
 	status=0; \
 	for config in tile cluster; do \
-	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	for config in $(ECO_NAME) $(SKEW_NAME) cluster-eco2; do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(RELEASE_BARS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) release-checks || status=1; \
 	exit $$status
 
-# The project's own checks of release 1.3: its hand-off folders, the floorplan and grid feed points
-# that it keeps from release 1.1, the flow's checks and frozen cells of both ECOs, and on the final
-# netlists of release 1.3 the cells, flat timing, clocks, clock budget, scan shift and four-state
-# simulations (make skew-checks), and the IR split of its sign-off runs. Every one runs.
-release-checks: skew-handoff
-	status=0; \
-	for target in handoff-folders eco-handoff check-floorplan check-power-sources check-eco-frozen; do \
-	    $(MAKE) $$target || status=1; \
-	done; \
-	python3 scripts/check_flow.py $(ECO_NAME) $(ECO_DIR) signoff/pending || status=1; \
-	$(MAKE) skew-checks || status=1; \
-	$(MAKE) $(SKEW_OWN) clock-budget BUDGET_SHEET=$(SKEW_FLAT)/clock_budget_check.rst || status=1; \
-	python3 scripts/ir_split.py $(BUILD)/signoff/$(SKEW_NAME) $(BUILD)/signoff/cluster-eco2 || status=1; \
-	exit $$status
-
-# The project's own checks of releases 1.1 and 1.2, which make signoff does not call: the tile skew
-# that both inherit fails them, as signoff/pending lists. The IR split reads the sign-off runs of
-# the tile and the cluster of release 1.1.
-checks-1.1-1.2: tile-handoff cluster-handoff eco-handoff
+# The project's own checks of the release: hand-off folders with their spare lists, floorplan, flow,
+# cells, feed points, flat timing, clocks, clock budget, the tile views against flat timing, scan
+# shift and four-state simulations, and the IR split of the sign-off runs. Every one runs.
+release-checks: tile-handoff cluster-handoff
 	status=0; \
 	for target in handoff-folders check-floorplan check-flow check-cells check-power-sources flat-timing \
-	              check-clocks clock-budget tile-scan-sim cluster-scan-sim tile-four-state cluster-four-state \
-	              ir-split; do \
+	              check-clocks clock-budget boundary-timing tile-scan-sim cluster-scan-sim tile-four-state \
+	              cluster-four-state ir-split; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status

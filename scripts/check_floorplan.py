@@ -332,7 +332,8 @@ def trace_chains(design, masters, count, report):
                 net = net_of.get((owner, pin.replace("scan_in", "scan_out")))
         report.check(ended == f"scan_out[{index}]", f"chain {index} connected",
                      f"{flops} flops, ends at {ended or 'nothing'}")
-    scan_flops = {name for name, c in design["components"].items() if c["master"].startswith("SDF")}
+    scan_flops = {name for name, c in design["components"].items()
+                  if c["master"].startswith("SDF") and not name.startswith("spare_")}
     report.check(scan_flops <= chained, "every scan flop in a chain",
                  f"{len(scan_flops - chained)} of {len(scan_flops)} outside")
 
@@ -346,8 +347,12 @@ def check_tile(design, scan_design, masters, settings, limits, report):
     report.check(abs(scan_use - target) <= 0.03, "scan netlist utilization near the target",
                  f"{100 * scan_use:.1f} % against {100 * target:.0f} %, cells {cell_area(scan_design, masters):.0f} um2")
     placed_use = utilization(design, masters)
+    spares = {name: c for name, c in design["components"].items() if name.startswith("spare_")}
+    without = {"components": {name: c for name, c in design["components"].items() if name not in spares}}
+    without.update({key: value for key, value in design.items() if key != "components"})
     report.check(placed_use <= target + 0.12, "placed utilization leaves room for the tree and routing",
-                 f"{100 * placed_use:.1f} %")
+                 f"{100 * placed_use:.1f} %, {100 * utilization(without, masters):.1f} % without "
+                 f"{len(spares)} spare cells")
 
     macros = {name: c for name, c in design["components"].items() if masters[c["master"]]["class"] == "BLOCK"}
     report.check(len(macros) > 0, "macros present", f"{len(macros)}")

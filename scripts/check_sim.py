@@ -35,7 +35,8 @@ OUTPUT_LINE = re.compile(r"output (\w+) (control|data|qualified_by_\w+) samples 
                          r"nonzero (\d+) (PASS|FAIL|INFO)( first unknown at ([0-9.]+) ns)?")
 CLOSING_LINE = re.compile(r"simulator exit (\d+) after (\d+) s")
 CYCLES_LINE = re.compile(r"(shift|run) cycles (\d+)")
-SCAN_CELL = re.compile(r"^\s*SDF[HL]x\w+\s+\S+\s*\(", re.M)
+# Spare scan flops stand outside every chain
+SCAN_CELL = re.compile(r"^\s*SDF[HL]x\w+\s+(?!spare_)\S+\s*\(", re.M)
 
 
 class Failed(Exception):

@@ -122,6 +122,12 @@ set tile_taps     8
 # The tiles' flops stand level with the spine flops that launch into them
 set macro_lead    0
 set macro_lead_band {-10 10}
+
+# The routed repair sizes the last two buffers of each chain in rounds
+set macro_lead_aim  {-10 10}
+set chain_fixed_first 0
+set chain_flavours  {L}
+set chain_rounds    6
 array set tile_stage_delay {min 5 max 200}
 
 # Setup is repaired at SS and hold at FF, in one session

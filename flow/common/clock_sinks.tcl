@@ -7,6 +7,7 @@ proc register_clock_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         set iterm [$inst findITerm CLK]
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
             lappend pins $iterm

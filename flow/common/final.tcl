@@ -48,3 +48,8 @@ source [file dirname [info script]]/stage_reports.tcl
 
 # Counts that CI holds to zero
 source [file dirname [info script]]/final_checks.tcl
+
+# The tile's SRAM clock leads and spread, on the extraction above
+if {[info exists macro_spread]} {
+    source [file dirname [info script]]/sram_clocks.tcl
+}

@@ -46,6 +46,7 @@ set domain_of {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^SDF([HL])x} $master -> edge]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {$port eq ""} {
         error "scan_stitch: no clock port behind [$inst getName]"

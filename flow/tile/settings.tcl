@@ -91,6 +91,15 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set macro_lead    35
 set macro_lead_band {30 40}
 
+# The routed repair sizes each chain 1 ps inside the band, and no more than 56 ps before the latest flop,
+# in rounds, with the first buffer of every chain kept
+set macro_lead_aim  {31 39}
+set macro_spread    56.0
+set chain_fixed_first 1
+set chain_flavours  {L R}
+set chain_trim_flavours {SL L R}
+set chain_rounds    6
+
 # Chains of buffers from the SRAM clock root to each SRAM, tried in turn, slow ones for the SRAMs near
 # the root
 set ram_chains    {
