@@ -27,6 +27,21 @@ endef
 $(foreach level,tile cluster,$(eval $(call physical_netlist_rule,$(level))))
 
 # ===============================================================
+# Spare cells
+# ===============================================================
+
+# Every spare cell of the final layout with its level, instance, type and place; a count other than
+# the plan's stops the hand-off
+SPARES_tile    := 448
+SPARES_cluster := 540
+
+define spare_list_rule
+$(BUILD)/$(1)/spares.tsv: $(BUILD)/$(1)/final.odb scripts/spare_list.py
+	python3 scripts/spare_list.py $(1) $(BUILD)/$(1)/final.def --expect $(SPARES_$(1)) --out $$@ || { rm -f $$@; exit 1; }
+endef
+$(foreach level,tile cluster,$(eval $(call spare_list_rule,$(level))))
+
+# ===============================================================
 # Clock budget sheet
 # ===============================================================
 
@@ -59,6 +74,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),$(DESIGN_$(level))_ph
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),$(eval $(call view_rule,$(level),$(DESIGN_$(level))_$(corner).spef,$(BUILD)/$(level)/final_$(corner).spef))))
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call view_rule,$(level),$(DESIGN_$(level))_$(mode).sdc,flow/constraints/$(level)_$(mode).sdc))))
 $(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),$(DESIGN_$(level))_func_resolved.sdc,$(BUILD)/$(level)/final.sdc,$(BUILD)/$(level)/final.odb)))
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level),$(DESIGN_$(level))_spares.tsv,$(BUILD)/$(level)/spares.tsv)))
 $(foreach view,$(TILE_VIEWS),$(eval $(call view_rule,tile,$(notdir $(view)),$(view))))
 $(eval $(call view_rule,tile,clock_budget.rst,$(HANDOFF_DIR)/cluster/clock_budget.rst))
 HANDOFF_FILES_cluster += $(HANDOFF_DIR)/cluster/clock_budget.rst

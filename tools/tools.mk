@@ -105,14 +105,14 @@ REPORT_TCL    := $(subst $(space),$(comma),$(STAGE_REPORTS))
 STAGES := 1_floorplan:synth:flow/LEVEL/floorplan.tcl: \
           2_pdn:1_floorplan:flow/LEVEL/pdn.tcl: \
           3_scan_swap:2_pdn:flow/common/scan_swap.tcl: \
-          4_global_place:3_scan_swap:flow/LEVEL/global_place.tcl: \
+          4_global_place:3_scan_swap:flow/LEVEL/global_place.tcl:flow/common/spares.tcl \
           5_scan_stitch:4_global_place:flow/common/scan_stitch.tcl: \
           6_place:5_scan_stitch:flow/common/place.tcl:flow/common/place_reports.tcl \
           7_cts:6_place:flow/LEVEL/cts.tcl:$(REPORT_TCL) \
           8_global_route:7_cts:flow/common/global_route.tcl:$(REPORT_TCL) \
           9_route:8_global_route:flow/common/route.tcl:$(REPORT_TCL) \
           10_eco:9_route:flow/common/eco.tcl:$(REPORT_TCL) \
-          final:10_eco:flow/common/final.tcl:$(REPORT_TCL),flow/common/final_checks.tcl,flow/common/async_paths.tcl
+          final:10_eco:flow/common/final.tcl:$(REPORT_TCL),flow/common/final_checks.tcl,flow/common/async_paths.tcl,flow/common/sram_clocks.tcl
 
 field = $(subst LEVEL,$(2),$(subst $(comma), ,$(word $(3),$(subst :, ,$(1)))))
 
