@@ -50,7 +50,7 @@ check-power-sources-case:
 # ===============================================================
 
 .PHONY: check-flow check-flow-case check-cells check-cells-case check-floorplan-cluster-case \
-        check-power-sources check-power-sources-case check-eco-frozen-case ir-split ir-split-case \
+        check-power-sources check-power-sources-case check-eco-frozen-case spare-list-case ir-split ir-split-case \
         ci signoff release-checks
 
 check-flow:
@@ -73,6 +73,10 @@ check-cells-case:
 # The frozen list check, kept for the next ECO, must fail on edits that miss a listed name
 check-eco-frozen-case:
 	python3 scripts/check_frozen.py tests/cases/eco_frozen_config.toml tests/cases/eco_frozen_short.txt; test $$? -eq 1
+
+# The spare list must fail on a layout without the plan's spares
+spare-list-case:
+	python3 scripts/spare_list.py tile tests/cases/floorplan_bad_tile.def --expect 448 --out /dev/null; test $$? -eq 1
 
 # Drops of the last whole sign-off run of each level, the cluster's made after the tile's, since the
 # cluster's run takes each tile's power from the tile's run

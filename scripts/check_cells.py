@@ -126,12 +126,17 @@ def main():
     hold_named = 0
     hold_other = 0
     hold_area = 0.0
+    spares = 0
+    spare_area = 0.0
     for name, master in components:
         if masters[master]["class"] not in LOGIC_CLASSES:
             continue
         area = masters[master]["area"]
         cells += 1
         cell_area += area
+        if name.startswith("spare_"):
+            spares += 1
+            spare_area += area
         if SLVT_NAME.search(master):
             slvt += 1
 
@@ -156,6 +161,10 @@ def main():
     print(f"  HB cells under other names  {hold_other:8d}")
     print(f"  hold cell area              {hold_area:11.2f} um2")
     print(f"  SLVT cells                  {slvt:8d}")
+    print(f"  spare cells                 {spares:8d}, {spare_area:.2f} um2")
+    if spares:
+        print(f"  without the spares: {cells - spares} cells, {cell_area - spare_area:.2f} um2, hold cells "
+              f"{100 * hold_area / (cell_area - spare_area):.2f} %, SLVT {100 * slvt / (cells - spares):.2f} %")
 
     failures = 0
     for passed, label, detail in (

@@ -94,8 +94,7 @@ collect() {
 # Function checks beside the layout flow
 # ===============================================================
 
-# The benches, coverage and mutants of both levels and of the APB ECO's patched RTL run side by side
-# while the flow builds the layouts
+# The benches, coverage and mutants of both levels run side by side while the flow builds the layouts
 tile_bench() {
     check tile-bench signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 \
         --out $out/tile-bench
@@ -104,19 +103,13 @@ cluster_bench() {
     check cluster-bench signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 4 \
         --out $out/cluster-bench
 }
-eco_bench() {
-    check eco-bench sh -c "make eco-sources && signoff run signoff/cluster-eco1.toml \
-        --only lock,design,bench,coverage,mutants -j 4 --out $out/eco-bench"
-}
 
 check lock signoff lock
 background tile-bench    tile_bench
 background cluster-bench cluster_bench
-background eco-bench     eco_bench
 
 check flow make -k handoff
-check eco-flow make -k eco-handoff
-check skew-flow make -k skew-handoff
+check spare-lists make build/tile/spares.tsv build/cluster/spares.tsv
 
 # ===============================================================
 # Checks of the layouts
@@ -131,8 +124,6 @@ equivalence() {
     check tile-equiv    make tile-equiv
     check cluster-equiv make cluster-equiv
     check equiv-case    make tile-equiv-case
-    check eco-equiv     make eco-equiv
-    check skew-equiv    make skew-equiv
 }
 early() {
     check tile-early    signoff run signoff/tile.toml    --early build/tile/6_place.def    --out $out/tile-early
@@ -152,21 +143,18 @@ check cells-case      make check-cells-case
 check flow-case       make check-flow-case
 check tile-flow       python3 scripts/check_flow.py tile    build/tile    signoff/pending
 check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signoff/pending
-check eco-flow-check  python3 scripts/check_flow.py cluster-eco1 build/cluster-eco1 signoff/pending
-check eco-frozen      make check-eco-frozen
 check eco-frozen-case make check-eco-frozen-case
-check skew-flow-check python3 scripts/check_flow.py tile build/tile-eco2 signoff/pending
-check skew-frozen     python3 scripts/check_frozen.py signoff/tile-eco2.toml build/tile-eco2/frozen_except.txt
+check spare-list-case make spare-list-case
 
 # ===============================================================
 # The project's own checks across the levels
 # ===============================================================
 
 own_check flat_timing        make flat-timing
-own_check hierarchy_skew     make check-clocks
-own_check clock_budget_sheet make clock-budget BUDGET_SHEET=$out/clock_budget.rst
+check     clocks             make check-clocks
+check     clock-budget       make clock-budget BUDGET_SHEET=$out/clock_budget.rst
+check     boundary-timing    make boundary-timing
 check     timing-cases       make timing-cases
-check     skew-clocks        make skew-clocks
 own_check scan_shift_tile    make tile-scan-sim
 own_check four_state_tile    make tile-four-state
 own_check four_state_cluster make cluster-four-state
