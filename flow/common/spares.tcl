@@ -258,8 +258,8 @@ foreach site $sites {
     }
     set ties {}
     for {set first 0} {$first < [llength $inputs]} {incr first $spare_tie_loads} {
-        set name ${prefix}_tie_[llength $ties]
-        set tie [odb::dbInst_create $block [$db findMaster $spare_tie$spare_flavour] $name]
+        set name ${prefix}_low_[llength $ties]
+        set tie [odb::dbInst_create $block [$db findMaster $spare_tie$spare_flavour] ${prefix}_tie_[llength $ties]]
         set net [odb::dbNet_create $block $name]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_loads - 1}]] {
