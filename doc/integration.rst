@@ -16,6 +16,10 @@ Release 1.3 is signed off: the sign-off command gave ``SIGNOFF PASS`` at every c
 build, with the release bars on the three of release 1.3, and every own check of the release passed.
 Section 8 lists what stays open and what was not checked.
 
+The head of the repository builds release 2.0, whose ports, pins, outlines, grid and port budgets
+are those of release 1.3. Section 12 gives what changes at the hand-off and its own figures. Release
+1.3 is built from commit 007d6a5.
+
 2 Hand-off views
 ================
 
@@ -322,3 +326,33 @@ The resolved functional SDC of release 1.3 (``npe_cluster_func_resolved.sdc``) h
 by case analysis, as that of release 1.1 does. The one in the folder of release 1.2 leaves
 ``scan_en`` free with a zero input delay and a two-cycle multicycle path, so that it times the shift
 paths in functional mode too. An integrator that took that file should take release 1.3's.
+
+12 Release 2.0
+==============
+
+Release 2.0 is a new layout of both levels, built by the head of the repository. Its ports, pins,
+outlines, keep-out, grid and port budgets are those of release 1.3. The following changes reach the
+hand-off.
+
+- The APB slave of ECO 1 is now in the RTL, so the port behaves as section 10 describes, and the
+  cluster's netlist and layout come from it directly.
+- Both levels carry spare cells (specification, section 8.3): 448 in each tile and 540 in the spine.
+  Each hand-off folder lists them in ``npe_tile_spares.tsv`` or ``npe_cluster_spares.tsv``, with the
+  level, instance, cell type, place in um and orientation. Their inputs are tied low through
+  ``TIELOx1`` cells of their own group and their outputs are open. The spare flops (``SDFHx1``) have
+  their clock tied low and stand in no scan chain.
+- The tile's SRAM clock chains are sized in the routed repair stage to the bounds of the
+  specification, section 9.1, and the final stage fails above a spread of 56 ps. The clock budget
+  sheet of release 2.0 is in both folders and committed as ``runs/clock_budget.rst``.
+
+The clock figures of section 4.3 become the following in release 2.0, from the flat timing of its
+build (``make check-clocks``, ``make clock-budget``).
+
+=================================================== ========= =========
+Figure                                              SS (ps)   FF (ps)
+=================================================== ========= =========
+Mean arrival at the spine's ``clk`` registers       406.6     241.2
+Latest sink from the ``clk`` pin (limit 650)        445.6     293.7
+Skew within a tile (limit 60)                       55.7      53.0
+Skew across the hierarchy (limit 120)               62.5      69.3
+=================================================== ========= =========

@@ -16,90 +16,35 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1
+## Release 2.0
 
-Release 1.1 is commit 995069b. Its layouts and every figure in the table
-below, unless a row names release 1.3, come from one `make signoff` of
-commit af6e871 from a clean checkout with an empty build
-(runs/08_release_1_1.rst). The release commit adds to it only a fix of the
-clock budget sheet, documents and records, so its layouts are the same.
+Release 2.0 is the head of this repository. It is a new layout of both
+levels, built straight from the RTL with no ECO stage:
 
-Both levels pass the sign-off command: `SIGNOFF PASS tile: 28 passed` and
-`SIGNOFF PASS cluster: 29 passed`. The design is still **not signed off**,
-since the skew within each tile, SRAM clock pins included, is 60.9 to 61.1
-ps at SS against the tile's 60 ps (54.9 ps in release 1.0), which fails the
-own skew check and is marked in the clock budget sheet. Both stand in
-`signoff/pending` with the figure and are under Open below. Every other own
-check passes. Runs of the sign-off
-command with its release bars (`--release`) were not made, since they are
-owed only once every own check passes.
+- ECO 1's APB slave, which reads `apb_penable` and takes a transfer only
+  after its setup phase (interface, section 1.2), is in the RTL and the
+  testbench.
+- Both levels carry spare cells for fixes in the metal layers alone, 448 in
+  each tile and 540 in the spine, placed after global placement and listed
+  in the hand-off folders (specification, section 8.3).
+- The routed repair stage sizes the tile's SRAM clock chains in rounds with
+  the first buffer of each chain kept, trims them by Vt after their nets are
+  routed again, and the final stage fails if the tile's spread exceeds 56
+  ps (specification, section 9.1; runs/11_sram_chain_drift.rst).
 
-Release 1.1 changes, against release 1.0 (commit 509c4e3): a denser tile
-grid that brings the tile's drop within its 0.5%; table straps that land
-on the macros with the plain via, whose 24 nm landing the kit's deck
-accepts at the cluster; hold delay cells kept for hold repair, which took
-the cluster's setup from +11.1 to +29.7 ps; the reset inputs timed against
-their capturing clocks; and flat timing in scan shift mode.
+STATUS20
 
-## Release 1.2 (ECO 1)
+## Earlier releases
 
-Release 1.2 is release 1.1 with ECO 1: the APB slave reads `apb_penable`
-and takes a transfer only after its setup phase (interface, section 1.2).
-`make` builds it as a stage on the routed cluster of release 1.1, with its
-own sign-off configuration `signoff/cluster-eco1.toml` (runs/09_eco_apb.rst).
-Release 1.2 is commit 8f0b24d. Its figures come from
-one `make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` of commit 77a9fda
-from a clean checkout with an empty build; the later commits change only
-documents and records.
+Releases 1.1 to 1.3 are built from commit 007d6a5 with `make signoff`,
+which builds the tile and cluster of 1.1, ECO 1 on the routed cluster and
+ECO 2 on the routed tile, and judges release 1.3.
 
-| Level | Verdict of the sign-off command | Own checks |
-|---|---|---|
-| Tile (1.1 and 1.2) | `SIGNOFF PASS tile: 28 passed` | skew within a tile fails (61.1 ps) |
-| Cluster 1.1 | `SIGNOFF PASS cluster: 29 passed` | skew within a tile fails, sheet marked |
-| Cluster 1.2 (ECO 1) | `SIGNOFF PASS cluster-eco1: 30 passed` (frozen and goals included) | flow, frozen, cells, flat timing, clocks but the tile skew, scan shift and four-state pass |
-
-ECO 1 added 141 cells, removed 95, resized and moved none, and rerouted 307
-nets; its sign-off slack is +30.8 ps setup (SS) and +12.6 ps hold (FF), and
-its flat timing +9.6 ps setup (SS) and +9.7 ps hold (FF, shift mode). The
-flow's timer has no unconstrained endpoint on it. Release 1.2 is **not
-signed off** for the same reason as 1.1: the tiles are unchanged, and their
-skew misses 60 ps by 1.1 ps.
-
-## Release 1.3 (ECO 2)
-
-Release 1.3 is release 1.2 with ECO 2, a clock ECO on the routed tile of
-release 1.1: the last buffer before three early SRAM clock pins goes from
-low to regular Vt, with the same layout, so that no cell moves and no net
-is routed again (runs/10_eco_skew.rst). The skew within each tile falls
-from 60.9 to 61.1 ps to 54.4 to 54.6 ps at SS, and every SRAM leads its
-launching registers by 30 to 40 ps as planned. The cluster is that of
-release 1.2, streamed with the new tile. `make` builds ECO 2 as a stage of
-its own with its own sign-off configurations, `signoff/tile-eco2.toml`
-(with `[frozen]` and the ECO's targets) and `signoff/cluster-eco2.toml`.
-
-Release 1.3 is signed off. Its code is commit 007d6a5, and its figures
-come from one `make signoff SIGNOFF_JOBS=10` of that commit, started in a
-clean checkout with an empty build folder, which built every layout and ran
-the sign-off command on the five configurations, the three of release 1.3
-with the release bars, and then `make release-checks`
-(runs/13_release_1_3.rst). It took 170 minutes and ended with exit status 0.
-Every figure that the sign-off command records equals that of the build of
-commit ac74870 in `runs/signoff.csv`.
-
-| Configuration | Verdict of the sign-off command | Own checks of release 1.3 |
-|---|---|---|
-| Tile 1.1, the start of ECO 2 | `SIGNOFF PASS tile: 29 passed` | floorplan |
-| Cluster 1.1, the start of ECO 1 | `SIGNOFF PASS cluster: 30 passed` | floorplan, feed points |
-| Cluster 1.2 (ECO 1), release bars | `SIGNOFF PASS cluster-eco1: 31 passed` (frozen and goals included) | flow, frozen list |
-| Tile 1.3 (ECO 2), release bars | `SIGNOFF PASS tile-eco2: 30 passed` (frozen and goals included) | frozen list, flow, cells |
-| Cluster 1.3, release bars | `SIGNOFF PASS cluster-eco2: 30 passed` (levels reads the tile's run) | hand-off folders, cells, flat timing in both modes, skew 54.4 to 54.6 ps within a tile, insertion, clock budget, tile views against flat timing, scan shift, four-state, IR split |
-
-ECO 2 resized three cells by Vt and added, removed and moved none, and
-rerouted no net. The tile's sign-off slack stays at +13.8 ps setup (SS) and
-+9.5 ps hold (FF), and flat timing of release 1.3 is that of 1.2: +9.6 ps
-setup (SS) and +9.7 ps hold (FF, shift mode). The own checks of releases
-1.1 and 1.2 moved to `make checks-1.1-1.2`, which `make signoff` does not
-call; their tile skew still fails them, as `signoff/pending` lists.
+| Release | Content | Verdict | Record |
+|---|---|---|---|
+| 1.3, code 007d6a5 | 1.2 with ECO 2: three SRAM clock buffers at regular Vt on the routed tile | **signed off**: one clean `make signoff` gave `SIGNOFF PASS` at all five configurations, with the release bars on `cluster-eco1`, `tile-eco2` and `cluster-eco2`, and every own check passed; skew within a tile 54.4 to 54.6 ps | runs/13_release_1_3.rst, runs/clock_budget_1_3.rst |
+| 1.2, commit 8f0b24d | 1.1 with ECO 1 on the routed cluster | not signed off: the tile skew of 1.1 | runs/09_eco_apb.rst |
+| 1.1, commit 995069b | both levels routed | not signed off: skew within a tile 60.9 to 61.1 ps against 60 ps | runs/08_release_1_1.rst |
 
 ## Targets and results
 
@@ -144,60 +89,31 @@ and the clock budget per tile instance is in
 
 ### Closed
 
-- Specification, interface, integration notes and the review table.
-- The whole RTL at full size, with `LANES = 4`, frozen; the tile outline
-  derived from its scan netlist.
-- The reference model and the cluster testbench, with the APB access-phase
-  and transfer-count checks in every run and each reset alone in traffic
-  with an access in its first cycle after. The bench passes on the RTL and
-  on the synthesized and final netlists at both levels, coverage and the
-  drawn mutants are above their bars, and the survivors are listed with
-  their reasons in doc/verification.rst, section 7.
-- Both levels placed, clock trees built and routed with no router marker,
-  GDS with the fakerams as black boxes, SPEF per corner, and the tile's LEF
-  and Liberty per corner, each corner in a session of its own.
-- The hand-off folders of both levels (`make handoff`): GDS, netlists with
-  and without physical cells, SPEF and SDC by corner and mode, the tile's
-  views and the clock budget sheet.
-- The whole sign-off runs of the release build at both levels: `SIGNOFF
-  PASS` at the tile (28 checks) and at the cluster (29 checks), with timing
-  in both modes at all corners, clocks, electrical rules, equivalence, LVS,
-  kit DRC, power, the static drop of tile and spine, bench, netlist
-  simulation, coverage, mutants and the cluster's `levels`.
-- The project's own checks but the skew within a tile: flat timing of every
-  path in both modes, skew across the hierarchy and insertion, hold cells,
-  SLVT share, utilization, channels, feed points, the IR split, the scan
-  shift and four-state netlist simulations. Each fails on its committed bad
-  input.
-- ECO 1 (release 1.2) and ECO 2 (release 1.3) as stages on the routed
-  databases, each with its own sign-off configuration, `[frozen]` table and
-  targets, all passed in the release build of 1.3, with their hand-off
-  folders, equivalence and own checks.
-- Release 1.3 is signed off: one `make signoff` of commit 007d6a5 from a
-  clean checkout gave `SIGNOFF PASS` at all five configurations, with the
-  release bars on the three of release 1.3, and every own check of the
-  release passed (runs/13_release_1_3.rst).
+- Specification, interface, integration notes and the review tables,
+  including the review of the spare cells and the SRAM clock chain sizing.
+- The whole RTL at full size, with `LANES = 4`, frozen, and ECO 1's APB
+  slave folded in as the interface's section 1.2 specifies; the tile
+  outline derived from the frozen scan netlist.
+- The reference model and the cluster testbench with ECO 1's access-phase
+  tests, passing on the RTL and on the synthesized and final netlists.
+- Both levels placed with their spare groups, clock trees built and routed
+  with no router marker, GDS with the fakerams as black boxes, SPEF per
+  corner, and the tile's LEF and Liberty per corner, each corner in a
+  session of its own.
+- The tile's SRAM clock chains within their bounds after the final
+  extraction: leads 30.8 to 37.3 ps, spread 55.6 ps at SS against the
+  stage's 56 ps.
+- The hand-off folders of both levels with their spare lists.
+- The project's own checks: flat timing of every path in both modes, skew
+  within a tile and across the hierarchy, insertion, clock budget, tile
+  views against flat timing, hold cells, SLVT share, utilization, channels,
+  feed points, spare lists, the scan shift and four-state netlist
+  simulations. Each fails on its committed bad input.
+- Releases 1.1 to 1.3 as above; release 1.3 signed off.
 
 ### Open
 
-Release 1.3 has no open item of its own. The first two items hold for
-releases 1.1 and 1.2 alone, and `signoff/pending` lists them with their
-figures.
-
-- Skew within each tile of releases 1.1 and 1.2, flops and SRAM clock pins:
-  60.9 to 61.1 ps at SS against 60 ps (`make check-clocks`). The routed
-  repair sizes each SRAM clock chain against the registers that launch into
-  that SRAM, not against the tile's latest flop (runs/10_eco_skew.rst).
-  Release 1.3 mends it with ECO 2: 54.4 to 54.6 ps (`make skew-clocks`).
-- The timer's own check lists one unconstrained endpoint at the cluster of
-  release 1.1, `apb_penable`, which its APB slave does not read (the
-  interface, section 1.1). Releases 1.2 and 1.3 read it.
-- Runs of the sign-off command with its release bars (`--release`) on the
-  tile and cluster of release 1.1. The bars were run on the three
-  configurations of release 1.3, `cluster-eco1` (the cluster of release
-  1.2) among them.
-- Every path through a fakeram and the macros' power rest on the kit's
-  typical-only fakeram views, so those figures are estimates.
+OPEN20
 
 ## Building
 
@@ -207,7 +123,7 @@ every result and is never committed.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: the checks that CI runs on every landing |
-| `make handoff` | both levels from RTL to GDS, and the hand-off folders `build/handoff/tile` and `build/handoff/cluster` |
+| `make handoff` | both levels from RTL to GDS, and the hand-off folders `build/handoff/tile` and `build/handoff/cluster`, each with its list of spare cells |
 | `make tile-place`, `make cluster-route` and so on | one level up to one stage |
 | `make pictures` | the layout pictures |
 | `make check-floorplan` | the floorplan and scan check of the placed levels |
@@ -217,12 +133,13 @@ every result and is never committed.
 | `make tile-scan-sim`, `make cluster-scan-sim` | scan shift through every chain of the final netlists |
 | `make tile-four-state`, `make cluster-four-state` | control outputs known after reset, final netlists |
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
-| `make eco-handoff`, `make eco-checks` | ECO 1 on the routed cluster, its hand-off folder `build/handoff/cluster-eco1` and its own checks |
-| `make skew-handoff`, `make skew-checks`, `make skew-equiv` | ECO 2 on the routed tile, the folders `build/handoff/tile-eco2` and `build/handoff/cluster-eco2`, the own checks and equivalence of release 1.3 |
-| `make signoff` | judges release 1.3: every layout from a clean build, the sign-off command on the tile and cluster of release 1.1 (the ECOs' starts) and, with the release bars, on `cluster-eco1`, `tile-eco2` and `cluster-eco2`, then `make release-checks`; `SIGNOFF_FLAGS=--record` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
-| `make release-checks` | the own checks of release 1.3: hand-off folders, floorplan, feed points, the flow's and frozen checks of both ECOs, `make skew-checks`, the clock budget and the IR split of the runs of release 1.3 |
-| `make checks-1.1-1.2` | the own checks of releases 1.1 and 1.2, which `make signoff` does not call; the tile skew that both inherit fails them, as `signoff/pending` lists |
+| `make signoff` | judges the head's release: both levels from a clean build, the sign-off command on each with the release bars, then `make release-checks`; `SIGNOFF_FLAGS=--record RELEASE_BARS=` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
+| `make release-checks` | the own checks of the release: hand-off folders with the spare lists, floorplan, flow, cells, feed points, flat timing, clocks, clock budget, tile views against flat timing, scan shift, four-state and the IR split |
+| `make lead-probe` | the tile's SRAM clock leads by stage, at SS and FF |
 | `make ir-paths` | the static drop of the last whole runs split by layer along the worst path |
+
+Releases 1.1 to 1.3 are built from commit 007d6a5, whose `make signoff`
+builds the tile and cluster of 1.1, ECO 1 and ECO 2 and judges release 1.3.
 
 Each layout stage saves a database and reruns only when the content of its
 inputs changes. The make include, the synthesis script and the notes on
