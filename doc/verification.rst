@@ -229,9 +229,10 @@ counts of its tile.
 3.2 APB checks of ECO 1
 -----------------------
 
-ECO 1 changes the APB slave (interface, section 1.2). Its
-bench is the bench above with a patch of its own, ``eco/apb_access_phase_tb.patch``,
-which adds the cases below to two runs. The sign-off command allows no more
+ECO 1 changes the APB slave (interface, section 1.2). In releases 1.2 and
+1.3 its bench was the bench above with a patch of its own; from release 2.0
+the slave and the cases below are in the RTL and the bench themselves. The
+cases run in two runs. The sign-off command allows no more
 than twelve runs, so no run was added. Every run passes on the patched RTL,
 and the access-phase check at every edge stays on in the cases that break the
 protocol, since the bench never drops ``apb_psel`` in a cycle in which
@@ -279,6 +280,21 @@ configuration's ``[frozen]`` exceptions by ``scripts/check_frozen.py``, and
 the skew within each tile and across the hierarchy is measured by flat timing
 of the cluster with the new tiles (``make skew-clocks``), against the same
 limits as in release 1.1.
+
+3.4 Checks of release 2.0
+-------------------------
+
+Release 2.0 adds spare cells at both levels and sizes the tile's SRAM clock
+chains anew. ``scripts/spare_list.py`` lists every spare of a final layout
+for the hand-off and fails unless it finds the plan's count (448 in a tile,
+540 in the spine); it fails on a layout without spares
+(``make spare-list-case``). The scan shift check and the floorplan check
+leave the spare flops out of the chains they expect, since the plan keeps
+them out. The final stage of the tile fails if an SRAM lead lies outside 30
+to 40 ps or the spread of flops and SRAM clock pins exceeds 56 ps at SS
+(``flow/common/sram_clocks.tcl``); on the routed tile of release 1.1 it
+failed with two leads out and 60.9 ps. Equivalence, LVS and the sign-off
+command's structural checks read the netlists with the spares in.
 
 4 Figures
 =========
