@@ -50,7 +50,7 @@ check-power-sources-case:
 # ===============================================================
 
 .PHONY: check-flow check-flow-case check-cells check-cells-case check-floorplan-cluster-case \
-        check-power-sources check-power-sources-case check-eco-frozen-case spare-list-case ir-split ir-split-case \
+        check-power-sources check-power-sources-case check-eco-frozen-case spare-list-case drc-windows ir-split ir-split-case \
         ci signoff release-checks
 
 check-flow:
@@ -73,6 +73,16 @@ check-cells-case:
 # The frozen list check, kept for the next ECO, must fail on edits that miss a listed name
 check-eco-frozen-case:
 	python3 scripts/check_frozen.py tests/cases/eco_frozen_config.toml tests/cases/eco_frozen_short.txt; test $$? -eq 1
+
+# The DRC windows of the last whole sign-off runs over the table macros and the spare groups, the
+# cluster's tile placements taken from its DEF
+TILE_PLACEMENTS = $$(awk '/ npe_tile \+ (FIXED|PLACED)/ {printf "%.3f:%.3f:%s ", $$6 / 1000, $$7 / 1000, $$9}' \
+                  $(CLUSTER_DIR)/final.def)
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/tile $(TILE_DIR)/final.def
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/tile $(TILE_DIR)/final.def --spares
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/cluster $(TILE_DIR)/final.def $(TILE_PLACEMENTS)
+	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/cluster $(CLUSTER_DIR)/final.def --spares
 
 # The spare list must fail on a layout without the plan's spares
 spare-list-case:

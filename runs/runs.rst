@@ -256,6 +256,18 @@ routing, DRC the router's markers, and area the standard-cell area.
      - one make signoff of commit 007d6a5 from a clean checkout: SIGNOFF
        PASS at all five configurations, release bars on the three of 1.3,
        every own check passed; flat slack (runs/13)
+   * - release 2.0
+     - both
+     - sign-off
+     - +13.9
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 13,065 and 5,250
+     - development build of 5b225a1 with spares and the new chain sizing:
+       SIGNOFF PASS at both levels, sign-off slack +20.6/+8.6 (tile) and
+       +43.6/+6.8 (cluster); flat slack (runs/14)
 
 2 Records
 =========
@@ -278,8 +290,11 @@ routing, DRC the router's markers, and area the standard-cell area.
   chains outside their lead band.
 - ``12_ci_time.rst``: the time of each part of CI, and its new order.
 - ``13_release_1_3.rst``: the release build of 1.3, which signed it off.
+- ``14_release_2_0.rst``: the first build of release 2.0, with spares and
+  the new SRAM clock chain sizing.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
-  releases 1.1 and 1.3 per tile instance, generated.
+  releases 2.0 and 1.3 per tile instance, generated (that of 1.1 stands at
+  commit 007d6a5).
 - ``signoff_excerpts.rst``: excerpts of the sign-off reports.
 - ``signoff.csv``: the figures that the sign-off command recorded.
 

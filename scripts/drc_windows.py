@@ -5,12 +5,13 @@
 """List which windows of a sign-off DRC run overlap each table macro of the tile.
 
 Usage: drc_windows.py SIGNOFF_OUT TILE_DEF [X:Y:ORIENT ...]
+       drc_windows.py SIGNOFF_OUT DEF --spares
 
 SIGNOFF_OUT is the folder of a sign-off run (its drc/window*.gds files). A window's extent is
 taken as the box around its via shapes, since wider wires are drawn whole. Each X:Y:ORIENT is a
 placement of the tile in the cluster, as its DEF gives it (orientation N or FN), and the macros
-are then listed in cluster coordinates. Exits 1 when the run holds no windows or the DEF no
-table macro."""
+are then listed in cluster coordinates. With --spares the spare groups of the DEF's own level are
+listed instead. Exits 1 when the run holds no windows or the DEF no table macro or spare."""
 
 import glob
 import re
@@ -35,6 +36,23 @@ def table_macros(def_path):
     return macros, width
 
 
+# A group's extent: its cells' origins, with one cell's width and one row beyond the last
+SPARE_MARGIN = (1.5, 0.27)
+
+
+def spare_groups(def_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    points = {}
+    pattern = r"- spare_(\d+)_\S+ \S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)"
+    for match in re.finditer(pattern, text):
+        points.setdefault(f"spare group {match.group(1)}", []).append(
+            (int(match.group(2)) / units, int(match.group(3)) / units))
+    return {name: (min(x for x, _ in spots), min(y for _, y in spots),
+                   max(x for x, _ in spots) + SPARE_MARGIN[0], max(y for _, y in spots) + SPARE_MARGIN[1])
+            for name, spots in points.items()}
+
+
 def window_box(path):
     layout = db.Layout()
     layout.read(path)
@@ -51,11 +69,16 @@ def main():
         print(__doc__)
         return 1
     run, def_path = sys.argv[1], sys.argv[2]
-    placements = [argument.split(":") for argument in sys.argv[3:]] or [["0", "0", "N"]]
+    spares = sys.argv[3:] == ["--spares"]
+    placements = [["0", "0", "N"]] if spares else [argument.split(":") for argument in sys.argv[3:]] or [["0", "0", "N"]]
     windows = sorted(glob.glob(f"{run}/drc/window*.gds"), key=lambda p: int(re.search(r"(\d+)\.gds$", p).group(1)))
-    macros, width = table_macros(def_path)
+    if spares:
+        macros, width = spare_groups(def_path), 0.0
+    else:
+        macros, width = table_macros(def_path)
     if not windows or not macros:
-        print(f"FAIL  {len(windows)} windows in {run}, {len(macros)} table macros in {def_path}")
+        kind = "spare groups" if spares else "table macros"
+        print(f"FAIL  {len(windows)} windows in {run}, {len(macros)} {kind} in {def_path}")
         return 1
     boxes = {path.rsplit("/", 1)[1]: window_box(path) for path in windows}
     print(f"{run}: {len(boxes)} windows")

@@ -32,7 +32,12 @@ levels, built straight from the RTL with no ECO stage:
   routed again, and the final stage fails if the tile's spread exceeds 56
   ps (specification, section 9.1; runs/11_sram_chain_drift.rst).
 
-STATUS20
+The sign-off command passes at both levels of the development build, in
+which `runs/signoff.csv` was recorded: `SIGNOFF PASS tile: 28 passed` and
+`SIGNOFF PASS cluster: 29 passed` (runs/14_release_2_0.rst). Every own check
+passes on the same build.
+
+RELEASE20
 
 ## Earlier releases
 
@@ -48,40 +53,44 @@ ECO 2 on the routed tile, and judges release 1.3.
 
 ## Targets and results
 
-Every target of the requirements is set against the figure of the release
-build. Sign-off figures come from the whole runs of the sign-off command,
-the others from the project's own checks on the same build. Every path
+Every target of the requirements is set against the figure of release 2.0,
+from the development build of the code of commit 5b225a1, in which its
+record was written.
+Sign-off figures come from the whole runs of the sign-off command, the
+others from the project's own checks on the same build. The figures of
+release 1.3 are in runs/13_release_1_3.rst. Every path
 through a fakeram macro, and the macros' power, rest on the kit's
 typical-only fakeram views, so those figures are estimates.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +13.8 ps | +29.7 ps | sign-off `slack` |
-| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +9.5 ps | +6.7 ps | sign-off `slack` |
-| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | functional: setup +9.6 ps (SS), hold +6.7 ps (FF); shift: setup +466.4 ps (SS), hold +6.7 ps (FF) | `make flat-timing` |
+| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +20.6 ps | +43.6 ps | sign-off `slack` |
+| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +8.6 ps | +6.8 ps | sign-off `slack` |
+| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | functional: setup +13.9 ps (SS), hold +6.6 ps (FF); shift: setup +467.7 ps (SS), hold +6.6 ps (FF) | `make flat-timing` |
 | Port budgets: ingress 333 ps, egress 375 ps, step barrier 458 ps, APB 2.5 ns | met |  | met, in the cluster's setup and hold above | sign-off `slack`, `clocks` |
-| Skew within a tile | 60 ps | 1.1 and 1.2: **60.9 to 61.1 ps (SS)**, 45.8 ps (FF); 1.3: 54.4 to 54.6 ps (SS), 45.8 ps (FF) |  | `make check-clocks`, `make skew-clocks`, flat |
-| Skew across the hierarchy | 120 ps |  | 1.1 and 1.2: 72.8 ps (SS), 59.9 ps (FF); 1.3: 66.3 ps (SS), 59.9 ps (FF) | `make check-clocks`, `make skew-clocks`, flat |
-| Insertion from the cluster's clock pin | 650 ps |  | 444.5 ps (SS), 286.9 ps (FF) | `make check-clocks`, flat |
-| Hold buffers | under 7% of cell area | 1.03% | 0.84% | `make check-cells` |
-| SLVT cells | at most 32% | 2.67% | 0.14% | `make check-cells` |
-| Tile utilization, fixing the outline | 63% | 63.0% (scan netlist), 64.6% placed; 193.86 x 223.56 um |  | `make check-floorplan` |
+| Skew within a tile | 60 ps (56 ps in the flow) | 55.5 to 55.7 ps (SS), 53.0 ps (FF); 55.6 ps in the final stage |  | `make check-clocks`, flat; final stage |
+| SRAM clock lead on the launching registers | 30 to 40 ps | 30.8 to 37.3 ps (SS) |  | final stage |
+| Skew across the hierarchy | 120 ps |  | 62.5 ps (SS), 69.3 ps (FF) | `make check-clocks`, flat |
+| Insertion from the cluster's clock pin | 650 ps |  | 445.6 ps (SS), 293.7 ps (FF) | `make check-clocks`, flat |
+| Hold buffers | under 7% of cell area | 1.14% (1.14% without spares) | 1.10% (1.11%) | `make check-cells` |
+| SLVT cells | at most 32% | 3.30% (3.32% without spares) | 0.35% (0.36%) | `make check-cells` |
+| Tile utilization, fixing the outline | 63% | 63.0% (scan netlist, no spares), 64.5% placed (64.4% without spares); 193.86 x 223.56 um |  | `make check-floorplan` |
 | Channels between tiles | at most 12 um |  | 10.1 um | `make check-floorplan` |
 | Cluster aspect | at most 1.3 |  | 1.02 (449.9 x 459.5 um) | `make check-floorplan` |
-| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | 0.417% VDD, 0.414% VSS (share 0.5%) | 2.16% VDD, 2.35% VSS (share 2.5%); with the tile 2.58% and 2.76% | sign-off `ir`, `make ir-split` |
+| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | 0.417% VDD, 0.414% VSS (share 0.5%) | 2.17% VDD, 2.36% VSS (share 2.5%); with the tile 2.58% and 2.77% | sign-off `ir`, `make ir-split` |
 | Updates and events a cycle | 8 and 8 | 8.000 and 8.000 |  | sign-off `bench`, `+test=workload` |
 | Ingress to ring write, threshold to egress | 9 and 7 cycles | 8 and 6 cycles |  | RTL assertions in every bench run |
-| Cells as placed | about 276,000 and 64 macros | 85,107 and 16 macros | 372,331 and 64 macros (spine 31,903) | final stage, `make check-cells` |
-| Synthesized cells | 62,000 tile, 28,000 spine (estimates) | 75,567 | 28,040 (330,308 with the tiles) | sign-off `size` |
+| Cells as placed | about 276,000 and 64 macros | 85,558 and 16 macros (448 spares) | 375,324 and 64 macros (spine 33,092 with 540 spares) | final stage, `make check-cells` |
+| Synthesized cells, buffers and ties aside | 62,000 tile, 28,000 spine (estimates) | 75,274 | 28,252 | sign-off `size` |
 | Kit DRC beyond a stock block's | 0 | 0 | 0 | sign-off `drc` |
-| LVS, equivalence with the RTL | pass | pass, pass | pass, pass | sign-off `lvs`, `equiv` |
-| Lines and branches covered | 90% | 100%, 100% | 99.85%, 99.65% (2 reasoned exclusions) | sign-off `coverage` |
+| LVS, equivalence with the RTL | pass | pass, pass | pass, pass | sign-off `lvs`, `equiv`, `rtl` |
+| Lines and branches covered | 90% | 100%, 100% | 99.86%, 99.65% (2 reasoned exclusions) | sign-off `coverage` |
 | Mutants caught, all and control | 85% and 70% | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 | Bench on the synthesized and final netlists | pass | 24 of 24 runs | 24 of 24 runs | sign-off `gatesim` |
-| Scan shift through every chain | pass | 4 chains, 14,131 flops | 18 chains, 63,238 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
+| Scan shift through every chain | pass | 4 chains, 14,131 flops | 18 chains, 63,240 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
 | Control outputs known after reset | pass | pass | pass | `make tile-four-state`, `make cluster-four-state` |
 | Router markers | 0 | 0 | 0 | final stage |
-| Power of the workload at TT |  | 151.1 mW | 620.6 mW | sign-off `power` |
+| Power of the workload at TT |  | 151.6 mW | 622.7 mW | sign-off `power` |
 
 The figure definitions are in [doc/verification.rst](doc/verification.rst),
 and the clock budget per tile instance is in
