@@ -124,4 +124,17 @@ The rows of ``cluster-eco1``, ``tile-eco2`` and ``cluster-eco2`` left the
 file, since the head has no such configuration; release 1.3 keeps them at
 its commit.
 
-RELEASE20
+6 DRC windows
+=============
+
+The sign-off command's DRC checks a sample of windows of the die. In the
+runs above, ``make drc-windows`` found that the tile's 92 windows covered
+11 of its 16 spare groups in part or whole and one of its four table macros
+in part (50%), and that the cluster's 414 windows covered 15 of the spine's
+20 spare groups. The groups outside every window were not checked by DRC.
+
+7 Not run
+=========
+
+No fix in the metal layers was tried with the spares. The release build of
+2.0 is recorded in the README.

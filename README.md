@@ -37,7 +37,9 @@ which `runs/signoff.csv` was recorded: `SIGNOFF PASS tile: 28 passed` and
 `SIGNOFF PASS cluster: 29 passed` (runs/14_release_2_0.rst). Every own check
 passes on the same build.
 
-RELEASE20
+Release 2.0 is **not yet signed off**. Its release build, one `make
+signoff` of commit 5b225a1 from a clean checkout with the release bars,
+had not ended when this README was written.
 
 ## Earlier releases
 
@@ -122,7 +124,16 @@ and the clock budget per tile instance is in
 
 ### Open
 
-OPEN20
+- The release build of 2.0 (above).
+- No fix in the metal layers has been tried with the spares; the trial of
+  ECO 1 made from spares alone, which the review asks for, was not run
+  (doc/design_review.rst, section 3).
+- The sign-off command's DRC samples windows of the die. In the runs of the
+  development build they covered 11 of the tile's 16 spare groups and 15 of
+  the spine's 20, in part or whole, and one of the tile's four table macros
+  in part (`make drc-windows`); the rest was not checked by DRC.
+- Every path through a fakeram and the macros' power rest on the kit's
+  typical-only fakeram views, so those figures are estimates.
 
 ## Building
 
