@@ -129,9 +129,9 @@ its commit.
 
 The sign-off command's DRC checks a sample of windows of the die. In the
 runs above, ``make drc-windows`` found that the tile's 92 windows covered
-11 of its 16 spare groups in part or whole and one of its four table macros
+10 of its 16 spare groups in part or whole and one of its four table macros
 in part (50%), and that the cluster's 414 windows covered 15 of the spine's
-20 spare groups. The groups outside every window were not checked by DRC.
+20 spare groups and 1% of two of the sixteen table macros of its tiles. The groups outside every window were not checked by DRC.
 
 7 Not run
 =========

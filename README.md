@@ -129,9 +129,10 @@ and the clock budget per tile instance is in
   ECO 1 made from spares alone, which the review asks for, was not run
   (doc/design_review.rst, section 3).
 - The sign-off command's DRC samples windows of the die. In the runs of the
-  development build they covered 11 of the tile's 16 spare groups and 15 of
-  the spine's 20, in part or whole, and one of the tile's four table macros
-  in part (`make drc-windows`); the rest was not checked by DRC.
+  development build they covered 10 of the tile's 16 spare groups and 15 of
+  the spine's 20, in part or whole, one of the tile's four table macros in
+  part and, at the cluster, 1% of two of the sixteen (`make drc-windows`);
+  the rest was not checked by DRC.
 - Every path through a fakeram and the macros' power rest on the kit's
   typical-only fakeram views, so those figures are estimates.
 
