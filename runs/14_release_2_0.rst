@@ -35,6 +35,33 @@ the following.
 
 Every SRAM leads its launching registers by 30.8 to 37.3 ps.
 
+The table gives every SRAM's clock arrival and lead on its launching
+registers at SS (ps), in release 1.3 and in release 2.0, and the chain of
+2.0 from the root net to the SRAM. The first buffer of each chain is the
+one that the stage keeps; ``_L``, ``_R`` and ``_SL`` are low, regular and
+super-low Vt. The trim gave one buffer SLVT (lane 1 state).
+
+====================== ========= ======== ========= ======== ============================================
+SRAM                   1.3 clock 1.3 lead 2.0 clock 2.0 lead Chain of 2.0, root to SRAM
+====================== ========= ======== ========= ======== ============================================
+lane 0 ring0           212.0     34.0     219.3     31.7     BUFx4f_L BUFx12f_R BUFx8_L
+lane 0 ring1           209.5     36.6     219.6     31.4     BUFx4f_L BUFx12f_L BUFx8_R
+lane 0 state           215.2     36.7     225.3     32.4     BUFx12f_L BUFx8_L BUFx6f_L
+lane 0 table           211.4     36.3     224.2     33.2     BUFx12f_L BUFx6f_L BUFx6f_R
+lane 1 ring0           213.8     30.3     218.9     31.9     BUFx4f_L BUFx12f_L BUFx12f_L BUFx5_L BUFx12f_L
+lane 1 ring1           210.9     33.2     215.9     34.8     BUFx4f_L BUFx12f_L BUFx12f_L BUFx12f_L BUFx12f_L
+lane 1 state           216.3     34.7     220.3     36.4     BUFx4f_L BUFx8_L BUFx12f_SL
+lane 1 table           216.0     32.6     227.0     32.6     BUFx4f_L BUFx12f_R
+lane 2 ring0           211.4     34.2     217.2     33.8     BUFx4f_L BUFx4f_L BUFx4f_L BUFx6f_L BUFx6f_L
+lane 2 ring1           210.7     35.0     219.6     31.3     BUFx4f_L BUFx4f_L BUFx4f_L BUFx12f_R BUFx12f_L
+lane 2 state           215.0     33.7     222.3     35.2     BUFx12f_L BUFx12f_L BUFx12f_L BUFx4f_L BUFx6f_L
+lane 2 table           215.0     33.9     221.8     34.7     BUFx12f_L BUFx12f_L BUFx12f_L BUFx5_L BUFx12f_L
+lane 3 ring0           212.7     33.1     216.8     31.3     BUFx2_L BUFx2_R BUFx12f_L
+lane 3 ring1           211.2     34.6     217.4     30.8     BUFx4f_L BUFx4f_L BUFx4f_L BUFx3_L BUFx12f_L
+lane 3 state           217.4     30.7     218.7     37.3     BUFx4f_L BUFx4f_L BUFx12f_L BUFx6f_L
+lane 3 table           214.2     35.0     221.0     34.9     BUFx4f_L BUFx4f_L BUFx12f_L BUFx6f_L
+====================== ========= ======== ========= ======== ============================================
+
 3 Spare cells
 =============
 
@@ -61,6 +88,12 @@ SLVT cells                3.30%          0.35%
 Utilization placed        64.5%          n/a
   without the spares      64.4%          n/a
 ========================= ============== ==============
+
+The spares' leakage, from the state average of the typical corner's
+Liberty, is an estimate of 25.3 nW a tile and 30.7 nW in the spine
+(specification, section 8.3). The sign-off power of the workload rose from
+151.1 to 151.6 mW at the tile and from 620.6 to 622.7 mW at the cluster,
+which the new placement, tree and repair account for as well as the spares.
 
 4 Timing and clocks
 ===================
