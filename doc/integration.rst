@@ -18,7 +18,8 @@ Section 8 lists what stays open and what was not checked.
 
 The head of the repository builds release 2.0, whose ports, pins, outlines, grid and port budgets
 are those of release 1.3. Section 12 gives what changes at the hand-off and its own figures. Release
-1.3 is built from commit 007d6a5.
+1.3 is built from commit 007d6a5, and the make targets that sections 2 to 11 name for it are those of
+that commit.
 
 2 Hand-off views
 ================

@@ -273,7 +273,8 @@ in which ``apb_pready`` is high are not tested.
 -------------------
 
 ECO 2 changes the threshold voltage of three clock buffers in the routed tile
-and no logic, so it has no bench patch. Its tile netlist is proved equal to the
+and no logic, so it has no bench patch. Its make targets are those of commit
+007d6a5. Its tile netlist is proved equal to the
 frozen RTL (``make skew-equiv``), and the sign-off command runs the bench on
 it and on its synthesized netlist. The changed cells are held to the
 configuration's ``[frozen]`` exceptions by ``scripts/check_frozen.py``, and
