@@ -16,7 +16,7 @@ Release 1.3 is signed off: the sign-off command gave ``SIGNOFF PASS`` at every c
 build, with the release bars on the three of release 1.3, and every own check of the release passed.
 Section 8 lists what stays open and what was not checked.
 
-The head of the repository builds release 2.0, whose ports, pins, outlines, grid and port budgets
+The head of the repository builds release 2.0, signed off by its own release build, whose ports, pins, outlines, grid and port budgets
 are those of release 1.3. Section 12 gives what changes at the hand-off and its own figures. Release
 1.3 is built from commit 007d6a5, and the make targets that sections 2 to 11 name for it are those of
 that commit.

@@ -166,8 +166,27 @@ runs above, ``make drc-windows`` found that the tile's 92 windows covered
 in part (50%), and that the cluster's 414 windows covered 15 of the spine's
 20 spare groups and 1% of two of the sixteen table macros of its tiles. The groups outside every window were not checked by DRC.
 
-7 Not run
+7 Release build
+===============
+
+Commit 5b225a1 was cloned into a new checkout whose ``build/`` is a link to
+an empty folder, and ``make signoff SIGNOFF_JOBS=12`` was run there once.
+It built both levels, ran the sign-off command on each with the release
+bars, tile first, and then ``make release-checks``, and ended with exit
+status 0 after 83 minutes:
+
+.. code-block:: text
+
+    SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each run's ``record`` check compared its figures with the record that the
+development build wrote, and passed. Every own check of ``make
+release-checks`` passed: hand-off folders with both spare lists, floorplan,
+flow, cells, feed points, flat timing, clocks, clock budget, tile views
+against flat timing, scan shift, four-state and the IR split.
+
+8 Not run
 =========
 
-No fix in the metal layers was tried with the spares. The release build of
-2.0 is recorded in the README.
+No fix in the metal layers was tried with the spares.

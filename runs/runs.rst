@@ -267,7 +267,8 @@ routing, DRC the router's markers, and area the standard-cell area.
      - 13,065 and 5,250
      - development build of 5b225a1 with spares and the new chain sizing:
        SIGNOFF PASS at both levels, sign-off slack +20.6/+8.6 (tile) and
-       +43.6/+6.8 (cluster); flat slack (runs/14)
+       +43.6/+6.8 (cluster); flat slack; the clean release build of
+       5b225a1 then passed with the release bars (runs/14)
 
 2 Records
 =========

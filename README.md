@@ -37,9 +37,13 @@ which `runs/signoff.csv` was recorded: `SIGNOFF PASS tile: 28 passed` and
 `SIGNOFF PASS cluster: 29 passed` (runs/14_release_2_0.rst). Every own check
 passes on the same build.
 
-Release 2.0 is **not yet signed off**. Its release build, one `make
-signoff` of commit 5b225a1 from a clean checkout with the release bars,
-had not ended when this README was written.
+Release 2.0 is **signed off**. Its code is commit 5b225a1, and one `make
+signoff SIGNOFF_JOBS=12` of that commit, in a clean checkout with an empty
+build folder, built both levels, ran the sign-off command on each with the
+release bars and then every own check of the release, and ended with exit
+status 0 after 83 minutes: `SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` and `SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults`, each run's
+record check matching `runs/signoff.csv` (runs/14_release_2_0.rst,
+section 7).
 
 ## Earlier releases
 
@@ -57,7 +61,7 @@ ECO 2 on the routed tile, and judges release 1.3.
 
 Every target of the requirements is set against the figure of release 2.0,
 from the development build of the code of commit 5b225a1, in which its
-record was written.
+record was written, and the release build's record checks matched them.
 Sign-off figures come from the whole runs of the sign-off command, the
 others from the project's own checks on the same build. The figures of
 release 1.3 are in runs/13_release_1_3.rst. Every path
@@ -120,16 +124,17 @@ and the clock budget per tile instance is in
   views against flat timing, hold cells, SLVT share, utilization, channels,
   feed points, spare lists, the scan shift and four-state netlist
   simulations. Each fails on its committed bad input.
+- Release 2.0 signed off by its release build with the release bars.
 - Releases 1.1 to 1.3 as above; release 1.3 signed off.
 
 ### Open
 
-- The release build of 2.0 (above).
 - No fix in the metal layers has been tried with the spares; the trial of
   ECO 1 made from spares alone, which the review asks for, was not run
   (doc/design_review.rst, section 3).
 - The sign-off command's DRC samples windows of the die. In the runs of the
-  development build they covered 10 of the tile's 16 spare groups and 15 of
+  development build and of the release build, which drew the same windows,
+  they covered 10 of the tile's 16 spare groups and 15 of
   the spine's 20, in part or whole, one of the tile's four table macros in
   part and, at the cluster, 1% of two of the sixteen (`make drc-windows`);
   the rest was not checked by DRC.
