@@ -2,7 +2,90 @@
 Sign-off report excerpts
 ==========================
 
-1 Tile, release build of 1.3
+1 Tile, release build of 2.0
+============================
+
+The whole run of the sign-off command on ``tile`` in the release build of
+commit 5b225a1 (``signoff run signoff/tile.toml -j 12 --release``, run by
+``make signoff``; runs/14) took about 40 minutes. The lines below are
+its summary without the notes.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 53 s
+    PASS  placement    4 of 4 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 67 s
+    PASS  design       14 of 14 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 105 s
+    PASS  bench        15 of 15 items passed, 126 s
+    PASS  crossings    2 of 2 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  lvs          7 of 7 items passed, 513 s
+    PASS  electrical   13 of 13 items passed, 614 s
+    PASS  parasitics   3 of 3 items passed, 617 s
+    PASS  slack        36 of 36 items passed, 620 s
+    PASS  corners      11 of 11 items passed, 620 s
+    PASS  macros       15 of 15 items passed, 872 s
+    PASS  gatesim      24 of 24 items passed, 1032 s
+    PASS  drc          3 of 3 items passed, 1136 s
+    PASS  routing      6 of 6 items passed, 1164 s
+    PASS  mutants      2 of 2 items passed, 1208 s
+    PASS  power        3 of 3 items passed, 1249 s
+    PASS  rtl          7 of 7 items passed, 1272 s
+    PASS  ir           2 of 2 items passed, 1386 s
+    PASS  exceptions   3 of 3 items passed, 1410 s
+    PASS  constrained  19 of 19 items passed, 1411 s
+    PASS  clocks       10 of 10 items passed, 1411 s
+    PASS  sdc          20 of 20 items passed, 1411 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+2 Cluster, release build of 2.0
+===============================
+
+The whole run of the sign-off command on ``cluster`` in the release build of
+commit 5b225a1 (``signoff run signoff/cluster.toml -j 12 --release``, run by
+``make signoff``; runs/14) took about 31 minutes. The lines below are
+its summary without the notes.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    6 of 6 items passed, 30 s
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  crossings    8 of 8 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 83 s
+    PASS  bench        16 of 16 items passed, 100 s
+    PASS  coverage     5 of 5 items passed, 115 s
+    PASS  rtl          6 of 6 items passed, 191 s
+    PASS  placement    4 of 4 items passed, 242 s
+    PASS  gatesim      24 of 24 items passed, 271 s
+    PASS  grid         7 of 7 items passed, 358 s
+    PASS  parasitics   3 of 3 items passed, 415 s
+    PASS  electrical   13 of 13 items passed, 517 s
+    PASS  corners      11 of 11 items passed, 596 s
+    PASS  slack        36 of 36 items passed, 597 s
+    PASS  power        4 of 4 items passed, 603 s
+    PASS  macros       7 of 7 items passed, 613 s
+    PASS  clocks       16 of 16 items passed, 815 s
+    PASS  constrained  19 of 19 items passed, 815 s
+    PASS  exceptions   3 of 3 items passed, 816 s
+    PASS  sdc          21 of 21 items passed, 817 s
+    PASS  lvs          7 of 7 items passed, 1025 s
+    PASS  ir           2 of 2 items passed, 1088 s
+    PASS  routing      6 of 6 items passed, 1217 s
+    PASS  mutants      2 of 2 items passed, 1513 s
+    PASS  drc          3 of 3 items passed, 2266 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+3 Tile, release build of 1.3
 ============================
 
 The whole run of the sign-off command on ``tile-eco2`` in the release build of
@@ -48,7 +131,7 @@ below are its summary without the notes.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS tile-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-2 Cluster, release build of 1.3
+4 Cluster, release build of 1.3
 ===============================
 
 The whole run of the sign-off command on ``cluster-eco2`` in the release build of
@@ -94,7 +177,7 @@ below are its summary without the notes.
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS cluster-eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-3 Tile, release build of 1.1
+5 Tile, release build of 1.1
 ============================
 
 The whole run of the sign-off command at the tile in the release build of
@@ -141,7 +224,7 @@ below are its summary without the notes.
     figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=75567 die_area_um2=43339 core_area_um2=38258 cell_area_um2=13019 wire_length_um=9.0444e+05 power_mw=151.13 period_ns=0.833 setup_slack_ns=0.0138 hold_slack_ns=0.009528 timed_endpoints=59730 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-4 Cluster, release build of 1.1
+6 Cluster, release build of 1.1
 ===============================
 
 The whole run at the cluster in the same build took about 70 minutes on
@@ -186,7 +269,7 @@ twelve cores, most of it in ``drc``.
     figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=28040 die_area_um2=2.0676e+05 core_area_um2=2.048e+05 cell_area_um2=5138.1 wire_length_um=3.7232e+05 power_mw=620.58 period_ns=0.833 setup_slack_ns=0.029723 hold_slack_ns=0.006654 timed_endpoints=28642 exceptions=18 excepted_endpoints=360 max_delays_ns=0.833
     SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-5 Tile, release build of 1.0
+7 Tile, release build of 1.0
 ============================
 
 The whole run of the sign-off command at the tile in the release build of
@@ -234,7 +317,7 @@ its summary without the notes.
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL tile (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-6 Cluster, release build of 1.0
+8 Cluster, release build of 1.0
 ===============================
 
 The cluster's run in the same build took 108 minutes on six cores, most of
@@ -279,7 +362,7 @@ them in the kit DRC deck.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL cluster (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-7 Run 05: Tile, whole run
+9 Run 05: Tile, whole run
 =========================
 
 The whole run of the sign-off command at the tile (``signoff run
@@ -347,8 +430,8 @@ DRC markers beyond a stock block's     288
 The timing of every path through a fakeram macro rests on its typical-only
 view, so the slack figures are estimates.
 
-8 Run 05: Tile, netlist simulation again
-========================================
+10 Run 05: Tile, netlist simulation again
+=========================================
 
 After the bench was mended (commit d2993ac), the netlist simulation alone was
 run again at the tile (``--only gatesim``). Every run passed, and only the
@@ -359,8 +442,8 @@ pending row, still listed then, failed.
     FAIL  gatesim      22 of 23 items passed, 1752 s
           fail pending/*: nothing fails under the pending row tile:gatesim: remove the row
 
-9 Run 05: Cluster, whole run
-============================
+11 Run 05: Cluster, whole run
+=============================
 
 The whole run at the cluster (``signoff run signoff/cluster.toml --record``)
 was made on the same build after the tile's, with the mended bench, and took
