@@ -298,15 +298,29 @@ and hold at SS were not, and the tiles' inner timing still rests on the typical-
 
 ECO 1 changes the APB slave on the routed cluster of release 1.1, and its views are in
 ``build/handoff/cluster-eco1`` (``make eco-handoff``), with the same files as the cluster's folder. The
-ports, pins, outline and tiles are those of release 1.1, and so are the tile's views.
+ports, pins, outline and tiles are those of release 1.1, and so are the tile's views. The slave of
+ECO 1 is the one in the RTL of release 2.0, and the interface, section 1.1, gives its outcome in
+every case. The slave of release 1.1 and the change that ECO 1 made to it are described below.
 
-With a master that keeps to APB3 the port behaves as in release 1.1: the transfer is taken at the end
-of its setup phase and has the same wait states. The slave now reads ``apb_penable``. An access phase
+The slave of release 1.1 takes a transfer when it is idle and samples ``apb_psel`` high. With an APB3
+master that is the rising edge that ends the setup phase, where the address, direction and write
+data are captured. The slave does not read ``apb_penable``. This is safe with any master that keeps
+to APB3, because the slave leaves its idle state only at the end of a setup phase and returns to it
+at the completing edge. It is busy while the master is in the access phase, so ``apb_pready`` cannot
+rise in a setup phase, and no transfer is taken twice. A master that starts an access phase without
+a setup phase, or drops ``apb_psel`` before ``apb_pready``, is not detected. A setup phase at one of
+the first two ``pclk`` edges after ``presetn`` rises is not seen by the slave, which then takes the
+transfer in its access phase with wait states. ``apb_penable`` has no load in that netlist and is
+the one unconstrained endpoint of the cluster's timing.
+
+ECO 1 closes these gaps, and the slave then reads ``apb_penable``. A transfer is still taken at the edge
+that ends its setup phase, now where the slave samples ``apb_psel`` high and ``apb_penable`` low, so
+with an APB3 master the port behaves as in release 1.1 and has the same wait states. An access phase
 without a setup phase is refused with ``apb_pslverr`` and has no effect, and a transfer whose master
 drops ``apb_psel`` before ``apb_pready`` gets no ``apb_pready``, although its register access is done
-once. A setup phase in the first edges after ``presetn`` rises is recorded and taken when the slave
-leaves reset. The interface, section 1.2, gives every case. ``apb_penable`` now has a path to
-registers of ``pclk`` and keeps its budget of 2.5 ns.
+once. A setup phase that the slave cannot take at once, because it is busy or in reset, is recorded
+and taken at the slave's first idle edge. ``apb_penable`` now has a path to registers of ``pclk``
+and keeps its budget of 2.5 ns.
 
 11 Tile clock with ECO 2
 ========================

@@ -229,7 +229,7 @@ counts of its tile.
 3.2 APB checks of ECO 1
 -----------------------
 
-ECO 1 changes the APB slave (interface, section 1.2). In releases 1.2 and
+ECO 1 changes the APB slave (interface, section 1.1). In releases 1.2 and
 1.3 its bench was the bench above with a patch of its own; from release 2.0
 the slave and the cases below are in the RTL and the bench themselves. The
 cases run in two runs. The sign-off command allows no more

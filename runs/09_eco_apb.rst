@@ -9,7 +9,7 @@ The APB slave of release 1.1 does not read ``apb_penable``. ECO 1 changes it
 so that a transfer is taken at the end of its setup phase, or at the slave's
 first idle edge after a setup phase that it could not take at once, and an
 access phase without a setup phase is refused (Darmstadtium-NPE interface,
-section 1.2). The change is made on the routed cluster of release 1.1. The
+section 1.1). The change is made on the routed cluster of release 1.1. The
 frozen RTL and layout scripts stay as they are, so that ``make`` still
 rebuilds the 1.1 database, and the ECO is one stage of its own on that
 database, in ``build/cluster-eco1/``.
@@ -20,7 +20,7 @@ File                                    Content
 ``eco/apb_access_phase_rtl.patch``      the RTL change of ``npe_apb_slave``: the recorded setup
                                         phase, the refusal of a stray access phase and the
                                         dropped-select flag
-``eco/apb_access_phase_tb.patch``       the bench cases of the interface, section 1.2
+``eco/apb_access_phase_tb.patch``       the bench cases of the interface, section 1.1
                                         (Darmstadtium-NPE cluster verification, section 3.2)
 ``tools/eco.mk``                        patched copies, synthesis, cone edits, the layout stage,
                                         parasitics, GDS, hand-off folder and own checks
@@ -122,8 +122,8 @@ rerouted; the flow's figures are those of section 3.
 
 ``make eco-checks`` ran: the frozen check, the flow check (no negative slack,
 no router marker, no unconstrained endpoint), cells, flat timing in both
-modes (functional setup +9.6 ps at SS, hold +19.5 ps at FF; shift setup
-+197.6 ps, hold +9.7 ps), insertion, the scan shift and four-state netlist
+modes (functional setup +9.6 ps and hold +19.5 ps at SS, setup +197.6 ps
+and hold +9.7 ps at FF), insertion, the scan shift and four-state netlist
 simulations passed. The skew within each tile failed, 60.9 to 61.1 ps at SS
 against 60 ps, as in release 1.1, since the tiles are unchanged, and the
 clock budget sheet carries the same miss. Release 1.2 is therefore not

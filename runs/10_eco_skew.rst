@@ -129,9 +129,9 @@ Insertion, SS and FF           444.5, 286.9   444.5, 286.9   650
 The delayed SRAMs are clocked 2.6 to 2.8 ps later at FF, and the hold slack
 at their inputs falls from 27.1, 30.8 and 42.3 ps to 24.5, 28.1 and
 39.5 ps. Their read paths keep more than 150 ps of setup slack at SS. The
-worst paths of the tile and of flat timing did not change: flat setup +9.6
-ps at SS and hold +19.5 ps at FF in functional mode, and in shift mode
-setup +466.0 ps at SS and hold +9.7 ps at FF.
+worst paths of the tile and of flat timing did not change. In functional
+mode flat setup is +9.6 ps at SS and flat hold +19.5 ps at SS and +9.7 ps
+at FF, and in shift mode setup is +466.0 ps at SS and hold +9.7 ps at FF.
 
 4 Sign-off
 ==========

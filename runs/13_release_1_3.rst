@@ -76,9 +76,15 @@ Every figure equals that of the build of ac74870 (runs/10_eco_skew.rst).
 The clock budget sheet of release 1.3, committed as
 ``runs/clock_budget_1_3.rst``, is this build's. It differs from the one
 committed before only in the content stamp of the tile's layout
-(b0d5ed7325930492 against 5bbc5cc9f5848ffe). Why the stamp changed was not
-traced; the tile's GDS equals that of an earlier build of the same layout
-byte for byte.
+(b0d5ed7325930492 against 5bbc5cc9f5848ffe). The stamp hashes the inputs of
+the tile's skew ECO stage, not its layout. Between the two builds the stage's
+script was rewritten to open the routed database through a shared session
+procedure, and that procedure's file became an input of the stamp, while the
+layout stayed the same: the tile's GDS equals that of the earlier build byte
+for byte. Both stamps were computed again from the stage's inputs at each of
+the two commits and match the two sheets. A stamp therefore changes with the
+content of a stage's inputs, scripts included, and a sheet names a layout by
+what made it, not by its shapes.
 
 4 Not run
 =========

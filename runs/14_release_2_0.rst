@@ -107,7 +107,7 @@ Figure                             Release 1.3  Release 2.0
 Tile setup, flow, SS               +13.8        +13.9
 Cluster setup, flow, SS            +30.8        +39.7
 Flat setup, functional, SS         +9.6         +13.9
-Flat hold, functional, FF          +19.5        +6.6
+Flat hold, functional, FF          +9.7         +6.6
 Flat hold, shift, FF               +9.7         +6.6
 Skew within a tile, SS             54.4 to 54.6 55.5 to 55.7
 Skew within a tile, FF             45.8         53.0

@@ -22,7 +22,7 @@ Release 2.0 is the head of this repository. It is a new layout of both
 levels, built straight from the RTL with no ECO stage:
 
 - ECO 1's APB slave, which reads `apb_penable` and takes a transfer only
-  after its setup phase (interface, section 1.2), is in the RTL and the
+  after its setup phase (interface, section 1.1), is in the RTL and the
   testbench.
 - Both levels carry spare cells for fixes in the metal layers alone, 448 in
   each tile and 540 in the spine, placed after global placement and listed
@@ -107,7 +107,7 @@ and the clock budget per tile instance is in
 - Specification, interface, integration notes and the review tables,
   including the review of the spare cells and the SRAM clock chain sizing.
 - The whole RTL at full size, with `LANES = 4`, frozen, and ECO 1's APB
-  slave folded in as the interface's section 1.2 specifies; the tile
+  slave folded in as the interface's section 1.1 specifies; the tile
   outline derived from the frozen scan netlist.
 - The reference model and the cluster testbench with ECO 1's access-phase
   tests, passing on the RTL and on the synthesized and final netlists.
