@@ -412,52 +412,52 @@ module npe_cluster_tb;
     end
   end
 
-  // Returns with aborted set when presetn falls during the access.
-  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output logic error, output bit aborted);
+  // Drives one transfer and holds it until the monitor sees it end, then lets the bus go idle at
+  // the next falling edge. With setup clear the access phase comes without a setup phase. Returns
+  // with completed clear when presetn fell during the access.
+  task automatic apb_drive(input bit setup, input bit write, input logic [15:0] addr,
+                           input logic [31:0] wdata, output bit completed);
     int unsigned completions;
     apb_release = 0;
-    aborted     = 0;
-    rdata       = 'x;
-    error       = 'x;
     completions = apb_completions;
     @(negedge pclk);
     apb_psel    = 1'b1;
-    apb_penable = 1'b0;
+    apb_penable = !setup;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
-    @(negedge pclk);
-    apb_penable    = 1'b1;
+    if (setup) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+    end
     apb_wait_edges = 0;
     @(apb_done);
-    if (apb_completions != completions) begin
+    completed   = apb_completions != completions;
+    apb_release = 1;
+  endtask
+
+  // Returns with aborted set when presetn falls during the access.
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output bit aborted);
+    bit completed;
+    rdata = 'x;
+    error = 'x;
+    apb_drive(1, write, addr, wdata, completed);
+    aborted = !completed;
+    if (completed) begin
       rdata = apb_rdata_q;
       error = apb_error_q;
-    end else begin
-      aborted = 1;
     end
-    apb_release = 1;
     apb_count++;
   endtask
 
   // An access phase with no setup phase before it, held until pready. It must be refused after one
   // wait state.
   task automatic apb_stray(input bit write, input logic [15:0] addr, input logic [31:0] wdata);
-    int unsigned completions;
-    apb_release = 0;
-    completions = apb_completions;
-    @(negedge pclk);
-    apb_psel       = 1'b1;
-    apb_penable    = 1'b1;
-    apb_pwrite     = write;
-    apb_paddr      = addr;
-    apb_pwdata     = wdata;
-    apb_wait_edges = 0;
-    @(apb_done);
-    apb_release = 1;
+    bit completed;
+    apb_drive(0, write, addr, wdata, completed);
     apb_strays++;
-    if (apb_completions != completions && (apb_error_q !== 1'b1 || apb_last_waits != 1))
+    if (completed && (apb_error_q !== 1'b1 || apb_last_waits != 1))
       fail($sformatf("%s %h without a setup phase: apb_pslverr %b after %0d wait states",
                      write ? "write" : "read", addr, apb_error_q, apb_last_waits));
   endtask
