@@ -289,7 +289,126 @@ release 2.0, the table says so.
      - A fix's own run repeats the spread check.
      - the next fix's run
 
-4 Note on the lane count
+4 Review of the ECO of release 2.1
+==================================
+
+The read restart of ``DROPS``, the revision field of ``ID`` and the plan of
+the metal-only ECO (interface, sections 3 and 3.1; specification, sections
+8.3 and 8.4) were reviewed against the requirements and those sections alone,
+after a first trial of the ECO's edits and before its layout script took its
+final form. The findings E1 to E12 and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new term of ``rdata_q[4]`` sits after the logic that the
+       specification's synchronous reset of every ``clk`` register would
+       act in, so a read of ``ID`` in DECODE during a core reset would load
+       1 where the RTL loads 0.
+     - high
+     - No fault in the design: the request and response data registers of
+       the core have no reset in the RTL, so gates and RTL agree in every
+       state. Section 7.1 of the specification, which said every ``clk``
+       register resets, now names the control registers alone.
+     - equivalence of the ECO's netlist with the patched RTL
+   * - E2
+     - If the ``drops_q`` flops sat behind a clock gate enabled only by a
+       drop or a write, a clear in an idle cycle would not restart the
+       count.
+     - medium
+     - No fault: the spine has no clock gate, and ``drops_q`` is on ungated
+       leaves of ``clk``. Section 8.4 says so.
+     - the run ``latency,drops_restart`` on the ECO's netlist; equivalence
+   * - E3
+     - A ``drop_count_q`` that held its value between beats would be loaded
+       again at a clear and counted twice.
+     - medium
+     - No fault: ``drop_count_q`` is loaded in every cycle and is 0 after a
+       cycle without an accepted beat. Section 8.4 says so.
+     - the run ``drops_restart``, whose traffic has idle gaps
+   * - E4
+     - Routing the 15 changed nets of release 2.0 again from nothing
+       re-creates wiring that they had on V3 to M7 on M1 to M3, and the
+       layer check of V3 up fails.
+     - medium
+     - The nets of release 2.0 keep their wiring. A branch to a lost pin is
+       cut out below V3 and the rest stays as a stub, and a gained pin is
+       reached by a branch from the nearest segment of the net on M2 or M3.
+       Only nets that lie within M1 to M3 are routed again whole.
+     - the sign-off ``frozen`` check of V3 to Pad; the ECO's wiring check,
+       in which dead ends stand only on the three cut nets
+   * - E5
+     - The routing session holds only the nets within 15 um of the change,
+       so a detour beyond that could short a net that it does not see.
+     - medium
+     - The whole spliced layout is checked by the router's DRC over the die,
+       and each changed net is checked to be one piece of metal.
+     - the ECO's final DRC report (0); sign-off ``drc`` and ``lvs``
+   * - E6
+     - The layer set counts M1 as changed although pins are reached by V1
+       from M2.
+     - medium
+     - M1 changes because every new via from M1 to M2 has its enclosure on
+       M1, and the cut branches lose such vias. The set stays M1, V1, M2,
+       V2 and M3, five masks, and section 8.4 gives the reason.
+     - the ECO record's list of changed layers; sign-off ``frozen``
+   * - E7
+     - The plan named no test of the new outcomes, no bench change for the
+       new ``ID`` value and no run of the ECO's netlist.
+     - medium
+     - The bench patch adds the test ``drops_restart`` (run with
+       ``latency``), re-reads of ``DROPS`` in ``window_rules`` and
+       ``apb_protocol`` (saturated count, refused access, dropped
+       ``apb_psel``) and the ``ID`` check. The sign-off runs the bench on the
+       patched RTL, its synthesized netlist and the ECO's netlist, with
+       equivalence, mutants and coverage. An APB reset during a read of
+       ``DROPS`` is not tested.
+     - the ECO's sign-off configuration; CI
+   * - E8
+     - A debugger or driver that reads ``DROPS`` twice, or takes the
+       difference of two reads, gets wrong figures on release 2.1.
+     - medium
+     - The register table says that a read restarts the count, and section
+       3.1 that every read does, a debugger's too.
+     - interface, section 3
+   * - E9
+     - A driver of release 2.0 that compares the whole ``ID`` word, or takes
+       ``LANES`` from bits 7:0, misreads release 2.1.
+     - medium
+     - Section 3 states that software identifies the part by bits 31:8 and
+       takes ``LANES`` from bits 3:0, bits 7:4 having read 0 before.
+     - the bench's ``ID`` check in every run
+   * - E10
+     - With only ``TIELOx1`` in the groups, the plan did not say how an
+       ``AO32x1`` row gets a logic 1 on its unused inputs, nor the polarity
+       of the two reset nets.
+     - low
+     - Section 8.4 gives each row's pin connections: unused inputs of a
+       term share its other input, and the nets' polarities are named.
+     - equivalence of the ECO's netlist with the patched RTL
+   * - E11
+     - A DECODE state held for two cycles would restart the count twice and
+       lose the drops added in between.
+     - low
+     - DECODE always leaves after one cycle. An assertion in the patched
+       core registers checks it in every run.
+     - every bench run on the patched RTL
+   * - E12
+     - The spare groups were not numbered, and the plan gave no slack for
+       the new paths.
+     - low
+     - Section 8.3's group table gives the numbers, and section 8.4 the
+       ECO's slack on the new paths.
+     - the ECO's timing run and sign-off ``slack``
+
+5 Note on the lane count
 ========================
 
 At ``LANES = 5`` a lane cannot own 256 neurons, because the 12-bit target

@@ -43,57 +43,34 @@ valid and ready are both high. The sender holds valid and the data until the
 beat moves, and ready may change in any cycle. Scan bit 4t + c is chain c of
 tile t, bit 16 the spine's ``clk`` chain and bit 17 its ``pclk`` chain.
 
-1.1 APB access phase in release 1.1
------------------------------------
+1.1 APB transfers
+-----------------
 
-The APB slave takes a transfer when it is idle and samples ``apb_psel`` high.
-With an APB3 master that is the rising edge that ends the setup phase, and the
-address, direction and write data are captured there. ``apb_pready`` is high
-for one cycle, no earlier than the cycle after that edge, and the slave is idle
-again from the edge that completes the transfer. A back-to-back transfer, whose
-setup phase follows that edge with ``apb_psel`` held high, is therefore taken
-at the end of its own setup phase like any other. Only an access refused at
-once during a core reset or ring clearing completes in its first access cycle.
-Every other access crosses to ``clk`` and has at least two wait states, during
-which the master holds ``apb_psel``, ``apb_penable`` and the request.
-
-The slave does not read ``apb_penable``. This is safe with any master that
-keeps to APB3, because the slave leaves its idle state only at the end of a
-setup phase and returns to it at the completing edge. It is busy exactly while
-the master is in the access phase, so ``apb_pready`` cannot rise in a setup
-phase, and no transfer is taken twice. A setup phase at one of the first two
-``pclk`` edges after ``presetn`` rises is not seen by the slave, which then
-takes the transfer in its access phase with wait states. After ``presetn``
-falls, ``apb_pready`` can stay high for three edges, so the APB reset must
-reset the master too. A master that starts an access phase without a setup
-phase, or drops ``apb_psel`` before ``apb_pready``, is not detected.
-
-The testbench checks at every rising edge of ``pclk`` in every run that
-``apb_pready`` is high only in an access phase, and at the end of each run that
-the setup phases and the completions each equal the transfers issued. The run
-apb_protocol covers back-to-back transfers, wait states and the refusals
-(Darmstadtium-NPE cluster verification, section 3).
-
-1.2 APB transfers with ECO 1
-----------------------------
-
-ECO 1 changes the APB slave on the routed cluster of release 1.1, and the
-slave then reads ``apb_penable``. It still takes a transfer at the
-rising edge that ends its setup phase, where it is idle and samples
-``apb_psel`` high and ``apb_penable`` low. The address, direction and write
-data are captured at that edge. Taking the transfer there, and not at the end
-of its first access cycle, starts the crossing to ``clk`` one cycle earlier,
-so the wait states stay as they were in release 1.1, while APB3 already holds
-the address, direction and write data from the setup phase on.
+The APB slave takes a transfer at the rising edge that ends its setup phase,
+where it is idle and samples ``apb_psel`` high and ``apb_penable`` low. The
+address, direction and write data are captured at that edge, since APB3 holds
+them from the setup phase on, and the crossing to ``clk`` starts one cycle
+earlier than it would at the end of the first access cycle. ``apb_pready`` is
+high for one cycle, no earlier than the cycle after that edge, and the slave
+is idle again from the edge that completes the transfer.
+A back-to-back transfer, whose setup phase follows that edge with
+``apb_psel`` held high, is therefore taken like any other. Every access that
+crosses to ``clk`` has at least two wait states, during which the master
+holds ``apb_psel``, ``apb_penable`` and the request. Only an access refused
+at once during a core reset or ring clearing completes in its first access
+cycle.
 
 A setup phase that the slave cannot take at once, because it is busy or still
 held by its reset synchronizer, is recorded while ``apb_psel`` stays high.
 The slave then takes the transfer at its first idle edge, with more wait
 states. The recording register samples the bus at every edge, also in reset.
 An access phase that the slave sees when idle, with no setup phase recorded,
-is not taken. The outcome of every case is given below. Cases 1 to 4 arise
-with any APB3 master, cases 5 and 6 break the protocol, and cases 7 and 8
-follow ``presetn``.
+is refused. ``presetn`` reaches the slave through a two-flop synchronizer, so
+the slave acts on it at the third ``pclk`` edge after it changes.
+
+The outcome of every case is given below. Cases 1 to 4 arise with any APB3
+master, cases 5 and 6 break the protocol, and cases 7 and 8 follow
+``presetn``.
 
 === =================================== ===================================================
 No. Case                                Outcome
@@ -107,19 +84,19 @@ No. Case                                Outcome
                                         the request, and the transfer is taken once
 4   Access during a core reset or ring  Refused: ``apb_pready`` and ``apb_pslverr`` in the
     clearing                            first access cycle, no register effect
-5   Access phase without a setup phase  Not taken: ``apb_pready`` and ``apb_pslverr`` in
+5   Access phase without a setup phase  Refused: ``apb_pready`` and ``apb_pslverr`` in
                                         the cycle after the slave sees it, no register
                                         effect
 6   ``apb_psel`` dropped before         The register access already started is done
-    ``apb_pready``                      exactly once, and no ``apb_pready`` is given for
-                                        it. A setup phase seen before the slave is idle
-                                        again is recorded and taken as above
-7   ``presetn`` falls in mid-transfer   The slave is idle within three ``pclk`` edges and
-                                        gives no further response. The register access is
-                                        done once if ``clk`` took the request before its
-                                        own reset, and otherwise not at all.
-                                        ``apb_pready`` can stay high for three edges, so
-                                        ``presetn`` must reset the master too
+    ``apb_pready``                      once, and no ``apb_pready`` is given for it. A
+                                        setup phase seen before the slave is idle again
+                                        is recorded and taken as above
+7   ``presetn`` falls in mid-transfer   The slave is idle from the third ``pclk`` edge
+                                        and gives no further response. The register
+                                        access is done once if ``clk`` took the request
+                                        before its own reset, and otherwise not at all.
+                                        ``apb_pready`` can be high up to the third edge,
+                                        so ``presetn`` must reset the master too
 8   Access in the first cycle after     The setup phase is recorded while the slave is
     ``presetn`` rises                   still in reset, and the transfer is taken at the
                                         slave's first idle edge, with up to two more wait
@@ -128,8 +105,15 @@ No. Case                                Outcome
 
 With a master that keeps ``apb_psel`` high up to ``apb_pready``,
 ``apb_pready`` is high only in an access phase. A master that drops
-``apb_psel`` in the very cycle in which ``apb_pready`` is high abandons a
-transfer that the slave has already completed.
+``apb_psel`` in the cycle in which ``apb_pready`` is high abandons a transfer
+that the slave has already completed.
+
+The testbench checks at every rising edge of ``pclk`` in every run that
+``apb_pready`` is high only in an access phase. At the end of each run the
+setup phases must equal the transfers and dropped transfers, and the
+completions with the abandoned transfers must equal the transfers and the
+refused access phases. The runs apb_protocol and apb_reset cover cases 1 to 8
+(Darmstadtium-NPE cluster verification, sections 3 and 3.2).
 
 2 Tile ports
 ============
@@ -181,26 +165,78 @@ An access to an unlisted address ends with ``apb_pslverr``, without effect.
 ========== ============ ====== ==================================================
 Address    Name         Access Contents
 ========== ============ ====== ==================================================
-0x0000     ID           RO     0x4E504300 plus ``LANES``
+0x0000     ID           RO     bits 31:8 0x4E5043, bits 7:4 METAL (metal
+                               revision), bits 3:0 ``LANES``
 0x0004     CTRL         RW     bit 0 RUN, bits 7:4 CLUSTER_ID
 0x0008     STATUS       RO     bit 0 CLEARING, bit 1 ARMED, bit 2 BUSY (step in
                                progress), bit 3 ACK (``step_ack``)
 0x000C     STEP         RW     bits 15:0 step number
-0x0010     DROPS        RW     dropped events, saturating at 2^32 - 1
+0x0010     DROPS        RW     dropped events, saturating at 2^32 - 1. A read
+                               returns the count and restarts it (release
+                               2.1)
 0x0020     WIN_ADDR     RW     bits 15:0 tile word address, bits 17:16 tile,
                                bit 18 BROADCAST (writes to all tiles)
 0x0024     WIN_DATA     RW     indirect access at WIN_ADDR
 ========== ============ ====== ==================================================
 
 A write of ``STEP`` while BUSY is set ends with ``apb_pslverr`` and has no
-effect. A write of ``DROPS`` replaces the count, and a drop in the same cycle
-is lost. Each access of ``WIN_DATA`` performs one tile access at ``WIN_ADDR``
+effect. Each access of ``WIN_DATA`` performs one tile access at ``WIN_ADDR``
 and then adds one to bits 15:0 of ``WIN_ADDR``, also when the tile refuses.
 A tile's error ends the APB access with ``apb_pslverr``. While STATUS.BUSY is
 set, an access of ``WIN_DATA`` is refused with ``apb_pslverr``, makes no tile
 access and leaves ``WIN_ADDR`` unchanged. A broadcast read ends
 with ``apb_pslverr``, and a broadcast write answers with the OR of the tiles'
 errors.
+
+METAL reads 0 in release 2.0 and 1 in release 2.1, whose change was made in
+the metal layers alone. ``LANES`` is 4, so ``ID`` reads 0x4E504304 in
+release 2.0 and 0x4E504314 in release 2.1. Software identifies the part by
+bits 31:8 and takes ``LANES`` from bits 3:0 alone, since bits 7:4 read 0
+before release 2.1.
+
+3.1 Drop count
+--------------
+
+``DROPS`` counts the events that ingress drops (specification, section 2).
+The drops of a beat are added to the count at the second rising edge after the
+beat is accepted, up to eight at a time, and the count stays at 2^32 - 1 once
+it gets there.
+
+A read of ``DROPS`` returns the count and restarts it in one transfer. The
+core takes the count for the response at one rising edge of ``clk``, and at
+the same edge the count is replaced by the drops that ingress adds at that
+edge. Every drop is therefore either in the value returned or in the count
+that follows, never in both, and the values of successive reads add up to
+the drops between them. Software samples the count by reading it, and every
+read restarts it, a debugger's register dump included, so only software that
+owns the count should read it. Release
+2.0 has no such read, since a read there leaves the count as it is, so
+restarting the count takes a second transfer, a write of 0, and the drops
+between the read's edge and the write's edge are lost. The revision field
+METAL of ``ID`` tells the two apart.
+
+The outcome of each case on the count is given below.
+
+=================================== =================================================
+Case                                Outcome
+=================================== =================================================
+Read of ``DROPS``                   Returns the count. The count restarts from the
+                                    drops added at the edge that samples it
+Read of a saturated count           Returns 2^32 - 1 and restarts as above
+Write of ``DROPS``                  Replaces the count. A drop added at the edge of
+                                    the write is lost
+Read and write of ``DROPS`` in one  Cannot occur: the core takes one APB transfer at
+cycle                               a time
+Refused access (core reset or ring  No effect on the count
+clearing)
+Core reset                          The count is cleared with the rest of the core
+``apb_psel`` dropped before         The read is done once (section 1.1, case 6), so
+``apb_pready`` of a read of         the count restarts and the value is lost with the
+``DROPS``                           abandoned transfer
+APB reset while a read of           The count restarts if ``clk`` took the read before
+``DROPS`` is in flight              its own reset, and the value is then lost with
+                                    the abandoned transfer
+=================================== =================================================
 
 4 Tile address map
 ==================
@@ -265,6 +301,7 @@ armed
 ``step_req`` during ring clearing        Ignored, since the barrier is disarmed by the reset
 ``STEP`` write while BUSY                ``apb_pslverr``, no effect
 Drop and ``DROPS`` write in one cycle    The write wins
+Drop and ``DROPS`` read in one cycle     The drop is counted after the restart
 Counter increment and its write in one   The write wins
 cycle
 APB access to the core during core       ``apb_pslverr``, no effect

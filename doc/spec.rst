@@ -351,8 +351,10 @@ indirect window over the configuration bus, one access at a time.
 7.1 Core reset
 --------------
 
-``rst_n`` is synchronized into ``clk`` by two flops, and every ``clk``
-register has a synchronous reset. A core reset alone clears the ``clk``
+``rst_n`` is synchronized into ``clk`` by two flops, and every control
+register of ``clk`` has a synchronous reset. The data registers that only
+carry a request or its response (the core's copies of the address, write
+data and direction, and its read data) have none. A core reset alone clears the ``clk``
 domain: the step number, ``CTRL``, ``DROPS``, all queues, the barrier and the
 tile registers. After it each lane writes zero into every word of both ring
 banks, one word a bank a cycle, for 256 cycles. The state banks and tables
@@ -489,21 +491,25 @@ stands on legal sites around its site, clear of taps, macros and other
 groups, and is fixed there before the rest is legalized. The following
 table gives the groups of each level. Heights count from the south edge of
 the core, and in the spine the columns stand 15 um either side of its center
-line.
+line. A group's cells are named ``spare_NN_`` after the group's number NN,
+and within each run of numbers the groups follow one another from the south.
 
-======= ================ ======= ========= =================================
-Level   Region           Kind    Groups    Sites
-======= ================ ======= ========= =================================
-tile    band along the   control 8         band center, rows at 1/16, 3/16
+======= ================ ======= ========= ================================= ==========
+Level   Region           Kind    Groups    Sites                             Numbers
+======= ================ ======= ========= ================================= ==========
+tile    band along the   control 8         band center, rows at 1/16, 3/16   00 to 07
         spine edge                         and so on to 15/16, 27.7 um apart
-tile    each lane        general 2 a lane  the lane logic's center, at 1/4
-                                           and 3/4
-cluster spine north of   control 8         2 columns, 4 rows evenly between
-        the sensor                         the keep-out's north edge and the
-        keep-out                           core's, about 24 um apart
-cluster rest of the      general 12        2 columns, rows at 1/16, 3/16 and
-        spine                              so on to 11/16, 57.4 um apart
-======= ================ ======= ========= =================================
+tile    each lane        general 2 a lane  the lane logic's center, at 1/4   08 to 15,
+                                           and 3/4                           two a lane
+cluster spine north of   control 8         2 columns, 4 rows evenly between  00 to 03
+        the sensor                         the keep-out's north edge and the west,
+        keep-out                           core's, about 24 um apart         10 to 13
+                                                                             east
+cluster rest of the      general 12        2 columns, rows at 1/16, 3/16 and 04 to 09
+        spine                              so on to 11/16, 57.4 um apart     west,
+                                                                             14 to 19
+                                                                             east
+======= ================ ======= ========= ================================= ==========
 
 A spare lies within about 20 um of any logic in the tile's band and within
 about 35 um of any logic in the spine. A lane's logic is the same in every
@@ -541,6 +547,90 @@ the frozen scan netlist without spares. The floorplan, cell and utilization
 figures are given with and without the spares wherever the spares move
 them, and the hand-off folders list every spare cell with its level,
 instance, type and place.
+
+8.4 Metal-only ECO of release 2.1
+---------------------------------
+
+Release 2.1 changes the spine of release 2.0 in the metal layers alone, on its
+routed cluster and with its spares. A read of ``DROPS`` returns the count and
+restarts it (interface, section 3.1), and ``ID`` reads METAL 1. The change is
+given in RTL by a patch of ``npe_core_regs``, ``npe_ingress`` and the package.
+The core registers decode the clear, a read of ``DROPS`` in their DECODE
+state, in which the response register samples the count. DECODE lasts one
+cycle for every access. Ingress gives the clear priority over a write and
+over saturation, and the core reset priority over the clear:
+
+``drops_q' = 0`` in reset, else ``drop_count_q`` on a clear, else as in
+release 2.0.
+
+``drop_count_q`` is loaded in every cycle and holds the drops of the beat
+accepted one cycle before, or 0. The spine has no clock gate, so ``drops_q``
+is clocked in every cycle.
+
+The gates of release 2.0 already hold every term that the clear needs. The
+write strobe ``drops_write_q`` is decoded from DECODE (``net3759``), address
+0x10 (``_07895_``) and a write, whose complement is ``net967``. Every bit of
+``drops_q`` takes the ingress reset as a forcing input of its last gate, from
+two buffered nets that serve these bits alone: ``net1503``, high out of reset,
+and ``net3508``, high in reset, both fed from ``net3864``, the complement of
+the ingress reset register. The fix drives the buffers of those two nets from
+the reset made active at a clear, which zeroes bits 31:4, and puts a
+multiplexer between each of bits 3:0 and its last gate, which takes
+``drop_count_q`` at a clear out of reset. The response bit 4 is set at a read
+of ``ID`` in DECODE, from the NAND of that decode (``_07923_``) and the
+complement of the old bit, which is the output of the gate before the bit's
+last inverter. That inverter is cut out and joins the spares. The following
+table gives the rows of the fix, each on one spare. An unused input of a term
+shares the term's other input, so that no row needs a tie to logic 1.
+
+================ ======= =========================================== ========================
+Row              Cell    Inputs                                      Output drives
+================ ======= =========================================== ========================
+drops_clear      AO32x1  A1 ``net3759``, A2 ``_07895_``, A3          clear
+                         ``net967``; B1 and B2 stay tied low
+drops_clear_n    INVx2   A clear                                     clear, inverted
+drops_keep       NOR2x1  A ``net3864``, B clear                      ``rebuffer1503``
+drops_zero       INVx2   A ``drops_keep``                            ``rebuffer3508``
+drops_restart    NOR2x1  A ``net3864``, B ``drops_clear_n``
+drop_count_1..3  INVx2   A ``drop_count_q[k]`` QN
+drops_next_0..3  AO32x1  A1 restart, A2 and A3 count bit k; B1 and   ``drops_q[k]/D``, in the
+                         B2 the old last gate of bit k               old gate's place
+id_metal         NAND2x1 A the old bit 4 inverted, B ``_07923_``     ``rdata_q[4]/D``
+================ ======= =========================================== ========================
+
+Each row takes the free spare of its type nearest a pin that it serves. The
+clear and its reset terms stand together beside the clear, which arrives last
+at every count bit, each multiplexer beside its flop, and each count inverter
+beside its count flop, whose output arrives early. The fix takes 13 spares
+(5 ``AO32x1``, 5 ``INVx2``, 2 ``NOR2x1`` and 1 ``NAND2x1``), 10 of them from
+group 09 of the spine's west column at 315 um, 2 from group 08 below it and 1
+from group 19 across the spine, and no spare flop.
+
+The edits change the pins of 33 nets: 13 new nets, 5 tie nets whose spare
+inputs are taken, and 15 nets of release 2.0, and they remove the cut
+inverter's output net. The nets of release 2.0 keep their wiring. A branch
+that served only a lost pin is cut out on M1 to M3, and where it climbed
+higher the rest stays on the net as a stub. A gained pin is reached by a new
+branch from the net's nearest segment on M2 or M3. Nets that lie on M1 to M3
+alone, and the new nets, are routed whole. The spares' pins and the changed
+pins are on M1, the spare columns stand 9 to 30 um across the spine from the
+logic, and the nets run up to about 60 um along it. M2 runs across the spine
+and M3, the lowest vertical routing layer, along it, so M2 and M3 carry the
+new wiring. M1 changes too, since each via from M1 to M2 that is added or cut
+has its enclosure on M1. The fix therefore changes 5 layers of the kit's layer
+map (M1, V1, M2, V2 and M3), and so 5 masks where each layer is one mask.
+The base layers and every layer from V3 up stay exactly as in release 2.0,
+which the ECO's sign-off configuration checks against the start.
+
+The router repairs by moving neighbours and takes no net as fixed. The new
+wiring is therefore routed in a session of its own, in which every other net
+within 15 um of the change is special wiring that the router keeps clear of,
+and a branch reaches its net through a temporary pin on the segment it starts
+from. The routed wiring is spliced into the layout, whose other nets keep
+theirs line for line, every changed net is checked to be one piece of metal,
+and the whole layout is checked by the router's DRC. The fix adds no cell,
+moves none and sizes none.
+
 
 9 Clocks, scan and power
 ========================
