@@ -7,6 +7,7 @@ include tools/equiv.mk
 include tools/timing.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
