@@ -14,10 +14,15 @@ ECO_TCL      := flow/cluster/eco_drops.tcl
 ECO_FINAL    := flow/cluster/eco_final.tcl
 START_DIR    := $(BUILD)/cluster
 
-# Spares after the ECO: the plan's 540 less the 13 that the fix takes, plus the one cell it cuts out
-SPARES_eco   := 528
+# Spares after the ECO: the plan's 540 less the 15 that the fix takes, plus the one cell it cuts out
+SPARES_eco   := 526
 
 eco_pnr = LEVEL=cluster RESULTS=$(ECO_DIR) NETLIST=$(START_DIR)/synth.v TILE_VIEWS=$(TILE_DIR)
+
+# The final session's wiring listing of every fault, and the form of a dead end in it (laypnr's own
+# command and message)
+ECO_WIRING   := check_wiring -verbose
+ECO_DEAD_END := ^DeadEnd (\S+) 
 
 # ===============================================================
 # Patched sources
@@ -66,7 +71,7 @@ TECH_LEF     := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 $(ECO_DIR)/layout.stamp: $(START_DIR)/final.stamp $(ECO_TCL) $(ECO_ROUTE) $(ECO_FINAL) scripts/trim_nets.py \
                          scripts/splice_nets.py $(call level_inputs,cluster) $(STAGE_REPORTS) \
                          flow/common/final_checks.tcl FORCE
-	$(call stamp,$(PNR_OPTIONS) $(ECO_LAYERS) $(ECO_FROZEN))
+	$(call stamp,$(PNR_OPTIONS) $(ECO_LAYERS) $(ECO_FROZEN) $(ECO_WIRING) $(ECO_DEAD_END))
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/layout.stamp | $(START_DIR)/final.odb
 	$(eco_pnr) START_DB=$(START_DIR)/final.odb $(PNR) -exit $(ECO_TCL) > $(ECO_DIR)/eco.log 2>&1 \
@@ -78,7 +83,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/layout.stamp | $(START_DIR)/final.odb
 	python3 scripts/splice_nets.py --patched $(ECO_DIR)/eco_trimmed.def --routed $(ECO_DIR)/eco_routed.def \
 	    --nets $(ECO_DIR)/eco_routed.txt --frozen '$(ECO_FROZEN)' --pins $(ECO_DIR)/eco_pins.tsv \
 	    --tech $(TECH_LEF) --out $(ECO_DIR)/eco_spliced.def
-	$(eco_pnr) $(PNR) -exit $(ECO_FINAL) > $(ECO_DIR)/final.log 2>&1 \
+	$(eco_pnr) WIRING_LIST='$(ECO_WIRING)' DEAD_END='$(ECO_DEAD_END)' $(PNR) -exit $(ECO_FINAL) > $(ECO_DIR)/final.log 2>&1 \
 	    || { tail -n 20 $(ECO_DIR)/final.log; rm -f $@; exit 1; }
 
 $(ECO_DIR)/parasitics.stamp: $(ECO_DIR)/layout.stamp flow/common/parasitics.tcl $(STAGE_REPORTS) FORCE
@@ -148,7 +153,23 @@ equiv_rtl_$(ECO_NAME)     = $(ECO_RTL_FILES)
 # Targets
 # ===============================================================
 
-.PHONY: eco-sources eco-synth eco-layout eco-handoff eco-picture eco-checks eco-equiv
+# The new bench test on the RTL of release 2.0, software restarting the count as 2.0 allows (a read
+# and a write of 0): the run must fail with drops lost, and it passes on the patched RTL
+DROPS_CASE_DIR := $(ECO_DIR)/drops-restart
+DROPS_BENCH     = $(ECO_SRC)/model/npe_model.sv $(ECO_SRC)/tb/npe_cluster_tb.sv
+DROPS_RUN       = $(SIM) sim --top npe_cluster_tb --timescale 1ns/1ps --threads 4 --build-threads 4 \
+                  $(wildcard rtl/models/*.sv) $(wildcard tb/cells/*.sv)
+
+eco-drops-case: $(ECO_SRC)/patched
+	mkdir -p $(DROPS_CASE_DIR)
+	$(DROPS_RUN) $(RTL_FILES) $(DROPS_BENCH) +test=drops_restart +metal=0 > $(DROPS_CASE_DIR)/release_2_0.log 2>&1; \
+	    status=$$?; grep -E 'drops_restart:|ERROR|BENCH' $(DROPS_CASE_DIR)/release_2_0.log; \
+	    test $$status -ne 0 && grep -q 'drops lost' $(DROPS_CASE_DIR)/release_2_0.log
+	$(DROPS_RUN) $(ECO_RTL_FILES) $(DROPS_BENCH) +test=drops_restart > $(DROPS_CASE_DIR)/release_2_1.log 2>&1; \
+	    status=$$?; grep -E 'drops_restart:|ERROR|BENCH' $(DROPS_CASE_DIR)/release_2_1.log; \
+	    test $$status -eq 0 && grep -q 'BENCH PASS' $(DROPS_CASE_DIR)/release_2_1.log
+
+.PHONY: eco-sources eco-synth eco-layout eco-handoff eco-picture eco-checks eco-equiv eco-drops-case
 
 eco-sources: $(ECO_SRC)/patched
 eco-synth:   $(ECO_DIR)/synth.v
@@ -160,15 +181,19 @@ eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 	$(call equiv_prepare,$(ECO_NAME),$(call equiv_folder,$(ECO_NAME),equiv))
 	$(call equiv_run,$(call equiv_folder,$(ECO_NAME),equiv),0)
 
-# The project's own checks of the routed cluster, on the ECO's layout. Flat timing and the clock
-# budget take the ECO's cluster with the tile of release 2.0; the scan and four-state runs take its
-# final netlist.
+# The project's own checks of the routed cluster, on the ECO's layout: flow, floorplan and chains,
+# cells, flat timing, clocks and the clock budget with the tile of release 2.0, the tile views
+# against flat timing, scan shift and four-state runs of its final netlist, and its equivalence.
 ECO_OWN      := CLUSTER_DIR=$(ECO_DIR) FLAT_DIR=$(BUILD)/flat-eco3 SIM_OUT=$(BUILD)/sim-eco3 \
                 BUDGET_SHEET=$(BUILD)/flat-eco3/clock_budget.rst
 eco-checks: eco-handoff
 	status=0; \
 	python3 scripts/check_flow.py $(ECO_NAME) $(ECO_DIR) signoff/pending || status=1; \
-	for target in check-cells flat-timing check-clocks clock-budget cluster-scan-sim cluster-four-state; do \
+	python3 scripts/check_floorplan.py cluster --results $(ECO_DIR) --placed $(ECO_DIR)/final.def \
+	    --scan $(START_DIR)/3_scan_swap.def --views $(TILE_DIR) || status=1; \
+	for target in check-cells flat-timing check-clocks clock-budget boundary-timing cluster-scan-sim \
+	              cluster-four-state; do \
 	    $(MAKE) $(ECO_OWN) $$target || status=1; \
 	done; \
+	$(MAKE) eco-equiv || status=1; \
 	exit $$status
