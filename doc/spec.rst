@@ -574,14 +574,15 @@ write strobe ``drops_write_q`` is decoded from DECODE (``net3759``), address
 two buffered nets that serve these bits alone: ``net1503``, high out of reset,
 and ``net3508``, high in reset, both fed from ``net3864``, the complement of
 the ingress reset register. The fix drives the buffers of those two nets from
-the reset made active at a clear, which zeroes bits 31:4, and puts a
-multiplexer between each of bits 3:0 and its last gate, which takes
-``drop_count_q`` at a clear out of reset. The response bit 4 is set at a read
-of ``ID`` in DECODE, from the NAND of that decode (``_07923_``) and the
-complement of the old bit, which is the output of the gate before the bit's
-last inverter. That inverter is cut out and joins the spares. The following
-table gives the rows of the fix, each on one spare. An unused input of a term
-shares the term's other input, so that no row needs a tie to logic 1.
+the reset made active at a clear, which zeroes bits 31:4 and the old logic of
+bits 3:0. Each of bits 3:0 then takes a multiplexer between its last gate and
+its flop, which takes ``drop_count_q`` at a clear out of reset. The response
+bit 4 is set at a read of ``ID`` in DECODE, from the NAND of that decode
+(``_07923_``) and the complement of the old bit, which is the output of the
+gate before the bit's last inverter. That inverter is cut out and joins the
+spares. The following table gives the rows of the fix, each on one spare. An
+unused input of a term shares the term's other input, so that no row needs a
+tie to logic 1.
 
 ================ ======= =========================================== ========================
 Row              Cell    Inputs                                      Output drives
@@ -592,21 +593,30 @@ drops_clear_n    INVx2   A clear                                     clear, inve
 drops_keep       NOR2x1  A ``net3864``, B clear                      ``rebuffer1503``
 drops_zero       INVx2   A ``drops_keep``                            ``rebuffer3508``
 drops_restart    NOR2x1  A ``net3864``, B ``drops_clear_n``
+drops_next_0, 1  AO32x1  A1 restart, A2 and A3 count bit k; B1 old   the flop's D net, in
+                         last gate of bit k, B2 ``drops_clear_n``    the old gate's place
+drops_mux_2, 3   AOI22x1 A1 restart, A2 count bit k; B1 old last
+                         gate of bit k, B2 ``drops_clear_n``
+drops_next_2, 3  INVx2   A ``drops_mux_k``                           the flop's D net
 drop_count_1..3  INVx2   A ``drop_count_q[k]`` QN
-drops_next_0..3  AO32x1  A1 restart, A2 and A3 count bit k; B1 and   ``drops_q[k]/D``, in the
-                         B2 the old last gate of bit k               old gate's place
 id_metal         NAND2x1 A the old bit 4 inverted, B ``_07923_``     ``rdata_q[4]/D``
 ================ ======= =========================================== ========================
 
-Each row takes the free spare of its type nearest a pin that it serves. The
-clear and its reset terms stand together beside the clear, which arrives last
-at every count bit, each multiplexer beside its flop, and each count inverter
-beside its count flop, whose output arrives early. The fix takes 13 spares
-(5 ``AO32x1``, 5 ``INVx2``, 2 ``NOR2x1`` and 1 ``NAND2x1``), 10 of them from
-group 09 of the spine's west column at 315 um, 2 from group 08 below it and 1
-from group 19 across the spine, and no spare flop.
+The old value enters each multiplexer on one pin, since its term's other input,
+the clear's complement, is low only when the old value is low too. That keeps
+the load on the old gate's long wire to the spare small. Each row takes the
+free spare of its type nearest a pin that it serves. The clear and its reset
+terms stand together beside the clear, which arrives last at every count bit,
+and each multiplexer beside its flop. Bits 2 and 3, whose sums arrive last,
+take an AOI22 with an inverter beside it to drive the wire back, which was the
+faster of the two forms for them, and bits 0 and 1 an ``AO32x1``, since the
+group holds two AOI22 gates. The count inverters stand where spares are left,
+since the count flops' outputs arrive early. The fix takes 15 spares
+(3 ``AO32x1``, 7 ``INVx2``, 2 ``NOR2x1``, 2 ``AOI22x1`` and 1 ``NAND2x1``), 12
+of them from group 09 of the spine's west column at 315 um and 3 from group
+19 across the spine, and no spare flop.
 
-The edits change the pins of 33 nets: 13 new nets, 5 tie nets whose spare
+The edits change the pins of 34 nets: 15 new nets, 4 tie nets whose spare
 inputs are taken, and 15 nets of release 2.0, and they remove the cut
 inverter's output net. The nets of release 2.0 keep their wiring. A branch
 that served only a lost pin is cut out on M1 to M3, and where it climbed

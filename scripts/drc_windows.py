@@ -6,12 +6,16 @@
 
 Usage: drc_windows.py SIGNOFF_OUT TILE_DEF [X:Y:ORIENT ...]
        drc_windows.py SIGNOFF_OUT DEF --spares
+       drc_windows.py SIGNOFF_OUT DEF --eco NETS_FILE CELLS_FILE
 
 SIGNOFF_OUT is the folder of a sign-off run (its drc/window*.gds files). A window's extent is
 taken as the box around its via shapes, since wider wires are drawn whole. Each X:Y:ORIENT is a
 placement of the tile in the cluster, as its DEF gives it (orientation N or FN), and the macros
 are then listed in cluster coordinates. With --spares the spare groups of the DEF's own level are
-listed instead. Exits 1 when the run holds no windows or the DEF no table macro or spare."""
+listed instead. With --eco the nets named in NETS_FILE, by the extent of their wiring in the DEF,
+and the cells named in the second column of CELLS_FILE are listed, each marked as inside a window
+or not checked by DRC. Exits 1 when the run holds no windows or the DEF no table macro, spare or
+listed item."""
 
 import glob
 import re
@@ -53,6 +57,33 @@ def spare_groups(def_path):
             for name, spots in points.items()}
 
 
+def eco_items(def_path, nets_path, cells_path):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    names = [line.split()[0] for line in open(nets_path) if line.strip()]
+    cells = [line.split()[1] for line in open(cells_path) if line.split() and line.split()[0] != "row"]
+    items = {}
+    nets = text[text.find("\nNETS "):text.find("\nEND NETS")]
+    for entry in nets.split(";"):
+        match = re.match(r"\s*- (\S+)", entry)
+        if not match or match.group(1) not in names or "+ ROUTED" not in entry:
+            continue
+        xs, ys = [], []
+        last_x = last_y = 0
+        for x_text, y_text in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", entry.split("+ ROUTED", 1)[1]):
+            last_x = last_x if x_text == "*" else int(x_text)
+            last_y = last_y if y_text == "*" else int(y_text)
+            xs.append(last_x / units)
+            ys.append(last_y / units)
+        items[f"net {match.group(1)}"] = (min(xs), min(ys), max(xs), max(ys))
+    for name in cells:
+        match = re.search(rf"- {re.escape(name)} \S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", text)
+        if match:
+            x, y = int(match.group(1)) / units, int(match.group(2)) / units
+            items[f"cell {name}"] = (x, y, x + SPARE_MARGIN[0], y + SPARE_MARGIN[1])
+    return items
+
+
 def window_box(path):
     layout = db.Layout()
     layout.read(path)
@@ -70,14 +101,18 @@ def main():
         return 1
     run, def_path = sys.argv[1], sys.argv[2]
     spares = sys.argv[3:] == ["--spares"]
-    placements = [["0", "0", "N"]] if spares else [argument.split(":") for argument in sys.argv[3:]] or [["0", "0", "N"]]
+    eco = len(sys.argv) == 6 and sys.argv[3] == "--eco"
+    placements = [["0", "0", "N"]] if spares or eco else \
+        [argument.split(":") for argument in sys.argv[3:]] or [["0", "0", "N"]]
     windows = sorted(glob.glob(f"{run}/drc/window*.gds"), key=lambda p: int(re.search(r"(\d+)\.gds$", p).group(1)))
-    if spares:
+    if eco:
+        macros, width = eco_items(def_path, sys.argv[4], sys.argv[5]), 0.0
+    elif spares:
         macros, width = spare_groups(def_path), 0.0
     else:
         macros, width = table_macros(def_path)
     if not windows or not macros:
-        kind = "spare groups" if spares else "table macros"
+        kind = "ECO items" if eco else "spare groups" if spares else "table macros"
         print(f"FAIL  {len(windows)} windows in {run}, {len(macros)} {kind} in {def_path}")
         return 1
     boxes = {path.rsplit("/", 1)[1]: window_box(path) for path in windows}
@@ -94,8 +129,12 @@ def main():
             for _, box in over:
                 covered.insert(db.DBox(max(box.left, x0), max(box.bottom, y0), min(box.right, x1),
                                        min(box.top, y1)).to_itype(0.001))
-            share = covered.merged().area() / ((x1 - x0) * (y1 - y0) * 1e6)
+            share = covered.merged().area() / (max(x1 - x0, 0.001) * max(y1 - y0, 0.001) * 1e6)
             hits = [f"{window} ({box.left:.1f}..{box.right:.1f}, {box.bottom:.1f}..{box.top:.1f})" for window, box in over]
+            if eco:
+                print(f"{name} ({x0:.1f}..{x1:.1f}, {y0:.1f}..{y1:.1f}), {100 * share:.0f}% covered: "
+                      f"{', '.join(hits) if hits else 'none, not checked by DRC'}")
+                continue
             print(f"{orient} {name} at ({x0:.1f}, {y0:.1f}), {100 * share:.0f}% covered: "
                   f"{', '.join(hits) if hits else 'none'}")
     return 0

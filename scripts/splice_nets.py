@@ -64,9 +64,47 @@ def connections(entry):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
-def inside(shape, rect):
-    return shape[0] == rect[0] and rect[1] <= shape[1] and rect[2] <= shape[2] and shape[3] <= rect[3] \
-        and shape[4] <= rect[4]
+def read_segment(piece):
+    """A wire segment as layer, axis ('x' for one along x), the fixed coordinate, and its span."""
+    match = trim_nets.SEGMENT.match(piece)
+    if not match or "TAPER" in piece:
+        return None
+    layer, x1, y1, x2, y2 = match.groups()
+    x1, y1 = int(x1), int(y1)
+    x2 = x1 if x2 == "*" else int(x2)
+    y2 = y1 if y2 == "*" else int(y2)
+    if y1 == y2:
+        return (layer, "x", y1, min(x1, x2), max(x1, x2))
+    if x1 == x2:
+        return (layer, "y", x1, min(y1, y2), max(y1, y2))
+    return None
+
+
+def write_segment(segment):
+    layer, axis, fixed, low, high = segment
+    if axis == "x":
+        return f"{layer} ( {low} {fixed} ) ( {high} * )"
+    return f"{layer} ( {fixed} {low} ) ( * {high} )"
+
+
+def clip(segment, kept):
+    """The parts of a segment that no kept segment of the same layer and line covers."""
+    parts = [segment]
+    for other in kept:
+        if other[:3] != segment[:3]:
+            continue
+        remaining = []
+        for part in parts:
+            low, high = part[3], part[4]
+            if other[4] <= low or other[3] >= high:
+                remaining.append(part)
+                continue
+            if low < other[3]:
+                remaining.append(part[:3] + (low, other[3]))
+            if other[4] < high:
+                remaining.append(part[:3] + (other[4], high))
+        parts = remaining
+    return parts
 
 
 def wiring(entry):
@@ -125,15 +163,18 @@ def main():
             branch_pins = {pin for pin in connections(routed_nets[name]) if pin[0] != "PIN"}
             if not branch_pins <= set(connections(patched_nets[target])):
                 sys.exit(f"splice_nets: branch {name} has pins that net {target} lacks")
-            # The router runs a branch along the pin it lands on; those pieces lie within the kept
-            # wiring and go
+            # The router runs a branch along the pin it lands on: the parts of its segments that lie
+            # on a kept segment of the same line go
             kept = wiring(patched_nets[target])
-            kept_rects = [shape for piece in kept for shape in trim_nets.piece_shapes(piece, widths, vias)]
-            routed = [piece for piece in routed
-                      if not (trim_nets.SEGMENT.match(piece) and all(
-                          any(inside(shape, rect) for rect in kept_rects)
-                          for shape in trim_nets.piece_shapes(piece, widths, vias)))]
-            pieces = kept + routed
+            kept_segments = [segment for segment in map(read_segment, kept) if segment]
+            clipped = []
+            for piece in routed:
+                segment = read_segment(piece)
+                if not segment:
+                    clipped.append(piece)
+                    continue
+                clipped += [write_segment(part) for part in clip(segment, kept_segments)]
+            pieces = kept + clipped
         if pins:
             try:
                 parts = trim_nets.components(pieces, pins[target], widths, vias)

@@ -123,10 +123,18 @@ def trim(pieces, pins, widths, vias, layers):
                 neighbours[i].add(j)
                 neighbours[j].add(i)
 
-    # Pins lie on M1, and some of the kit's pins reach M2
+    # A piece reaches a pin by its M1 shape on the pin's box, or, for the kit's pins that also have an
+    # M2 shape, by a via whose M2 shape lies on that box. A wire that only passes over a pin on M2
+    # does not reach it.
     def on_pin(index, status):
-        return any(touches(shape, (layer,) + box) for shape in shapes[index] for box in pins[status]
-                   for layer in ("M1", "M2"))
+        for box in pins[status]:
+            for shape in shapes[index]:
+                if shape[0] == "M1" and touches(shape, ("M1",) + box):
+                    return True
+                if shape[0] == "M2" and len(shapes[index]) > 1 and box[0] <= shape[1] and box[1] <= shape[2] \
+                        and shape[3] <= box[2] and shape[4] <= box[3]:
+                    return True
+        return False
 
     def removable(index):
         return all(shape[0] in layers for shape in shapes[index])

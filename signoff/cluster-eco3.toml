@@ -25,7 +25,7 @@ lib  = { slow = "build/tile/npe_tile_ss.lib", typical = "build/tile/npe_tile_tt.
 # Frozen start
 # ===============================================================
 
-# The fix takes 13 spare cells of the spine and cuts the output of one inverter. Its wires and vias
+# The fix takes 15 spare cells of the spine and cuts the output of one inverter. Its wires and vias
 # lie on M1, V1, M2, V2 and M3 alone, so every layer from V3 up keeps its wires, vias and fill
 # exactly, as does the base (every cell, filler and tie of release 2.0 in its place). The clock
 # tree keeps its cells, places and sinks.
@@ -39,9 +39,9 @@ reason = "a metal-only ECO of the DROPS read and the ID revision on the routed c
 # Targets of the ECO
 # ===============================================================
 
-# Metal only: no cell is added, removed, resized or moved. The plan's edits change the pins of 33
-# nets (13 new nets, 5 spare tie nets and 15 nets of the start) and remove the cut inverter's
-# output net, which makes 34 nets whose wiring changes.
+# Metal only: no cell is added, removed, resized or moved. The plan's edits change the pins of 34
+# nets (15 new nets, 4 spare tie nets and 15 nets of the start) and remove the cut inverter's
+# output net, which makes 35 nets whose wiring changes.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -60,4 +60,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 34
+max    = 35

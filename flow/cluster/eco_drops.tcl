@@ -45,18 +45,20 @@ foreach {name master} $start_cells {
 # ===============================================================
 
 # Rows: name, spare cell type, inputs, the start pins that the output takes over, and the pin or row
-# near which the spare is taken. An input is the net on a start pin (INSTANCE/PIN), the output of an
-# earlier row, or a moved driver below. Inputs left out stay on their tie cell. An output given as
-# =INSTANCE/PIN drives the net of that start pin in its old driver's place. Sources are read from
-# the start before any edit. The clear and its reset terms stand together at the clear, which is the late input of
-# every count bit; each low bit's multiplexer stands at its flop, and each count inverter at its
-# count flop, whose output arrives early.
+# near which the spare is taken. An input is the net on a start pin (INSTANCE/PIN), the output of
+# another row, or a moved driver below. Inputs left out stay on their tie cell. An output given as
+# =INSTANCE/PIN drives the net of that start pin in place of its old driver. Sources are read from
+# the start before any edit.
 #   drops_clear    a DROPS read in DECODE: DECODE and address 0x10 and not write
 #   drops_keep     the count's reset made active at a clear, for bits 31:4 and the low bits' old logic
 #   drops_restart  clear out of reset, which loads the low bits from drop_count_q
+#   drops_next     the low bit's multiplexer: restart and count bit, or the old last gate
 #   id_metal       rdata_q[4] also set by a read of ID in DECODE
+# The clear and its reset terms stand together at the clear, which is the late input of every count
+# bit; each multiplexer stands at its flop.
 set drops_q     {u_ingress.drops_q[%d]$_DFF_P_}
 set drop_count  {u_ingress.drop_count_q[%d]$_DFF_P_}
+set low_gates   {_29979_ _29980_ _29981_ _29982_}
 set eco_rows [list \
     drops_clear   AO32x1  {A1 rebuffer3759/Y A2 _29512_/Y A3 rebuffer967/Y} {} _29512_/Y \
     drops_clear_n INVx2   {A drops_clear} {} drops_clear \
@@ -64,21 +66,31 @@ set eco_rows [list \
     drops_zero    INVx2   {A drops_keep} {rebuffer3508/A} drops_clear \
     drops_restart NOR2x1  {A rebuffer3864/Y B drops_clear_n} {} drops_clear \
 ]
-foreach bit {1 2 3} {
-    set count [format $drop_count $bit]/QN
-    lappend eco_rows drop_count_$bit INVx2 [list A $count] {} $count
-}
-# Each low bit's last gate moves to a net of its own, into the multiplexer, which drives the flop's
-# D net in its place. The D net keeps its wiring to the flop, and the gate's short branch is cut.
+
+# Each low bit's last gate moves to a net of its own, into the multiplexer, which drives the flop's D
+# net in its place. The D net keeps its wiring to the flop. The old value enters the multiplexer on
+# one pin alone, its term's other input being the clear's complement, which is low only when the old
+# value is low too, so that the gate's long wire to the spare carries the least load. Bits 2 and 3,
+# whose sums arrive last, take an AOI22 with an inverter beside it to drive the wire back; bits 0 and
+# 1 take an AO32x1, since the group holds two AOI22 gates.
 set moved_drivers {}
-foreach bit {0 1 2 3} gate {_29979_ _29980_ _29981_ _29982_} {
+foreach bit {0 1 2 3} gate $low_gates {
     lappend moved_drivers drops_old_$bit $gate/Y
 }
 foreach bit {0 1 2 3} {
     set count [expr {$bit == 0 ? "_29976_/Y" : "drop_count_$bit"}]
     set flop  [format $drops_q $bit]
-    lappend eco_rows drops_next_$bit AO32x1 \
-        [list A1 drops_restart A2 $count A3 $count B1 drops_old_$bit B2 drops_old_$bit] [list =$flop/D] $flop/D
+    if {$bit in {2 3}} {
+        lappend eco_rows drops_mux_$bit AOI22x1 \
+            [list A1 drops_restart A2 $count B1 drops_old_$bit B2 drops_clear_n] {} $flop/D
+        lappend eco_rows drops_next_$bit INVx2 [list A drops_mux_$bit] [list =$flop/D] drops_mux_$bit
+    } else {
+        lappend eco_rows drops_next_$bit AO32x1 \
+            [list A1 drops_restart A2 $count A3 $count B1 drops_old_$bit B2 drops_clear_n] [list =$flop/D] $flop/D
+    }
+}
+foreach bit {1 2 3} {
+    lappend eco_rows drop_count_$bit INVx2 [list A [format $drop_count $bit]/QN] {} drops_next_$bit
 }
 set rdata {u_regs.rdata_q[4]$_DFFE_PP_/D}
 lappend eco_rows id_metal NAND2x1 {A _29597_/Y B _29540_/Y} [list $rdata] $rdata

@@ -42,25 +42,22 @@ while {[gets $listing line] >= 0} {
     }
 }
 close $listing
-if {[info exists ::env(WIRING_CHECK)] && $::env(WIRING_CHECK) ne ""} {
-    sta::redirect_file_begin $reports/${stage}_wiring.rpt
-    set faults [{*}$::env(WIRING_CHECK)]
-    sta::redirect_file_end
-    set other 0
-    set dead_ends 0
-    set report [open $reports/${stage}_wiring.rpt]
-    while {[gets $report line] >= 0} {
-        if {[regexp {^DeadEnd (\S+) } $line -> net] && $net in $stubs} {
-            incr dead_ends
-        } elseif {[regexp {^[A-Z][A-Za-z]+ \S+ \S+ \(} $line]} {
-            incr other
-        }
+# The listing names every fault (WIRING_LIST from the make include, and DEAD_END the form of a dead
+# end in it, whose first group is the net)
+sta::redirect_file_begin $reports/${stage}_wiring.rpt
+set faults [{*}$::env(WIRING_LIST)]
+sta::redirect_file_end
+set dead_ends 0
+set report [open $reports/${stage}_wiring.rpt]
+while {[gets $report line] >= 0} {
+    if {[regexp $::env(DEAD_END) $line -> net] && $net in $stubs} {
+        incr dead_ends
     }
-    close $report
-    puts "eco_final: $faults wiring faults, $dead_ends of them stub ends of [llength $stubs] cut nets"
-    if {$faults != $dead_ends || $other > 0} {
-        error "eco_final: the wiring has [expr {$faults - $dead_ends}] faults besides the stubs' ends"
-    }
+}
+close $report
+puts "eco_final: $faults wiring faults, $dead_ends of them stub ends of [llength $stubs] cut nets"
+if {$faults != $dead_ends} {
+    error "eco_final: the wiring has [expr {$faults - $dead_ends}] faults besides the stubs' ends"
 }
 
 drt::check_drc -output_file $reports/${stage}_drc.rpt

@@ -133,7 +133,10 @@ dict for {name rows} $pins {
     set net    [$block findNet $name]
     set gained [lmap row $rows {expr {[lindex $row 1] eq "gained" ? $row : [continue]}}]
     if {[$net getWire] eq "NULL"} {
-        lappend routed $name
+        # A tie net whose every spare input was taken keeps only its tie cell and needs no wire
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend routed $name
+        }
         continue
     }
     if {![llength $gained]} continue
