@@ -16,10 +16,11 @@ Release 1.3 is signed off: the sign-off command gave ``SIGNOFF PASS`` at every c
 build, with the release bars on the three of release 1.3, and every own check of the release passed.
 Section 8 lists what stays open and what was not checked.
 
-The head of the repository builds release 2.0, signed off by its own release build, whose ports, pins, outlines, grid and port budgets
-are those of release 1.3. Section 12 gives what changes at the hand-off and its own figures. Release
-1.3 is built from commit 007d6a5, and the make targets that sections 2 to 11 name for it are those of
-that commit.
+The head of the repository builds release 2.1, release 2.0 with a metal-only ECO on its routed
+cluster (section 13). Release 2.0 is signed off by its own release build, and its ports, pins,
+outlines, grid and port budgets are those of release 1.3; section 12 gives what changed at its
+hand-off and its own figures. Release 2.0 is built from commit d9b9c6b and release 1.3 from commit
+007d6a5, and the make targets that sections 2 to 11 name for release 1.3 are those of that commit.
 
 2 Hand-off views
 ================
@@ -371,3 +372,30 @@ Latest sink from the ``clk`` pin (limit 650)        445.6     293.7
 Skew within a tile (limit 60)                       55.7      53.0
 Skew across the hierarchy (limit 120)               62.5      69.3
 =================================================== ========= =========
+
+13 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with a metal-only ECO on its routed cluster. The tile, its views and its
+hand-off folder are those of release 2.0, and the cluster keeps its ports, pins, outline, cells,
+fillers, grid and clock tree. The ECO changes wires and vias on M1, V1, M2, V2 and M3 alone, five
+masks where each layer is one mask, and every layer from V3 up and every base layer is the same as
+in release 2.0 (specification, section 8.4). ``make eco-handoff`` builds the cluster's views into
+``build/handoff/cluster-eco3``, with the same files as the cluster folder of release 2.0 and a second
+spare table. The following changes reach the chip.
+
+- A read of ``DROPS`` returns the count and restarts it (interface, section 3.1). Every read does, a
+  debugger's included, and the values of successive reads add up to the drops between them.
+  Software of release 2.0 that read the count and then wrote 0 still works, but loses the drops in
+  between. A write of ``DROPS`` still replaces the count.
+- ``ID`` bits 7:4 hold METAL, the metal revision: 0 in release 2.0 and 1 in release 2.1, so ``ID``
+  reads 0x4E504314. Software identifies the part by bits 31:8 and takes ``LANES`` from bits 3:0.
+- ``npe_cluster_spares.tsv`` lists the spares that remain, 526 cells: the 540 of release 2.0 less the
+  15 that the fix took, and the inverter that it cut out (``_29598_``, output open, input still on
+  its net), which joins group 09. Two columns give each cell's group and whether it is a spare or a
+  cut cell. ``npe_cluster_spare_regions.tsv`` counts what remains by group and cell type. Group 09 of
+  the spine's west column, beside the core registers and the drop count, has 1 ``AO32x1``, 1
+  ``NAND2x1``, its ``OAI22x1``, ``XOR2xp5``, ``BUFx4f`` and two ``SDFHx1`` left, with no inverter,
+  ``NOR2x1`` or ``AOI22x1``, and group 19 across the spine has 1 ``INVx2`` left.
+- Three nets of release 2.0 that lost a pin keep their wiring above M3 as a stub beyond the cut
+  (``net1507``, ``net3864``, ``_08374_``), which LVS and the extraction see as part of the net.

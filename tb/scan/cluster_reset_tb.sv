@@ -144,7 +144,8 @@ module cluster_reset_tb;
     end
   endtask
 
-  // One read of ID, which must end without error
+  // One read of ID, which must end without error. Bits 7:4 hold the metal revision, which differs
+  // between releases, so they are left out as software leaves them.
   task automatic read_id();
     int waited = 0;
     @(negedge pclk);
@@ -159,7 +160,7 @@ module cluster_reset_tb;
     if (apb_pready !== 1'b1) begin
       $error("no apb_pready for the ID read within %0d pclk cycles", APB_WAIT);
       errors++;
-    end else if (apb_pslverr !== 1'b0 || apb_prdata !== (ID_VALUE | 32'(LANES))) begin
+    end else if (apb_pslverr !== 1'b0 || (apb_prdata & 32'hFFFF_FF0F) !== (ID_VALUE | 32'(LANES))) begin
       $error("ID read ended with pslverr %b and data %h", apb_pslverr, apb_prdata);
       errors++;
     end else begin
