@@ -123,12 +123,21 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/picture.stamp | $(ECO_DIR)/final.odb
 # Hand-off folder
 # ===============================================================
 
+# The clock budget sheet of the ECO's cluster with the tile of release 2.0, from its flat sessions
+ECO_OWN      := CLUSTER_DIR=$(ECO_DIR) FLAT_DIR=$(BUILD)/flat-eco3 SIM_OUT=$(BUILD)/sim-eco3 \
+                BUDGET_SHEET=$(BUILD)/flat-eco3/clock_budget.rst
+ECO_SHEET    := $(BUILD)/flat-eco3/clock_budget.rst
+
+$(ECO_SHEET): $(ECO_DIR)/final_ss.spef $(ECO_DIR)/final_ff.spef $(TILE_DIR)/final.odb scripts/check_flat.py
+	$(MAKE) $(ECO_OWN) clock-budget
+
 ECO_HANDOFF  := $(HANDOFF_DIR)/$(ECO_NAME)
 ECO_VIEWS    := $(ECO_DIR)/final.gds:npe_cluster.gds $(ECO_DIR)/final.v:npe_cluster.v \
                 $(ECO_DIR)/final_physical.v:npe_cluster_physical.v $(ECO_DIR)/final.sdc:npe_cluster_func_resolved.sdc \
                 $(foreach corner,$(CORNERS),$(ECO_DIR)/final_$(corner).spef:npe_cluster_$(corner).spef) \
                 $(foreach mode,$(MODES),flow/constraints/cluster_$(mode).sdc:npe_cluster_$(mode).sdc) \
-                $(ECO_DIR)/spares.tsv:npe_cluster_spares.tsv $(ECO_DIR)/spare_regions.tsv:npe_cluster_spare_regions.tsv
+                $(ECO_DIR)/spares.tsv:npe_cluster_spares.tsv $(ECO_DIR)/spare_regions.tsv:npe_cluster_spare_regions.tsv \
+                $(ECO_SHEET):clock_budget.rst
 
 $(ECO_HANDOFF)/manifest.txt: $(foreach view,$(ECO_VIEWS),$(firstword $(subst :, ,$(view))))
 	rm -rf $(@D)
@@ -184,8 +193,6 @@ eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth.v
 # The project's own checks of the routed cluster, on the ECO's layout: flow, floorplan and chains,
 # cells, flat timing, clocks and the clock budget with the tile of release 2.0, the tile views
 # against flat timing, scan shift and four-state runs of its final netlist, and its equivalence.
-ECO_OWN      := CLUSTER_DIR=$(ECO_DIR) FLAT_DIR=$(BUILD)/flat-eco3 SIM_OUT=$(BUILD)/sim-eco3 \
-                BUDGET_SHEET=$(BUILD)/flat-eco3/clock_budget.rst
 eco-checks: eco-handoff
 	status=0; \
 	python3 scripts/check_flow.py $(ECO_NAME) $(ECO_DIR) signoff/pending || status=1; \
