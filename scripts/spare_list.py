@@ -12,7 +12,8 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", re.M | re.S)
 PLACED = re.compile(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
 
 
-def read_spares(path):
+def placed_components(path):
+    """Each component of the DEF as name, cell type and its placement match, with the DEF's scale."""
     text = path.read_text()
     units = UNITS.search(text)
     start = text.find("\nCOMPONENTS ")
@@ -20,11 +21,15 @@ def read_spares(path):
     if units is None or start < 0 or end < 0:
         raise ValueError(f"{path}: no units or no COMPONENTS section")
     scale = int(units.group(1))
+    return [(name, master, PLACED.search(rest)) for name, master, rest in COMPONENT.findall(text[start:end])], scale
+
+
+def read_spares(path):
+    components, scale = placed_components(path)
     spares = []
-    for name, master, rest in COMPONENT.findall(text[start:end]):
+    for name, master, placed in components:
         if not name.startswith("spare_"):
             continue
-        placed = PLACED.search(rest)
         if placed is None:
             raise ValueError(f"{path}: spare {name} is not placed")
         status, x, y, orient = placed.groups()
@@ -56,16 +61,9 @@ def connected_outputs(path):
 
 def read_cells(path):
     """Every placed logic cell of the DEF, spares included."""
-    text = path.read_text()
-    units = UNITS.search(text)
-    start = text.find("\nCOMPONENTS ")
-    end = text.find("\nEND COMPONENTS", start)
-    if units is None or start < 0 or end < 0:
-        raise ValueError(f"{path}: no units or no COMPONENTS section")
-    scale = int(units.group(1))
+    components, scale = placed_components(path)
     cells = []
-    for name, master, rest in COMPONENT.findall(text[start:end]):
-        placed = PLACED.search(rest)
+    for name, master, placed in components:
         if placed is None or "_ASAP7_" not in master:
             continue
         if PHYSICAL.match(master) and not name.startswith("spare_"):
