@@ -157,6 +157,12 @@ equiv_boxes_$(ECO_NAME)  := --blackbox npe_tile
 equiv_clocks_$(ECO_NAME) := clk pclk
 equiv_rule_$(ECO_NAME)   := off
 equiv_rtl_$(ECO_NAME)     = $(ECO_RTL_FILES)
+# The ECO's netlist is the start's with a few gates rewired, which no synthesis stages lead to, so the
+# search runs without hints: with those of either synthesis it found no relation in its budget
+equiv_unhinted_$(ECO_NAME) := 1
+# Without hints the proof took 8 s alone on the machine and 280 s beside a whole sign-off run, which
+# once used up the search's share of a 600 s budget
+equiv_budget_$(ECO_NAME)   := 1500
 
 # ===============================================================
 # Targets

@@ -51,8 +51,8 @@ sed -e "s|@TOP@|$(equiv_top_$(1))|" \
     -e "s|@CONTROL_RULE@|$(equiv_rule_$(1))|" \
     -e "s|@HINTS@|$(realpath $(BUILD)/$(1)/synth_stages)|" \
     -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
-    tools/equiv_job.yaml > $(2)/job.yaml
+    -e "s|@BUDGET@|$(or $(equiv_budget_$(1)),$(EQUIV_BUDGET))|" \
+    tools/equiv_job.yaml $(if $(equiv_unhinted_$(1)),| sed '/^hints:/d') > $(2)/job.yaml
 endef
 
 # equiv_run FOLDER STATUS: the check, which passes when eqcheck ends with STATUS
