@@ -16,6 +16,23 @@ cluster,setup_slack_ns,0.04358
 cluster,synth_cells,28276
 cluster,timed_endpoints,28650
 cluster,wire_length_um,383741
+cluster-eco3,bench_cycles,3056
+cluster-eco3,bench_events_per_cycle,8
+cluster-eco3,bench_step_cycles,606.5
+cluster-eco3,bench_updates_per_cycle,8
+cluster-eco3,cell_area_um2,5250.42
+cluster-eco3,core_area_um2,204800
+cluster-eco3,die_area_um2,206760
+cluster-eco3,excepted_endpoints,360
+cluster-eco3,exceptions,18
+cluster-eco3,hold_slack_ns,0.00682
+cluster-eco3,max_delays_ns,0.833
+cluster-eco3,period_ns,0.833
+cluster-eco3,power_mw,622.69
+cluster-eco3,setup_slack_ns,0.025049
+cluster-eco3,synth_cells,27889
+cluster-eco3,timed_endpoints,28650
+cluster-eco3,wire_length_um,384302
 tile,bench_cycles,3056
 tile,bench_events_per_cycle,8
 tile,bench_step_cycles,606.5

@@ -70,7 +70,8 @@ def eco_items(def_path, nets_path, cells_path):
             continue
         xs, ys = [], []
         last_x = last_y = 0
-        for x_text, y_text in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", entry.split("+ ROUTED", 1)[1]):
+        wiring = re.sub(r"RECT \([^)]*\)", "", entry.split("+ ROUTED", 1)[1])
+        for x_text, y_text in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", wiring):
             last_x = last_x if x_text == "*" else int(x_text)
             last_y = last_y if y_text == "*" else int(y_text)
             xs.append(last_x / units)
