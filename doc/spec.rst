@@ -445,8 +445,9 @@ outside the RTL, whose own cells all serve the function. The logic most
 likely to change is the control logic that software and the chip's
 sequencer see: the APB slave, the configuration registers and the step
 barrier in the north of the spine, and the tile's parameter registers and
-queues in its band along the spine edge. ECO 1, the one fix made so far,
-added 141 cells and removed 95 in the spine's APB slave. Of the cells it
+queues in its band along the spine edge. ECO 1, the fix that sized them,
+added 141 cells and removed 95 in the spine's APB slave; ECO 3 of release
+2.1, the first fix made on the spares, took 15 of them (section 8.4). Of the cells it
 added, 64 were inverters, 57 were AO32 gates, 2 were scan flops and 18 were
 other simple gates. The spares near the spine's control logic, and those in
 the tile's band, each hold a fix of that size in number and kind, with its

@@ -269,6 +269,40 @@ routing, DRC the router's markers, and area the standard-cell area.
        SIGNOFF PASS at both levels, sign-off slack +20.6/+8.6 (tile) and
        +43.6/+6.8 (cluster); flat slack; the clean release build of
        5b225a1 then passed with the release bars (runs/14)
+   * - ECO 3, whole reroute
+     - cluster
+     - final
+     - +3.7
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 5,250
+     - 13 spares, every changed net routed again on M2 and M3; sign-off
+       frozen failed on V3 to M7, which 15 nets of 2.0 lost (runs/15)
+   * - ECO 3, AO32 multiplexers
+     - cluster
+     - final
+     - -4.8
+     - -4.8
+     - n/a
+     - n/a
+     - 0
+     - 5,250
+     - start nets keep their wiring, branches cut and added on M1 to M3;
+       frozen passed; the low count bits missed at SS (runs/15)
+   * - ECO 3
+     - cluster
+     - final
+     - +15.5
+     - 0
+     - +6.6
+     - n/a
+     - 0
+     - 5,250
+     - 15 spares, 35 nets on M1 to M3, AOI22 and inverter for bits 2 and 3;
+       SIGNOFF PASS cluster-eco3 (30 passed), sign-off slack +25.0/+6.8,
+       flat slack +13.9/+6.6 (runs/15)
 
 2 Records
 =========
@@ -293,6 +327,10 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``13_release_1_3.rst``: the release build of 1.3, which signed it off.
 - ``14_release_2_0.rst``: the first build of release 2.0, with spares and
   the new SRAM clock chain sizing.
+- ``15_eco3_release_2_1.rst``: ECO 3, the metal-only fix of release 2.1 on
+  the spares, and its release build.
+- ``cluster-eco3.png``: the layout picture of the ECO's cluster, which the
+  make target of the picture writes.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
   releases 2.0 and 1.3 per tile instance, generated (that of 1.1 stands at
   commit 007d6a5).
