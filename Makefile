@@ -123,14 +123,15 @@ ci:
 
 # Release 2.1: both levels of release 2.0 from a clean build to GDS and the ECO on the cluster, the
 # sign-off command with the release bars (RELEASE_BARS) on the tile, on the cluster of 2.0 (the ECO's
-# start) and on the ECO, in that order, and then the project's own checks of both. Every one runs,
+# start) and on the ECO, in that order, and then the project's own checks of both. The ECO's run reads
+# the patched sources and their synthesis, which the hand-off folders do not need. Every one runs,
 # and the target fails if any failed. SIGNOFF_FLAGS = --record writes the runs' figures to
 # runs/signoff.csv; without it, each run's record check compares its figures with that file.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 RELEASE_BARS  ?= --release
 
-signoff: tile-handoff cluster-handoff eco-handoff
+signoff: tile-handoff cluster-handoff eco-handoff eco-sources eco-synth
 	status=0; \
 	for config in tile cluster $(ECO_NAME); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(RELEASE_BARS) $(SIGNOFF_FLAGS) || status=1; \
