@@ -382,7 +382,8 @@ fillers, grid and clock tree. The ECO changes wires and vias on M1, V1, M2, V2 a
 masks where each layer is one mask, and every layer from V3 up and every base layer is the same as
 in release 2.0 (specification, section 8.4). ``make eco-handoff`` builds the cluster's views into
 ``build/handoff/cluster-eco3``, with the same files as the cluster folder of release 2.0 and a second
-spare table. The following changes reach the chip.
+spare table. Release 2.1 is not yet signed off by a release build (README). The following changes
+reach the chip.
 
 - A read of ``DROPS`` returns the count and restarts it (interface, section 3.1). Every read does, a
   debugger's included, and the values of successive reads add up to the drops between them.

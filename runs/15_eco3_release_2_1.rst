@@ -187,3 +187,32 @@ DRC over the whole die gave 0.
   LVS, and no own check looks at them further.
 - The DRC of the sign-off command covers the change in part, as section 8
   gives.
+
+10 Release build
+================
+
+One ``make signoff SIGNOFF_JOBS=12`` of commit 2a1edbd ran in a clean checkout
+with an empty build folder from 09:40 to 11:18 (98 minutes) and ended with
+exit status 2. It built both levels of release 2.0 and the ECO, and the
+sign-off command gave the following with the release bars.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/cluster-eco3/synth.v
+    FAIL  design       2 of 4 items passed, 0 s
+            fail files: 21 named files do not exist: build/cluster-eco3/src/rtl/npe_pkg.sv, ...
+    SIGNOFF FAIL cluster-eco3 (not signed off): 17 passed; failed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, macros, power, ir, levels, goals, record; not applicable: antenna, rebuilt, faults
+
+The target built the ECO's hand-off folder, which needs neither the patched
+sources nor their synthesis, and so the run of ``cluster-eco3`` found
+neither. The checks of its layout passed: frozen (21 items), slack, corners,
+clocks, electrical, parasitics, grid, routing, LVS and DRC, with setup
++25.0 ps and hold +6.8 ps as recorded. The own checks of release 2.0 passed,
+and those of the ECO passed but for the IR split, which could not read the
+failed run. Commit 6d3bfab makes ``make signoff`` build the patched sources
+and their synthesis first. A run of the ECO's configuration in the same
+build folder was stopped before it ended, and no clean ``make signoff`` of
+6d3bfab has been run, so release 2.1 is not signed off.
