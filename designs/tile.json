@@ -58,7 +58,7 @@
       "+test=hazards",
       "+test=uneven_beats",
       "+test=window_rules",
-      "+test=latency"
+      "+test=latency,drops_restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -27,6 +27,7 @@ package npe_model;
   localparam int          RING_WORDS         = 256;
   localparam longint      COND_MAX           = 64'h3_FFFF;
   localparam longint      FIELD_MAX          = 64'hFFFF;
+  localparam logic [23:0] ID_NAME            = 24'h4E_5043;
 
   // Tile map regions as integer offsets
   localparam int PARAMS_BASE    = int'(TREG_PARAMS);
@@ -242,7 +243,16 @@ package npe_model;
     logic [31:0]  drops;
     logic [31:0]  win_addr;
 
-    function new();
+    // REV of ID: 0 in release 2.0, whose DROPS read leaves the count, and 1 or more from
+    // release 2.1 on, whose DROPS read restarts it
+    logic [3:0]   rev;
+
+    // Every event dropped since the model was made, through resets and restarts of DROPS
+    longint unsigned drops_seen;
+
+    function new(logic [3:0] rev_field = 4'd2);
+      rev        = rev_field;
+      drops_seen = 0;
       for (int tile = 0; tile < TILES; tile++)
         for (int lane = 0; lane < LANES; lane++) begin
           lut[tile][lane] = '0;
@@ -309,6 +319,7 @@ package npe_model;
         value = data[32*k +: 32];
         if (!event_legal(value)) begin
           drops = sat_add32(drops, 1);
+          drops_seen++;
           continue;
         end
         deliver(int'(value[EV_TILE_LSB +: 2]), int'(value[EV_NEURON_LSB +: 10]),
@@ -474,6 +485,10 @@ package npe_model;
     // ----------------------------------------------------------
     // APB registers
     // ----------------------------------------------------------
+    function logic [31:0] id_value();
+      return {ID_NAME, rev, 4'(LANES)};
+    endfunction
+
     function outcome_t apb_write(logic [15:0] addr, logic [31:0] data, bit step_busy,
                                  bit tile_busy[TILES]);
       outcome_t outcome, tile_outcome;
@@ -515,11 +530,17 @@ package npe_model;
       data = '0;
       mask = '1;
       case (addr)
-        REG_ID       : begin data = ID_VALUE + LANES;    return OUTCOME_OK; end
+        REG_ID       : begin data = id_value();          return OUTCOME_OK; end
         REG_CTRL     : begin data = ctrl;                return OUTCOME_OK; end
         REG_STATUS   : begin data = {28'h0, status};     return OUTCOME_OK; end
         REG_STEP     : begin data = {16'h0, step};       return OUTCOME_OK; end
-        REG_DROPS    : begin data = drops;               return OUTCOME_OK; end
+        REG_DROPS    : begin
+          // The read restarts the count from REV 1 on. Drops still on their way to the count
+          // are not modelled, so a read is predicted only where none are.
+          data = drops;
+          if (rev != 0) drops = '0;
+          return OUTCOME_OK;
+        end
         REG_WIN_ADDR : begin data = win_addr;            return OUTCOME_OK; end
         REG_WIN_DATA : begin
           if (win_addr[18]) begin

@@ -136,6 +136,7 @@ module npe_cluster
   logic [15:0]            step_wdata;
   logic                   drops_write;
   logic [31:0]            drops_wdata;
+  logic                   drops_clear;
   logic                   cfg_hold;
   logic                   cfg_outstanding;
   logic [TILES-1:0]       cfg_req_valid;
@@ -171,6 +172,7 @@ module npe_cluster
     .step_wdata      (step_wdata),
     .drops_write     (drops_write),
     .drops_wdata     (drops_wdata),
+    .drops_clear     (drops_clear),
     .cfg_hold        (cfg_hold),
     .cfg_outstanding (cfg_outstanding),
     .cfg_req_valid   (cfg_req_valid),
@@ -238,6 +240,7 @@ module npe_cluster
     .step_write_slot (step_wdata[2:0]),
     .drops_write     (drops_write),
     .drops_wdata     (drops_wdata),
+    .drops_clear     (drops_clear),
     .drops           (drops),
     .beat_valid      (beat_valid),
     .beat_keep       (beat_keep),

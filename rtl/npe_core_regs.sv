@@ -32,6 +32,7 @@ module npe_core_regs
   output logic [15:0]            step_wdata,
   output logic                   drops_write,
   output logic [31:0]            drops_wdata,
+  output logic                   drops_clear,
 
   // Tile configuration bus
   input  logic                   cfg_hold,
@@ -113,7 +114,7 @@ module npe_core_regs
     local_rdata   = '0;
     case (addr_q)
       REG_ID: begin
-        local_rdata = ID_VALUE + 32'(LANES);
+        local_rdata = ID_VALUE + {24'd0, ID_REV, 4'(LANES)};
         local_error = write_q;
       end
       REG_CTRL: begin
@@ -320,6 +321,9 @@ module npe_core_regs
   assign drops_write = drops_write_q;
   assign drops_wdata = wdata_q;
 
+  // A read of DROPS restarts the count at the edge that samples it for the response
+  assign drops_clear = state_q == DECODE && !write_q && addr_q == REG_DROPS;
+
   // ===============================================================
   // Assertions
   // ===============================================================
@@ -331,6 +335,10 @@ module npe_core_regs
   // At most one request to a tile before its response
   assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
     issue |-> pending_q == '0);
+
+  // DECODE lasts one cycle, so a read of DROPS restarts the count exactly once
+  assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1 || apb_rst_n !== 1'b1)
+    state_q == DECODE |=> state_q != DECODE);
 
   // A window access during a step is refused, so no tile access starts then
   assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)

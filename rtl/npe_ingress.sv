@@ -22,6 +22,7 @@ module npe_ingress
   // Drop count
   input  logic                        drops_write,
   input  logic [31:0]                 drops_wdata,
+  input  logic                        drops_clear,
   output logic [31:0]                 drops,
 
   // Beats toward the stations
@@ -207,7 +208,9 @@ module npe_ingress
       drops_q      <= '0;
     end else begin
       drop_count_q <= drop_count;
-      if (drops_write) begin
+      if (drops_clear) begin
+        drops_q <= 32'(drop_count_q);
+      end else if (drops_write) begin
         drops_q <= drops_wdata;
       end else if (drop_sum[32]) begin
         drops_q <= '1;

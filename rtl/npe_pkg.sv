@@ -83,6 +83,7 @@ package npe_pkg;
   localparam logic [15:0] REG_WIN_DATA = 16'h0024;
 
   localparam logic [31:0] ID_VALUE     = 32'h4E50_4300;
+  localparam logic [3:0]  ID_REV       = 4'd2;
 
   // ------------------------------------------------------------
   // Tile word addresses (configuration bus)

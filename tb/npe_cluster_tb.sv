@@ -21,6 +21,7 @@ module npe_cluster_tb;
   localparam int  CLEAR_SLACK    = 64;
   localparam int  WORKLOAD_STEPS = 5;
   localparam int  RUN_CYCLES     = 60000;
+  localparam int  DROPS_SAMPLES  = 150;
 
   typedef enum int {BAR_IDLE, BAR_BUSY, BAR_ACKED} barrier_t;
   typedef enum int {CORE_DOWN, CORE_CLEARING, CORE_UP} core_t;
@@ -88,6 +89,7 @@ module npe_cluster_tb;
   npe_cluster_model model;
   string            test_name;
   int unsigned      seed      = 1;
+  int unsigned      rev       = 2;
   real              period_ns = 0.833;
   int               errors    = 0;
   int               apb_count = 0;
@@ -778,7 +780,8 @@ module npe_cluster_tb;
         break;
       end
     end
-    if (data !== ID_VALUE + LANES) fail($sformatf("ID %h, expected %h", data, ID_VALUE + LANES));
+    if (data !== model.id_value())
+      fail($sformatf("ID %h, expected %h", data, model.id_value()));
   endtask
 
   // Registers may start at any value, so the design's own assertions count only once both resets
@@ -1479,7 +1482,7 @@ module npe_cluster_tb;
           rst_n = 1'b0;
         end
       join
-      if (first_error === 1'b0 && first_data !== ID_VALUE + LANES)
+      if (first_error === 1'b0 && first_data !== model.id_value())
         fail($sformatf("ID read before core reset %0d: %h", offset, first_data));
       if (error !== 1'b1)
         fail($sformatf("APB read behind an access at core reset %0d did not end with apb_pslverr",
@@ -1770,8 +1773,10 @@ module npe_cluster_tb;
     apb_read_check(REG_STEP, data);
     apb_read_check(REG_WIN_ADDR, data);
     apb_read_check(REG_CTRL, data);
+    // A read of DROPS without a setup phase is not taken, so it does not restart the count.
     apb_write_check(REG_DROPS, 32'h0000_0007);
     apb_stray(1, REG_DROPS, 32'h0000_0BAD);
+    apb_stray(0, REG_DROPS, 32'h0);
     apb_read_check(REG_WIN_DATA, data);
     apb_stray(1, REG_WIN_DATA, 32'h0BAD_0002);
     apb_read_check(REG_DROPS, data);
@@ -1793,7 +1798,7 @@ module npe_cluster_tb;
     end
     for (int k = 0; k < 8; k++) tile_read(3, entry + 16'(k), data);
 
-    // register write, window read and DROPS write dropped
+    // register write, window read, DROPS write and DROPS read dropped
     apb_drop(1, REG_STEP, 32'h0000_0123, 1, completed);
     void'(model.apb_write(REG_STEP, 32'h0000_0123, 0, tile_busy));
     apb_read_check(REG_STEP, data);
@@ -1805,6 +1810,12 @@ module npe_cluster_tb;
     tile_read(3, entry + 16'd1, data);
     apb_drop(1, REG_DROPS, 32'h0000_0009, 1, completed);
     void'(model.apb_write(REG_DROPS, 32'h0000_0009, 0, tile_busy));
+    repeat (12) @(posedge pclk);
+    apb_read_check(REG_DROPS, data);
+    // The dropped read is done once, so it restarts the count and its value is lost.
+    apb_write_check(REG_DROPS, 32'h0000_000B);
+    apb_drop(0, REG_DROPS, 32'h0, 1, completed);
+    void'(model.apb_read(REG_DROPS, status_bits(), tile_busy, expected, mask));
     repeat (12) @(posedge pclk);
     apb_read_check(REG_DROPS, data);
     apb_read_check(REG_ID, data);
@@ -2363,10 +2374,12 @@ module npe_cluster_tb;
     apb_read_check(REG_WIN_DATA, data);
     model.win_addr = 32'hFFFF_FFFF;
 
-    // DROPS counting, replacement and saturation
+    // DROPS counting, replacement and saturation, each read followed by a second one that shows
+    // whether the first restarted the count
     send_events('{make_event(0, 1, 0, 0, 16'h1), make_event(1, 2, 0, 3, 16'h1),
                   make_event(2, 3, 1, 0, 16'h1), make_event(3, 4, 0, 0, 16'h1)});
     repeat (16) @(posedge clk);
+    apb_read_check(REG_DROPS, data);
     apb_read_check(REG_DROPS, data);
     apb_write_check(REG_DROPS, 32'hFFFF_FFFD);
     send_events('{make_event(0, 1, 0, 0, 16'h1), make_event(1, 2, 0, 0, 16'h1),
@@ -2374,7 +2387,9 @@ module npe_cluster_tb;
                   make_event(3, 5, 0, 0, 16'h1)});
     repeat (16) @(posedge clk);
     apb_read_check(REG_DROPS, data);
+    apb_read_check(REG_DROPS, data);
     apb_write_check(REG_DROPS, 32'h7);
+    apb_read_check(REG_DROPS, data);
     apb_read_check(REG_DROPS, data);
 
     // counters take a written value and count on from it
@@ -2537,30 +2552,181 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
+  // Run drops_restart
+  // ============================================================
+  // A beat of one to eight events. Three in four have a delay of 0 and are dropped, and the others
+  // are legal, with weights small enough that no ring field saturates.
+  function automatic logic [255:0] drop_beat(output logic [7:0] keep);
+    logic [255:0] data;
+    int           delay;
+    data = '0;
+    keep = '0;
+    for (int k = 0; k < 8; k++) begin
+      if ($urandom_range(3) == 0) continue;
+      delay            = $urandom_range(3) == 0 ? $urandom_range(7, 1) : 0;
+      data[32*k +: 32] = make_event($urandom_range(TILES - 1), $urandom_range(TILE_NEURONS - 1),
+                                    $urandom_range(1), delay, 16'($urandom_range(255)));
+      keep[k]          = 1'b1;
+    end
+    if (keep == '0) begin
+      data[31:0] = make_event($urandom_range(TILES - 1), $urandom_range(TILE_NEURONS - 1), 0, 0,
+                              16'h1);
+      keep[0]    = 1'b1;
+    end
+    return data;
+  endfunction
+
+  // Mostly back-to-back beats, with a short gap now and then. The first legal event of a beat
+  // is kept as a probe until eight are held.
+  logic [31:0] drop_probes [$];
+
+  task automatic drop_stream();
+    logic [255:0] data;
+    logic [7:0]   keep;
+    bit           probed;
+    while (traffic_on) begin
+      data   = drop_beat(keep);
+      probed = 0;
+      for (int k = 0; k < 8; k++)
+        if (!probed && drop_probes.size() < 8 && keep[k]
+            && data[32*k + EV_DELAY_LSB +: 3] != 0) begin
+          drop_probes.push_back(data[32*k +: 32]);
+          probed = 1;
+        end
+      send_beat(keep, data);
+      if ($urandom_range(7) == 0) repeat ($urandom_range(4, 1)) @(posedge clk);
+    end
+  endtask
+
+  // Software's way to take the count and restart it, chosen by the REV field of ID: from REV 1
+  // on the read alone restarts it, and before that only a write of 0 after the read can.
+  task automatic drops_sample(input logic [3:0] id_rev, output logic [31:0] value);
+    logic [31:0] unused;
+    logic        error;
+    bit          aborted;
+    apb_access(0, REG_DROPS, 32'h0, value, error, aborted);
+    check_outcome("DROPS read", OUTCOME_OK, error);
+    if (id_rev == 0) begin
+      apb_access(1, REG_DROPS, 32'h0, unused, error, aborted);
+      check_outcome("DROPS write of 0", OUTCOME_OK, error);
+    end
+  endtask
+
+  // Ingress drops events in almost every cycle while software samples and restarts the count
+  // again and again. Every drop must be in exactly one sample, so the samples, with a last one
+  // after the traffic, add up to the drops that the bench counted.
+  task automatic test_drops_restart();
+    logic [31:0]     id, value;
+    logic [3:0]      id_rev;
+    longint unsigned counted_before, counted, sampled;
+    longint          difference;
+    int              samples, nonzero;
+    bit              over;
+    string           way, cause;
+
+    bring_up();
+    apb_read_check(REG_ID, id);
+    id_rev = id[7:4];
+    if (id_rev != 0) way = "the read alone";
+    else               way = "a read and a write of 0";
+    $display("drops_restart: ID %h, REV %0d, so the count restarts by %s", id, id_rev, way);
+
+    counted_before = model.drops_seen;
+    sampled        = 0;
+    samples        = 0;
+    nonzero        = 0;
+    over           = 0;
+    traffic_on     = 1;
+    fork
+      drop_stream();
+      begin
+        repeat (64) @(posedge clk);
+        for (int k = 0; k < DROPS_SAMPLES; k++) begin
+          drops_sample(id_rev, value);
+          samples++;
+          sampled += value;
+          if (value != 0) nonzero++;
+          // The bench counts a drop at the edge that accepts its beat, before the count has it,
+          // so the samples can never be ahead of the bench.
+          if (!over && sampled > model.drops_seen - counted_before) begin
+            over = 1;
+            fail($sformatf("after %0d DROPS samples their sum %0d exceeds the %0d drops counted",
+                           samples, sampled, model.drops_seen - counted_before));
+          end
+          repeat ($urandom_range(3)) @(posedge pclk);
+        end
+        traffic_on = 0;
+      end
+    join
+
+    // the last drops reach the count, and a last sample takes them
+    repeat (32) @(posedge clk);
+    drops_sample(id_rev, value);
+    samples++;
+    sampled += value;
+    counted    = model.drops_seen - counted_before;
+    difference = longint'(counted) - longint'(sampled);
+    $display("drops_restart: %0d samples, %0d of them nonzero, sum %0d, drops counted %0d", samples,
+             nonzero, sampled, counted);
+    if (counted == 0)
+      fail("no event was dropped");
+    if (difference > 0) cause = "drops lost";
+    else                cause = "drops sampled twice";
+    if (difference != 0)
+      fail($sformatf("sum of %0d DROPS samples %0d, drops counted %0d, difference %0d (%s)",
+                     samples, sampled, counted, difference, cause));
+
+    // With no drop in flight the last sample leaves the count at 0 either way.
+    model.drops = '0;
+    spine_check();
+    foreach (drop_probes[i])
+      ring_word_check(int'(drop_probes[i][EV_TILE_LSB +: 2]),
+                      int'(drop_probes[i][EV_NEURON_LSB +: 10]),
+                      int'(drop_probes[i][EV_RECEPTOR_BIT]),
+                      (int'(model.step) + int'(drop_probes[i][EV_DELAY_LSB +: 3])) % SLOTS);
+  endtask
+
+  // ============================================================
   // Main
   // ============================================================
   initial begin : main
-    model = new();
+    // rev is the REV field of ID that the run expects: 2 for release 2.2, 1 for 2.1, 0 for 2.0
+    if (!$value$plusargs("rev=%d", rev)) rev = 2;
+    model = new(4'(rev));
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed * 7919 + test_name.len()));
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("run %s, seed %0d, clk period %0.3f ns, REV %0d expected", test_name, seed,
+             period_ns, rev);
 
-    case (test_name)
-      "basic"        : test_basic();
-      "workload"     : test_workload();
-      "saturation"   : test_saturation();
-      "late_events"  : test_late_events();
-      "core_reset"   : test_core_reset();
-      "apb_reset"    : test_apb_reset();
-      "apb_protocol" : test_apb_protocol();
-      "backpressure" : test_backpressure();
-      "hazards"      : test_hazards();
-      "uneven_beats" : test_uneven_beats();
-      "window_rules" : test_window_rules();
-      "latency"      : test_latency();
-      default        : fail($sformatf("unknown run %s", test_name));
-    endcase
+    // A run may name several tests, separated by commas, which follow one another
+    begin : tests
+      string name;
+      int    first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          name = test_name.substr(first, index - 1);
+          first = index + 1;
+          case (name)
+            "basic"         : test_basic();
+            "workload"      : test_workload();
+            "saturation"    : test_saturation();
+            "late_events"   : test_late_events();
+            "core_reset"    : test_core_reset();
+            "apb_reset"     : test_apb_reset();
+            "apb_protocol"  : test_apb_protocol();
+            "backpressure"  : test_backpressure();
+            "hazards"       : test_hazards();
+            "uneven_beats"  : test_uneven_beats();
+            "window_rules"  : test_window_rules();
+            "latency"       : test_latency();
+            "drops_restart" : test_drops_restart();
+            default         : fail($sformatf("unknown run %s", name));
+          endcase
+        end
+      end
+    end
 
     repeat (8) @(posedge clk);
     if (apb_setups != apb_count + apb_dropped)

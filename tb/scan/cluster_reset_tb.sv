@@ -144,7 +144,7 @@ module cluster_reset_tb;
     end
   endtask
 
-  // One read of ID, which must end without error. Bits 7:4 hold the metal revision, which differs
+  // One read of ID, which must end without error. Bits 7:4 hold the revision, which differs
   // between releases, so they are left out as software leaves them.
   task automatic read_id();
     int waited = 0;
