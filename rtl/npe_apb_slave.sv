@@ -177,10 +177,6 @@ module npe_apb_slave (
   assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
     (request_q && $past(request_q)) |-> ($stable(addr_q) && $stable(wdata_q) && $stable(write_q)));
 
-  // Ready only in an access phase
-  assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
-    apb_pready |-> (apb_psel && apb_penable));
-
   // Ready lasts one cycle
   assert property (@(posedge pclk) disable iff (rst_n !== 1'b1)
     apb_pready |=> !apb_pready);

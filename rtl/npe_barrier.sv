@@ -187,7 +187,8 @@ module npe_barrier
   // Outputs
   // ===============================================================
 
-  assign step_ack     = ack_q;
+  // ack_q takes the reset an edge after rst_n_q falls, so the port is gated to be low from that edge
+  assign step_ack     = ack_q && rst_n_q;
   assign step         = step_q;
   assign armed        = armed_q;
   assign busy         = state_q == ADVANCE || state_q == START || state_q == UPDATE;

@@ -122,6 +122,12 @@ module npe_cluster
     .response_error (response_error)
   );
 
+  // Ready only in an access phase. presetn resets the master at once and the slave through u_prst_sync,
+  // so a ready up to the third pclk edge after presetn falls may meet a master that has left the bus.
+  assert property (@(posedge pclk) disable iff (apb_rst_n !== 1'b1)
+    apb_pready |-> (apb_psel && apb_penable) || !presetn || !$past(presetn) || !$past(presetn, 2))
+    else $error("apb_pready outside an access phase");
+
   // ===============================================================
   // Core registers
   // ===============================================================

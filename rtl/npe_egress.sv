@@ -213,7 +213,8 @@ module npe_egress
     end
   end
 
-  assign egress_valid = out_valid_q;
+  // out_valid_q takes the reset an edge after rst_n_q falls, so the port is gated to be low from that edge
+  assign egress_valid = out_valid_q && rst_n_q;
   assign egress_keep  = out_keep_q;
   assign egress_data  = {stamp_q, out_spike_q[1], stamp_q, out_spike_q[0]};
 

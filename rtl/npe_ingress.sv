@@ -66,8 +66,9 @@ module npe_ingress
   logic [TILES-1:0][1:0][2:0] in_count_q;
   logic [7:0]                 in_drop_q;
 
-  assign accept        = ingress_valid && ready_q;
-  assign ingress_ready = ready_q;
+  // ready_q takes the reset an edge after rst_n_q falls, so the port is gated to be low from that edge
+  assign ingress_ready = ready_q && rst_n_q;
+  assign accept        = ingress_valid && ingress_ready;
 
   for (genvar k = 0; k < 8; k++) begin : gen_flag
     logic [1:0] tile;

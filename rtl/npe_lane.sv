@@ -606,7 +606,8 @@ module npe_lane #(
   assign filling      = filling_q;
   assign clearing     = clearing_q;
   assign issue        = read_now;
-  assign index_cycle  = (first_q || second_q) && slot_index_q;
+  // Every cycle from the first index slot to the end of the last one, pauses included
+  assign index_cycle  = running_q && slot_index_q;
   assign access_done  = access_done_q;
   assign access_rdata = access_rdata_q;
 

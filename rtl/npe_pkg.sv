@@ -123,6 +123,7 @@ package npe_pkg;
   // ------------------------------------------------------------
   localparam int LANE_QUEUE_DEPTH  = 24;
   localparam int SPIKE_QUEUE_DEPTH = 32;
+  localparam int SPIKE_BANK_SLACK  = 4;
   localparam int RING_PENDING      = 4;
   localparam int RESPONSE_LIMIT    = 64;
 

@@ -21,8 +21,13 @@ module npe_tile_spikes (
 
   import npe_pkg::*;
 
-  // One bank a lane, since the order of spikes within a step is free
-  localparam int ROWS = SPIKE_QUEUE_DEPTH / LANES;
+  // One bank a lane, since the order of spikes within a step is free. A lane at full rate has
+  // NEURON_LATENCY / 2 + 1 indexes counted in flight and two more issued behind the counts, so a bank
+  // needs SPIKE_BANK_SLACK rows beyond those to hold the spikes that wait for the output register
+  // without stopping the lanes.
+  localparam int ROWS       = SPIKE_QUEUE_DEPTH / LANES > NEURON_LATENCY / 2 + 3 + SPIKE_BANK_SLACK
+                              ? SPIKE_QUEUE_DEPTH / LANES : NEURON_LATENCY / 2 + 3 + SPIKE_BANK_SLACK;
+  localparam int COUNT_BITS = $clog2(ROWS + 1) + 1;
 
   function automatic logic [ROWS-1:0] rotate_row(input logic [ROWS-1:0] value);
     return {value[ROWS-2:0], value[ROWS-1]};
@@ -133,8 +138,8 @@ module npe_tile_spikes (
   // follow the counts that go is made of. All lanes stop together, so they stay in step.
   logic [LANES-1:0] issue_q;
   logic [LANES-1:0] result_q;
-  logic [4:0]       count_q    [LANES];
-  logic [4:0]       inflight_q [LANES];
+  logic [COUNT_BITS-1:0] count_q    [LANES];
+  logic [COUNT_BITS-1:0] inflight_q [LANES];
   logic             go_q;
 
   always_ff @(posedge clk) begin
@@ -158,8 +163,8 @@ module npe_tile_spikes (
         row_read_q[l]  <= head_row[l];
         filled_q[l]    <= (filled_q[l] | (lane_spike[l] ? row_write_q[l] : '0))
                           & ~(taken_q[l] ? row_read_q[l] : '0);
-        count_q[l]     <= count_q[l] + 5'(lane_spike[l]) - 5'(taken_q[l]);
-        inflight_q[l]  <= inflight_q[l] + 5'(issue_q[l]) - 5'(result_q[l]);
+        count_q[l]     <= count_q[l] + COUNT_BITS'(lane_spike[l]) - COUNT_BITS'(taken_q[l]);
+        inflight_q[l]  <= inflight_q[l] + COUNT_BITS'(issue_q[l]) - COUNT_BITS'(result_q[l]);
       end
     end
   end
