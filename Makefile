@@ -7,7 +7,6 @@ include tools/equiv.mk
 include tools/timing.mk
 include tools/sim.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
@@ -52,7 +51,7 @@ check-power-sources-case:
 
 .PHONY: check-flow check-flow-case check-cells check-cells-case check-floorplan-cluster-case \
         check-power-sources check-power-sources-case check-eco-frozen-case spare-list-case drc-windows ir-split ir-split-case \
-        ci signoff release-checks eco-release-checks drc-windows-eco eco-layers eco-layers-case
+        ci signoff release-checks
 
 check-flow:
 	python3 scripts/check_flow.py tile $(TILE_DIR) signoff/pending
@@ -85,21 +84,6 @@ drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/cluster $(TILE_DIR)/final.def $(TILE_PLACEMENTS)
 	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/cluster $(CLUSTER_DIR)/final.def --spares
 
-# The ECO's changed nets and used spares against the DRC windows of its last whole sign-off run
-drc-windows-eco:
-	$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/$(ECO_NAME) $(ECO_DIR)/final.def \
-	    --eco $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/reports/eco_spares.txt
-
-# The wiring that the ECO changed, by net and layer: every change must lie on the fix's layers, and
-# the check must fail when M3 and V2 are left out of them
-ECO_LAYER_CHECK = python3 scripts/eco_layers.py --start $(START_DIR)/final.def --final $(ECO_DIR)/final.def \
-                  --tech $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-eco-layers: $(ECO_DIR)/final.odb
-	$(ECO_LAYER_CHECK) --allowed M1,V1,M2,V2,M3
-
-eco-layers-case: $(ECO_DIR)/final.odb
-	$(ECO_LAYER_CHECK) --allowed M1,V1,M2 | tail -n 1 | grep -q '^FAIL  layers changed outside M1,V1,M2: M3 V2'
-
 # The spare list must fail on a layout without the plan's spares
 spare-list-case:
 	python3 scripts/spare_list.py tile tests/cases/floorplan_bad_tile.def --expect 448 --out /dev/null; test $$? -eq 1
@@ -121,33 +105,20 @@ ir-split-case:
 ci:
 	scripts/ci.sh
 
-# Release 2.1: both levels of release 2.0 from a clean build to GDS and the ECO on the cluster, the
-# sign-off command with the release bars (RELEASE_BARS) on the tile, on the cluster of 2.0 (the ECO's
-# start) and on the ECO, in that order, and then the project's own checks of both. The ECO's run reads
-# the patched sources and their synthesis, which the hand-off folders do not need. Every one runs,
-# and the target fails if any failed. SIGNOFF_FLAGS = --record writes the runs' figures to
-# runs/signoff.csv; without it, each run's record check compares its figures with that file.
+# Both levels from a clean build to GDS, the sign-off command with the release bars (RELEASE_BARS) on
+# the tile and then on the cluster, and the project's own checks. Every one runs, and the target fails
+# if any failed. SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv; without it,
+# each run's record check compares its figures with that file.
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_FLAGS ?=
 RELEASE_BARS  ?= --release
 
-signoff: tile-handoff cluster-handoff eco-handoff eco-sources eco-synth
+signoff: tile-handoff cluster-handoff
 	status=0; \
-	for config in tile cluster $(ECO_NAME); do \
+	for config in tile cluster; do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(RELEASE_BARS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) release-checks || status=1; \
-	$(MAKE) eco-release-checks || status=1; \
-	exit $$status
-
-# The project's own checks of the ECO's layout, as for release 2.0's cluster, with the new bench
-# test on both RTLs and the IR split of the ECO's sign-off run
-eco-release-checks: eco-handoff
-	status=0; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-drops-case || status=1; \
-	$(MAKE) eco-layers || status=1; \
-	python3 scripts/ir_split.py $(BUILD)/signoff/tile $(BUILD)/signoff/$(ECO_NAME) || status=1; \
 	exit $$status
 
 # The project's own checks of the release: hand-off folders with their spare lists, floorplan, flow,

@@ -104,20 +104,12 @@ cluster_bench() {
         --out $out/cluster-bench
 }
 
-# The bench of release 2.1 on the patched RTL, with its coverage and mutants
-eco_bench() {
-    check eco-bench sh -c "make eco-sources && signoff run signoff/cluster-eco3.toml \
-        --only lock,design,bench,coverage,mutants -j 4 --out $out/eco-bench"
-}
-
 check lock signoff lock
 background tile-bench    tile_bench
 background cluster-bench cluster_bench
-background eco-bench     eco_bench
 
 check flow make -k handoff
 check spare-lists make build/tile/spares.tsv build/cluster/spares.tsv
-check eco-flow make -k eco-handoff
 
 # ===============================================================
 # Checks of the layouts
@@ -132,7 +124,6 @@ equivalence() {
     check tile-equiv    make tile-equiv
     check cluster-equiv make cluster-equiv
     check equiv-case    make tile-equiv-case
-    check eco-equiv     make eco-equiv
 }
 early() {
     check tile-early    signoff run signoff/tile.toml    --early build/tile/6_place.def    --out $out/tile-early
@@ -154,10 +145,6 @@ check tile-flow       python3 scripts/check_flow.py tile    build/tile    signof
 check cluster-flow    python3 scripts/check_flow.py cluster build/cluster signoff/pending
 check eco-frozen-case make check-eco-frozen-case
 check spare-list-case make spare-list-case
-check eco-flow-check  python3 scripts/check_flow.py cluster-eco3 build/cluster-eco3 signoff/pending
-check eco-drops-case  make eco-drops-case
-check eco-layers      make eco-layers
-check eco-layers-case make eco-layers-case
 
 # ===============================================================
 # The project's own checks across the levels
