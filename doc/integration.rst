@@ -196,8 +196,9 @@ Reset       Synchronized into                 Effect alone
                                               step are untouched
 =========== ================================= ================================================
 
-During a core reset and until every tile has cleared its rings, ``ingress_ready``, ``step_ack`` and
-``egress_valid`` are low, and APB accesses to ``clk`` registers end at once with ``apb_pslverr``.
+From the fourth rising edge of ``clk`` after ``rst_n`` falls until every tile has cleared its rings,
+``ingress_ready``, ``step_ack`` and ``egress_valid`` are low, and APB accesses to ``clk`` registers end
+at once with ``apb_pslverr``.
 From the fourth rising edge of ``pclk`` after ``presetn`` falls until it rises, ``apb_pready`` is
 low. A tile access in flight at an APB reset is abandoned and its late response discarded.
 
@@ -216,7 +217,7 @@ for every cluster (the specification, section 5.3).
    cluster's ``step_req`` and keeps it low until software has loaded the cluster and set
    ``CTRL.RUN``.
 
-After reset, software waits for ``STATUS.CLEARING`` to clear, loads the tables with broadcast window
+After reset, software reads ``STATUS`` until the read ends without ``apb_pslverr``, loads the tables with broadcast window
 writes to ``0x2400 + j``, the population parameters with broadcast writes, and the state banks with
 the fill command followed by individual state writes. It loads tables, parameters and state only
 while ``STATUS.BUSY`` is clear. It then writes ``CTRL`` with RUN and the cluster ID, and loads

@@ -66,7 +66,9 @@ The slave then takes the transfer at its first idle edge, with more wait
 states. The recording register samples the bus at every edge, also in reset.
 An access phase that the slave sees when idle, with no setup phase recorded,
 is refused. ``presetn`` reaches the slave through a two-flop synchronizer, so
-the slave acts on it at the third ``pclk`` edge after it changes.
+the slave acts on it at the third ``pclk`` edge after it changes. ``pclk`` may
+stop between transfers. After it restarts, the slave learns the core's ready
+state from its third ``pclk`` edge.
 
 The outcome of every case is given below. Cases 1 to 4 arise with any APB3
 master, cases 5 and 6 break the protocol, and cases 7 and 8 follow
@@ -109,7 +111,9 @@ With a master that keeps ``apb_psel`` high up to ``apb_pready``,
 that the slave has already completed.
 
 The testbench checks at every rising edge of ``pclk`` in every run that
-``apb_pready`` is high only in an access phase. At the end of each run the
+``apb_pready`` is high only in an access phase, or up to the third edge after
+``presetn`` falls (case 7), where the master in reset has already left the
+bus. At the end of each run the
 setup phases must equal the transfers and dropped transfers, and the
 completions with the abandoned transfers must equal the transfers and the
 refused access phases. The runs apb_protocol and apb_reset cover cases 1 to 8
@@ -160,39 +164,45 @@ The tile answers every request within 64 cycles.
 ===============
 
 The registers below are 32 bits wide at byte addresses. Reserved bits read 0.
-An access to an unlisted address ends with ``apb_pslverr``, without effect.
+An access to an unlisted address ends with ``apb_pslverr``, without effect. A
+write of an RO address or a read of a WO address ends with ``apb_pslverr``,
+without effect.
 
 ========== ============ ====== ==================================================
 Address    Name         Access Contents
 ========== ============ ====== ==================================================
-0x0000     ID           RO     bits 31:8 0x4E5043, bits 7:4 METAL (metal
-                               revision), bits 3:0 ``LANES``
+0x0000     ID           RO     bits 31:8 0x4E5043, bits 7:4 REV
+                               (revision), bits 3:0 ``LANES``
 0x0004     CTRL         RW     bit 0 RUN, bits 7:4 CLUSTER_ID
 0x0008     STATUS       RO     bit 0 CLEARING, bit 1 ARMED, bit 2 BUSY (step in
                                progress), bit 3 ACK (``step_ack``)
 0x000C     STEP         RW     bits 15:0 step number
 0x0010     DROPS        RW     dropped events, saturating at 2^32 - 1. A read
-                               returns the count and restarts it (release
-                               2.1)
+                               returns the count and restarts it (REV 1 and
+                               later)
 0x0020     WIN_ADDR     RW     bits 15:0 tile word address, bits 17:16 tile,
                                bit 18 BROADCAST (writes to all tiles)
 0x0024     WIN_DATA     RW     indirect access at WIN_ADDR
 ========== ============ ====== ==================================================
 
-A write of ``STEP`` while BUSY is set ends with ``apb_pslverr`` and has no
-effect. Each access of ``WIN_DATA`` performs one tile access at ``WIN_ADDR``
-and then adds one to bits 15:0 of ``WIN_ADDR``, also when the tile refuses.
-A tile's error ends the APB access with ``apb_pslverr``. While STATUS.BUSY is
-set, an access of ``WIN_DATA`` is refused with ``apb_pslverr``, makes no tile
-access and leaves ``WIN_ADDR`` unchanged. A broadcast read ends
-with ``apb_pslverr``, and a broadcast write answers with the OR of the tiles'
-errors.
+BUSY is set from the edge that takes ``step_req`` until ``step_ack`` rises. A
+write of ``STEP`` while BUSY is set ends with ``apb_pslverr`` and has no
+effect. CLEARING reads 0 in every accepted read, since every access to a
+``clk`` register ends with ``apb_pslverr`` while the rings are cleared.
 
-METAL reads 0 in release 2.0 and 1 in release 2.1, whose change was made in
-the metal layers alone. ``LANES`` is 4, so ``ID`` reads 0x4E504304 in
-release 2.0 and 0x4E504314 in release 2.1. Software identifies the part by
-bits 31:8 and takes ``LANES`` from bits 3:0 alone, since bits 7:4 read 0
-before release 2.1.
+Each access of ``WIN_DATA`` that is not refused below performs one tile
+access at ``WIN_ADDR`` and then adds one to bits 15:0 of ``WIN_ADDR``, also
+when the tile refuses. A tile's error ends the APB access with
+``apb_pslverr``. While STATUS.BUSY is set, an access of ``WIN_DATA`` is
+refused with ``apb_pslverr``, makes no tile access and leaves ``WIN_ADDR``
+unchanged. A broadcast read ends with ``apb_pslverr``, makes no tile access
+and leaves ``WIN_ADDR`` unchanged. A broadcast write answers with the OR of
+the tiles' errors.
+
+REV reads 0 in release 2.0, 1 in release 2.1 and 2 in release 2.2.
+``LANES`` is 4, so ``ID`` reads 0x4E504304, 0x4E504314 and 0x4E504324 in
+these releases. Software identifies the part by bits 31:8 and takes
+``LANES`` from bits 3:0 alone.
 
 3.1 Drop count
 --------------
@@ -212,8 +222,8 @@ read restarts it, a debugger's register dump included, so only software that
 owns the count should read it. Release
 2.0 has no such read, since a read there leaves the count as it is, so
 restarting the count takes a second transfer, a write of 0, and the drops
-between the read's edge and the write's edge are lost. The revision field
-METAL of ``ID`` tells the two apart.
+between the read's edge and the write's edge are lost. The field REV of
+``ID`` tells the two apart.
 
 The outcome of each case on the count is given below.
 
@@ -256,8 +266,10 @@ Address                             Access Contents
                                            every state entry of every lane
 0x0004 FILL_LO                      RW     fill word bits 31:0
 0x0005 FILL_HI                      RW     fill word bits 63:32
-0x0006 UPDATE_CYCLES                RW     both cycles of every index slot in
-                                           which a lane issues an index
+0x0006 UPDATE_CYCLES                RW     every cycle from the first cycle of
+                                           the lanes' first index slot in a
+                                           step to the last cycle of the last
+                                           slot, pauses included
 0x0040 + 16p + k                    RW     parameter k of population p
 0x1000 + 0x200 l + 2i + h           RW     state word of lane l, index i,
                                            half h (0 bits 31:0, 1 bits 63:32)
@@ -267,10 +279,17 @@ Address                             Access Contents
                                            quarter q (bits 32q+31:32q)
 =================================== ====== ======================================
 
+A write of an RO address or a read of a WO address ends with
+``cfg_rsp_error``, and so with ``apb_pslverr``, without effect.
+
 A state write to half 0 is held in a staging register. A write to half 1
 writes the whole word, half 1 from the request and half 0 from the staging
-register. A read of either half reads the SRAM. Counters saturate at
-2^32 - 1, and a write replaces the count.
+register. A tile has one staging register, which a half-1 write of any word
+of any lane takes. A read of either half reads the SRAM. Counters saturate
+at 2^32 - 1, and a write replaces the count.
+
+Between steps READY reads 0 and DONE 1. CLEARING reads 0 in every accepted
+read, as in the cluster's ``STATUS``.
 
 5 Outcomes where requests meet
 ==============================
@@ -300,6 +319,11 @@ in flight                                when no configuration access is outstan
 armed
 ``step_req`` during ring clearing        Ignored, since the barrier is disarmed by the reset
 ``STEP`` write while BUSY                ``apb_pslverr``, no effect
+``STEP`` write and ``step_req``          The write is done before the increment, so that the
+                                         step takes the written value plus one, or it is
+                                         refused. Which one is free
+``FILL_LO`` or ``FILL_HI`` write during  Taken. The running fill keeps the word of its
+a fill                                   ``COMMAND`` write
 Drop and ``DROPS`` write in one cycle    The write wins
 Drop and ``DROPS`` read in one cycle     The drop is counted after the restart
 Counter increment and its write in one   The write wins

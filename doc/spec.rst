@@ -65,9 +65,10 @@ Bits      Field      Meaning
 Neuron n of a tile belongs to lane ``n mod LANES`` at index ``n div LANES``.
 An event with delay 0, or with a target whose index is 256 or more, is
 dropped and counted in ``DROPS``. At ``LANES = 4`` every target exists. At
-``LANES = 5`` each lane uses 205 of its 256 entries, because the 12-bit
-target addresses 4,096 neurons a cluster and the event format takes
-precedence over the 256 neurons a lane.
+``LANES = 5`` every lane runs 205 index slots, because the 12-bit target
+addresses 4,096 neurons a cluster and the event format takes precedence over
+the 256 neurons a lane. Lane 4 holds 204 neurons, and the content of its
+entry 204 after a step is free.
 
 When the spine accepts an event at step s it replaces the delay by the
 absolute ring slot ``(s + delay) mod 8``. The tile bus therefore carries the
@@ -188,6 +189,19 @@ words only, never for the delivery unit.
 When the tile's spike queue cannot take the spikes that the lane's pipeline
 may still produce, the lane issues no further index. It stops only between
 indexes, never between a read and its use, and resumes when room returns.
+Every lane of a tile stops together.
+
+The spike queue has one bank a lane, since the order of spikes within a step
+is free. A lane at its full rate has six indexes counted in flight
+(``NEURON_LATENCY / 2 + 1``) and up to two more issued behind the counts, and
+its bank holds four more spikes (``SPIKE_BANK_SLACK``) that wait for the
+tile's output register. A bank therefore has 12 rows, or
+``SPIKE_QUEUE_DEPTH / LANES`` where that is more (16 at ``LANES = 2``). The
+lanes pause only when some bank holds more waiting spikes than that, which
+happens when the egress holds spikes back or when a tile's lanes fire faster
+than its one spike a cycle. With ``egress_ready`` high, one lane firing at
+every index, or every lane at one index in four, leaves every lane issuing
+one index every two cycles.
 
 4 Rings and event delivery
 ==========================
@@ -235,7 +249,7 @@ first beat stamped s + 1, and sends it on the tile bus with ``event_mark``.
 The tile passes the marker into each lane queue behind the events before
 it. A lane is ready for step s + 1 once its marker has left the lane queue
 and every event ahead of it has been written into the ring. A tile raises
-``step_ready`` when all its lanes are ready. When all four tiles are ready
+``step_ready`` when all its lanes are ready and no lane fills. When all four tiles are ready
 the spine sends ``step_start`` to every tile in the same cycle, and all lanes
 of the cluster start together. Ingress stays open throughout.
 
@@ -250,8 +264,9 @@ sequencer raises ``step_req`` for step s + 1. The cluster increments its step
 number, sends the new slot and the step markers to every tile, and starts
 the lanes as described in section 4.3. The cluster raises ``step_ack`` once
 every tile reports ``step_done`` after that start and every spike of the step
-has left the egress. The sequencer then drops ``step_req``, and the cluster drops
-``step_ack`` in the cycle after it samples ``step_req`` low.
+has left the egress. The sequencer then drops ``step_req``, and ``step_ack``
+reads low from the second rising edge after the one that first samples
+``step_req`` low.
 
 Let ``step_req`` be sampled high at rising edge e while the barrier is idle
 and armed. Ingress beats accepted at edges up to e + 3 are stamped with the
@@ -358,8 +373,10 @@ data and direction, and its read data) have none. A core reset alone clears the 
 domain: the step number, ``CTRL``, ``DROPS``, all queues, the barrier and the
 tile registers. After it each lane writes zero into every word of both ring
 banks, one word a bank a cycle, for 256 cycles. The state banks and tables
-are not cleared. While the reset lasts and until every tile has cleared its
-rings, ``ingress_ready``, ``step_ack`` and ``egress_valid`` are low, and APB
+are not cleared. From the fourth rising edge of ``clk`` after ``rst_n`` falls,
+as the reset reaches each unit's own reset register, and until every tile
+has cleared its rings, ``ingress_ready``, ``step_ack`` and ``egress_valid``
+are low, and APB
 accesses to ``clk`` registers end at once with ``apb_pslverr``. The ``pclk``
 side learns this from a synchronized copy of the core's ready state, and an
 access whose handshake is in progress when the core enters reset ends with
@@ -554,7 +571,9 @@ instance, type and place.
 
 Release 2.1 changes the spine of release 2.0 in the metal layers alone, on its
 routed cluster and with its spares. A read of ``DROPS`` returns the count and
-restarts it (interface, section 3.1), and ``ID`` reads METAL 1. The change is
+restarts it (interface, section 3.1), and ``ID`` reads REV 1. Release 2.2 has
+the change in its RTL and a layout of its own, so it needs no ECO, and the
+ECO's scripts run at commit d7458c1 alone. The change is
 given in RTL by a patch of ``npe_core_regs``, ``npe_ingress`` and the package.
 The core registers decode the clear, a read of ``DROPS`` in their DECODE
 state, in which the response register samples the count. DECODE lasts one
@@ -763,18 +782,22 @@ little sideways flow.
 The bit-exact reference model in ``model/`` follows sections 2 to 7. The
 self-checking testbench tests the tiles where they stand and compares every
 spike and every state word read back with the model. Its sustained workload
-offers a full ingress beat every cycle over at least four steps and prints
-the following figures.
+offers a full ingress beat every cycle over at least four steps, with
+``egress_ready`` high throughout, and prints the following figures.
 
 =========================== ================================================
 Figure                      Definition
 =========================== ================================================
-``updates_per_cycle``       neuron updates over the cycles in which lanes
-                            update; each tile counts the cycles in which any
-                            of its lanes issues an index (``UPDATE_CYCLES``),
-                            and since every lane starts in one cycle the
+``updates_per_cycle``       neuron updates over the cycles of the update
+                            phase. Each tile counts every cycle from the
+                            first cycle of its lanes' first index slot in a
+                            step to the last cycle of the slot of the last
+                            index, pauses included (``UPDATE_CYCLES``), and
+                            since every lane starts in one cycle the
                             cluster's count is the largest tile count
 ``events_per_cycle``        events accepted over all cycles from the first
                             ``step_req`` to the last ``step_ack``
 ``step_cycles``             cycles from one ``step_req`` to the next
+``firing_rate``             spikes that leave the egress over neuron
+                            updates, in percent
 =========================== ================================================
