@@ -199,9 +199,9 @@ tile's output register. A bank therefore has 12 rows, or
 ``SPIKE_QUEUE_DEPTH / LANES`` where that is more (16 at ``LANES = 2``). The
 lanes pause only when some bank holds more waiting spikes than that, which
 happens when the egress holds spikes back or when a tile's lanes fire faster
-than its one spike a cycle. With ``egress_ready`` high, one lane firing at
-every index, or every lane at one index in four, leaves every lane issuing
-one index every two cycles.
+than its one spike a cycle. With ``egress_ready`` high and one lane of a
+tile firing at every index, every lane still issues one index every two
+cycles.
 
 4 Rings and event delivery
 ==========================
