@@ -62,7 +62,7 @@
       "+test=workload",
       "+test=saturation",
       "+test=late_events",
-      "+test=core_reset",
+      "+test=core_reset,reset_ports",
       "+test=apb_reset",
       "+test=apb_protocol",
       "+test=backpressure",

@@ -322,6 +322,31 @@ module npe_cluster_tb;
   end
 
   // ------------------------------------------------------------
+  // Ports in core reset (clk)
+  // ------------------------------------------------------------
+  // rst_n reaches the units' flops through two synchronizer flops and each unit's own register, so
+  // from the fourth edge after it falls no port may take or offer a transfer. At power-up rst_n is
+  // low from time 0, and the edges are counted from there, whatever the registers hold.
+  localparam int RESET_PORT_EDGE = 4;
+
+  int unsigned reset_low_edges = 0;
+
+  always @(posedge clk) begin : reset_port_check
+    if (rst_n !== 1'b1) reset_low_edges++;
+    else                reset_low_edges = 0;
+    if (reset_low_edges >= RESET_PORT_EDGE) begin
+      if (ingress_ready !== 1'b0)
+        fail($sformatf("ingress_ready %b at edge +%0d of the core reset%s", ingress_ready,
+                       reset_low_edges, ingress_valid === 1'b1 ? ", beat accepted" : ""));
+      if (egress_valid !== 1'b0)
+        fail($sformatf("egress_valid %b at edge +%0d of the core reset", egress_valid,
+                       reset_low_edges));
+      if (step_ack !== 1'b0)
+        fail($sformatf("step_ack %b at edge +%0d of the core reset", step_ack, reset_low_edges));
+    end
+  end
+
+  // ------------------------------------------------------------
   // APB monitor (pclk)
   // ------------------------------------------------------------
   int unsigned preset_low_edges = 0;
@@ -794,7 +819,10 @@ module npe_cluster_tb;
     $asserton(0, dut);
   end
 
+  // A reset from a running core falls between two clk edges, so that its edges count alike in
+  // every simulator.
   task automatic bring_up();
+    if (rst_n === 1'b1) @(negedge clk);
     rst_n   = 1'b0;
     presetn = 1'b0;
     repeat (RESET_CYCLES) @(posedge clk);
@@ -915,7 +943,7 @@ module npe_cluster_tb;
     end
   endtask
 
-  task automatic run_step(int timeout = STEP_TIMEOUT);
+  task automatic step_request();
     int waited;
     waited = 0;
     do begin
@@ -924,6 +952,10 @@ module npe_cluster_tb;
     end while ((barrier != BAR_IDLE || !armed) && waited < 4);
     if (barrier != BAR_IDLE || !armed) fail("step requested while the barrier is not idle and armed");
     step_req_next = 1'b1;
+  endtask
+
+  task automatic run_step(int timeout = STEP_TIMEOUT);
+    step_request();
     step_complete(timeout);
   endtask
 
@@ -1494,6 +1526,108 @@ module npe_cluster_tb;
     end
     spine_check();
     core_reset_first_beats();
+  endtask
+
+  // ============================================================
+  // Run reset_ports
+  // ============================================================
+  // Every neuron is of population 0 and keeps G = g_leak, so table entry 0 is the only one read.
+  task automatic reset_ports_setup();
+    broadcast_write(TREG_TABLE_ALL, table_entry(0));
+    for (int k = 0; k < PARAMS_PER_POP; k++)
+      broadcast_write(TREG_PARAMS + 16'(k), param_word(pop_set(0, 0), k));
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'hC1);
+  endtask
+
+  // Drops rst_n between two edges, holds it for RESET_CYCLES edges and returns once the core
+  // answers again. The port check judges the edges, and the trace shows ingress_ready,
+  // egress_valid and step_ack at the first six. The sequencer drops step_req before the reset
+  // ends, as the chip rules require.
+  task automatic reset_ports_pulse(input string what, output bit offered);
+    string trace;
+    offered = 0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    trace = "";
+    for (int position = 1; position <= RESET_CYCLES; position++) begin
+      @(posedge clk);
+      if (position == RESET_PORT_EDGE) offered = ingress_valid === 1'b1;
+      if (position <= 6)
+        trace = {trace, $sformatf(" +%0d %b%b%b", position, ingress_ready, egress_valid, step_ack)};
+    end
+    step_req_next = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("reset_ports: %s, edges%s", what, trace);
+    wait_core_ready();
+  endtask
+
+  task automatic test_reset_ports();
+    logic [63:0] firing;
+    int unsigned accepted;
+    int          waited;
+    bit          offered;
+
+    firing = make_state(millivolts(10.0), 0, 0, 0, 0);
+    bring_up();
+    reset_ports_setup();
+
+    // step_ack held high
+    step_request();
+    waited = 0;
+    while (step_ack !== 1'b1 && waited < STEP_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (8) @(posedge clk);
+    if (step_ack !== 1'b1 || step_req !== 1'b1) fail("step_ack not held high before the core reset");
+    reset_ports_pulse("step_ack held with step_req high", offered);
+
+    // spike held at the egress
+    reset_ports_setup();
+    state_write(0, 6 * LANES + 1, firing);
+    egress_ready_percent = 0;
+    step_request();
+    waited = 0;
+    while (egress_valid !== 1'b1 && waited < STEP_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (2 * LANE_SLOTS + 64) @(posedge clk);
+    if (egress_valid !== 1'b1 || egress_ready !== 1'b0 || step_ack !== 1'b0)
+      fail("no spike held at the egress before the core reset");
+    reset_ports_pulse("spike held at the egress with egress_ready low", offered);
+    egress_ready_percent = 100;
+
+    // ingress traffic, a new beat in every cycle
+    traffic_on = 1;
+    fork
+      router_stream(10);
+    join_none
+    repeat (64) @(posedge clk);
+    accepted = beats_accepted;
+    repeat (16) @(posedge clk);
+    if (beats_accepted - accepted < 8) fail("ingress traffic not flowing before the core reset");
+    fork
+      reset_ports_pulse("ingress traffic", offered);
+      begin
+        repeat (RESET_PORT_EDGE) @(posedge clk);
+        traffic_on = 0;
+      end
+    join
+    if (!offered) fail("no beat offered at the fourth edge of the core reset");
+
+    // normal bring-up after the resets
+    bring_up();
+    reset_ports_setup();
+    state_write(2, 9 * LANES + 2, firing);
+    watch(2, 9 * LANES + 2);
+    watch(3, 9 * LANES + 2);
+    run_step();
+    watched_check();
+    spine_check();
   endtask
 
   // ============================================================
@@ -2714,6 +2848,7 @@ module npe_cluster_tb;
             "saturation"    : test_saturation();
             "late_events"   : test_late_events();
             "core_reset"    : test_core_reset();
+            "reset_ports"   : test_reset_ports();
             "apb_reset"     : test_apb_reset();
             "apb_protocol"  : test_apb_protocol();
             "backpressure"  : test_backpressure();
