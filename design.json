@@ -69,7 +69,7 @@
       "+test=hazards",
       "+test=uneven_beats",
       "+test=window_rules",
-      "+test=latency,drops_restart"
+      "+test=latency,drops_restart,lane_cadence"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,6 +29,10 @@ package npe_model;
   localparam longint      FIELD_MAX          = 64'hFFFF;
   localparam logic [23:0] ID_NAME            = 24'h4E_5043;
 
+  // Index slots of a lane in a step: 1,024 neurons over the lanes, at most the bank depth
+  localparam int          LANE_USED          = (TILE_NEURONS + LANES - 1) / LANES;
+  localparam int          LANE_SLOTS         = LANE_USED > LANE_DEPTH ? LANE_DEPTH : LANE_USED;
+
   // Tile map regions as integer offsets
   localparam int PARAMS_BASE    = int'(TREG_PARAMS);
   localparam int PARAMS_END     = PARAMS_BASE + 16 * 4;
@@ -366,7 +370,7 @@ package npe_model;
             ring[tile][lane][group & 1][ring_word(group * 8, 1, slot)] = '0;
           end
         end
-        update_cycles[tile] = sat_add32(update_cycles[tile], 2 * LANE_DEPTH);
+        update_cycles[tile] = sat_add32(update_cycles[tile], 2 * LANE_SLOTS);
       end
     endfunction
 

@@ -787,6 +787,17 @@ module npe_cluster_tb;
     apb_write_check(REG_CTRL, {24'h0, cluster_id, 4'h1});
   endtask
 
+  // Population 0 alone at rest and RUN. With population 0's k_x a neuron whose G stays below 2,500
+  // reads table entry 0 alone, so a run that keeps every neuron there loads only that entry.
+  task automatic light_setup(logic [3:0] cluster_id);
+    broadcast_write(TREG_TABLE_ALL, table_entry(0));
+    for (int k = 0; k < PARAMS_PER_POP; k++)
+      broadcast_write(TREG_PARAMS + 16'(k), param_word(pop_set(0, 0), k));
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, {24'h0, cluster_id, 4'h1});
+  endtask
+
   // ------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------
@@ -1531,16 +1542,6 @@ module npe_cluster_tb;
   // ============================================================
   // Run reset_ports
   // ============================================================
-  // Every neuron is of population 0 and keeps G = g_leak, so table entry 0 is the only one read.
-  task automatic reset_ports_setup();
-    broadcast_write(TREG_TABLE_ALL, table_entry(0));
-    for (int k = 0; k < PARAMS_PER_POP; k++)
-      broadcast_write(TREG_PARAMS + 16'(k), param_word(pop_set(0, 0), k));
-    fill_all(rest_state(0));
-    wait_fill();
-    apb_write_check(REG_CTRL, 32'hC1);
-  endtask
-
   // Drops rst_n between two edges, holds it for RESET_CYCLES edges and returns once the core
   // answers again. The port check judges the edges, and the trace shows ingress_ready,
   // egress_valid and step_ack at the first six. The sequencer drops step_req before the reset
@@ -1572,7 +1573,7 @@ module npe_cluster_tb;
 
     firing = make_state(millivolts(10.0), 0, 0, 0, 0);
     bring_up();
-    reset_ports_setup();
+    light_setup(4'hC);
 
     // step_ack held high
     step_request();
@@ -1586,7 +1587,7 @@ module npe_cluster_tb;
     reset_ports_pulse("step_ack held with step_req high", offered);
 
     // spike held at the egress
-    reset_ports_setup();
+    light_setup(4'hC);
     state_write(0, 6 * LANES + 1, firing);
     egress_ready_percent = 0;
     step_request();
@@ -1621,7 +1622,7 @@ module npe_cluster_tb;
 
     // normal bring-up after the resets
     bring_up();
-    reset_ports_setup();
+    light_setup(4'hC);
     state_write(2, 9 * LANES + 2, firing);
     watch(2, 9 * LANES + 2);
     watch(3, 9 * LANES + 2);
@@ -2686,6 +2687,136 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
+  // Run lane_cadence
+  // ============================================================
+  // A step lasts its index slots, two cycles each, and a fixed part from the request edge to the
+  // lanes' first slot and from the last slot to the acknowledge edge. The fixed part was measured
+  // once at LANES = 4 with lanes that never pause (547 - 2 x 256 edges), and it holds at every
+  // LANES.
+  localparam int STEP_OVERHEAD = 35;
+  localparam int PAUSE_CYCLES  = 300;
+
+  int cadence_length;
+
+  task automatic cadence_step(input string what, input int tile, output int length,
+                              output int growth);
+    logic [31:0] first_count, last_count;
+    logic        error;
+    tile_peek(tile, UPDATE_CYCLES_ADDR, first_count, error);
+    run_step();
+    length = int'(ack_edges[ack_edges.size() - 1] - req_edges[req_edges.size() - 1]);
+    tile_peek(tile, UPDATE_CYCLES_ADDR, last_count, error);
+    growth = int'(last_count - first_count);
+    model.update_cycles[tile] = last_count;
+    $display("lane_cadence: %s, %0d spikes, step of %0d edges, UPDATE_CYCLES grew by %0d", what,
+             spike_seen.num(), length, growth);
+    if (growth != length - STEP_OVERHEAD)
+      fail($sformatf("%s: UPDATE_CYCLES grew by %0d in a step of %0d edges, expected %0d", what,
+                     growth, length, length - STEP_OVERHEAD));
+  endtask
+
+  // The step's spikes of one lane leave the egress two cycles apart for every index between them.
+  task automatic cadence_spacing_check(string what, int tile, int lane, int stride);
+    logic [31:0] word;
+    int          expected, count, apart, misses, closest, farthest, last_edge, last_index;
+    count    = 0;
+    misses   = 0;
+    closest  = 32'h7FFF_FFFF;
+    farthest = 0;
+    for (int index = 0; index < LANE_SLOTS; index += stride) begin
+      word = spike_word(tile, index * LANES + lane);
+      if (!spike_edge.exists(word)) continue;
+      if (count > 0) begin
+        apart    = int'(spike_edge[word]) - last_edge;
+        expected = 2 * (index - last_index);
+        if (apart < closest)  closest  = apart;
+        if (apart > farthest) farthest = apart;
+        if (apart != expected) begin
+          misses++;
+          if (misses <= 4)
+            $display("  index %0d left %0d cycles after index %0d, expected %0d", index, apart,
+                     last_index, expected);
+        end
+      end
+      last_edge  = int'(spike_edge[word]);
+      last_index = index;
+      count++;
+    end
+    $display("lane_cadence: %s, %0d spikes %0d to %0d cycles apart, %0d off the schedule", what,
+             count, closest, farthest, misses);
+    if (count != (LANE_SLOTS + stride - 1) / stride)
+      fail($sformatf("%s: %0d spikes, expected %0d", what, count, (LANE_SLOTS + stride - 1) / stride));
+    if (misses != 0)
+      fail($sformatf("%s: %0d of %0d spikes not %0d cycles after the one before", what, misses,
+                     count - 1, 2 * stride));
+  endtask
+
+  // Every neuron of one lane fires, and those of the other lanes do not. The tile holds V just
+  // above threshold with an inhibitory conductance that pulls V below it within the step, and the
+  // lane's table entry 0, the only one that G reaches, is zero, so that V stays where it is there.
+  localparam int CADENCE_LANE = 1;
+
+  task automatic cadence_lane_fill(int tile);
+    tile_write(tile, TREG_TABLE + 16'(16'h40 * CADENCE_LANE), 32'h0);
+    fill_tile(tile, make_state(millivolts(-49.0), 0, 1400, 0, 0));
+    wait_fill();
+  endtask
+
+  task automatic test_lane_cadence();
+    int length, growth;
+
+    bring_up();
+    light_setup(4'hD);
+    $display("lane_cadence: LANES %0d, %0d index slots a lane", LANES, LANE_SLOTS);
+
+    // no spike
+    cadence_step("no spike", 0, cadence_length, growth);
+    if (cadence_length != 2 * LANE_SLOTS + STEP_OVERHEAD)
+      fail($sformatf("step without spikes of %0d edges, expected %0d for %0d index slots",
+                     cadence_length, 2 * LANE_SLOTS + STEP_OVERHEAD, LANE_SLOTS));
+    if (growth != 2 * LANE_SLOTS)
+      fail($sformatf("UPDATE_CYCLES grew by %0d in a step without spikes, expected %0d", growth,
+                     2 * LANE_SLOTS));
+
+    // one spike every eight indexes of lane 0 in tile 0
+    for (int index = 0; index < LANE_SLOTS; index += 8)
+      state_write(0, index * LANES, make_state(millivolts(10.0), 0, 0, 0, 0));
+    cadence_step("every eighth index of one lane", 0, length, growth);
+    cadence_spacing_check("every eighth index of one lane", 0, 0, 8);
+    if (length != cadence_length)
+      fail($sformatf("step with a spike every eight indexes of %0d edges, expected %0d", length,
+                     cadence_length));
+
+    // every index of one lane in tile 1
+    cadence_lane_fill(1);
+    cadence_step("every index of one lane", 1, length, growth);
+    cadence_spacing_check("every index of one lane", 1, CADENCE_LANE, 1);
+    if (length != cadence_length)
+      fail($sformatf("step with a spike at every index of %0d edges, expected %0d", length,
+                     cadence_length));
+
+    // the same with the egress stopped, so that the lanes pause
+    cadence_lane_fill(1);
+    fork
+      cadence_step("every index of one lane, egress stopped", 1, length, growth);
+      begin
+        egress_ready_percent = 0;
+        repeat (PAUSE_CYCLES) @(posedge clk);
+        egress_ready_percent = 100;
+      end
+    join
+    if (length <= cadence_length)
+      fail($sformatf("lanes did not pause with the egress stopped: step of %0d edges", length));
+
+    tile_write(1, TREG_TABLE + 16'(16'h40 * CADENCE_LANE), table_entry(0));
+    for (int tile = 0; tile < TILES; tile++) counters_check(tile);
+    state_check(0, 8 * LANES);
+    state_check(1, 5 * LANES + CADENCE_LANE);
+    state_check(1, 5 * LANES);
+    spine_check();
+  endtask
+
+  // ============================================================
   // Run drops_restart
   // ============================================================
   // A beat of one to eight events. Three in four have a delay of 0 and are dropped, and the others
@@ -2857,6 +2988,7 @@ module npe_cluster_tb;
             "window_rules"  : test_window_rules();
             "latency"       : test_latency();
             "drops_restart" : test_drops_restart();
+            "lane_cadence"  : test_lane_cadence();
             default         : fail($sformatf("unknown run %s", name));
           endcase
         end
