@@ -52,7 +52,7 @@
       "+test=saturation",
       "+test=late_events",
       "+test=core_reset,reset_ports",
-      "+test=apb_reset",
+      "+test=apb_reset,apb_ready_reset",
       "+test=apb_protocol",
       "+test=backpressure",
       "+test=hazards",

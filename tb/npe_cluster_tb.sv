@@ -1858,6 +1858,81 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
+  // Run apb_ready_reset
+  // ============================================================
+  // Interface case 7 with a master that follows presetn at once. presetn falls in the access phase
+  // shortly before the edge that samples apb_pready high, and the master drops apb_psel and
+  // apb_penable with it, so that the slave still shows apb_pready at that edge. A first read of
+  // the same register gives the edge, since the crossing takes the same number of pclk edges for
+  // the same clock phases. With +apb_ready_bad the master drops the bus at the same moment with
+  // presetn high, which breaks the protocol and must fire the slave's assertion.
+  localparam real READY_LEAD_NS = 1.0;
+
+  task automatic apb_ready_cut(input logic [15:0] addr, input string name, input bit bad);
+    logic [31:0] data;
+    logic        error;
+    bit          aborted;
+    int          waits;
+    realtime     fall_time, lead;
+    bit          ready_seen;
+
+    apb_access(0, addr, 32'h0, data, error, aborted);
+    if (aborted || error !== 1'b0) fail($sformatf("%s read before the cut failed", name));
+    waits = int'(apb_last_waits);
+
+    // the same read, cut before the edge of apb_pready
+    apb_release = 0;
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = addr;
+    apb_pwdata  = 32'h0;
+    @(negedge pclk);
+    apb_penable    = 1'b1;
+    apb_wait_edges = 0;
+    repeat (waits) @(posedge pclk);
+    #(2.0 * PCLK_HALF_NS - READY_LEAD_NS);
+    if (!bad) presetn = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    fall_time   = $realtime;
+    @(posedge pclk);
+    lead       = $realtime - fall_time;
+    ready_seen = apb_pready === 1'b1;
+    apb_count++;
+    apb_aborts++;
+    $display("apb_ready_reset: %s read, apb_pready after %0d wait states, %s %0.3f ns before that edge (quarter period %0.3f ns), apb_pready %b there",
+             name, waits, bad ? "apb_psel dropped with presetn high" : "presetn and apb_psel fell",
+             lead, PCLK_HALF_NS / 2.0, apb_pready);
+    if (lead <= 0.0 || lead > PCLK_HALF_NS / 2.0)
+      fail($sformatf("%s read: presetn fell %0.3f ns before the edge, not within a quarter period",
+                     name, lead));
+    if (!ready_seen)
+      fail($sformatf("%s read: apb_pready not high at the edge that the first read gave", name));
+
+    // the bus back up
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_read_check(addr, data);
+    if (apb_error_q !== 1'b0) fail($sformatf("%s read after the APB reset failed", name));
+  endtask
+
+  task automatic test_apb_ready_reset();
+    logic [31:0] data;
+    bit          bad;
+
+    bad = $test$plusargs("apb_ready_bad");
+    bring_up();
+    apb_write_check(REG_CTRL, 32'hE1);
+    apb_write_check(REG_STEP, 32'h0000_0042);
+    apb_ready_cut(REG_CTRL, "CTRL", bad);
+    apb_ready_cut(REG_STEP, "STEP", bad);
+    spine_check();
+  endtask
+
+  // ============================================================
   // Run apb_protocol
   // ============================================================
   // Every access that reaches clk waits at least for the two synchronizer edges of the
@@ -2981,6 +3056,7 @@ module npe_cluster_tb;
             "core_reset"    : test_core_reset();
             "reset_ports"   : test_reset_ports();
             "apb_reset"     : test_apb_reset();
+            "apb_ready_reset" : test_apb_ready_reset();
             "apb_protocol"  : test_apb_protocol();
             "backpressure"  : test_backpressure();
             "hazards"       : test_hazards();
