@@ -163,6 +163,7 @@ module npe_cluster_tb;
   int unsigned     ingress_stalls    = 0;
   int unsigned     ingress_idles     = 0;
   int unsigned     beats_accepted    = 0;
+  longint unsigned spikes_taken      = 0;
   event            beat_taken;
   int unsigned     present_edge      = 0;
   int              beat_wait         = 0;
@@ -285,7 +286,10 @@ module npe_cluster_tb;
     if (egress_valid === 1'b1 && egress_ready === 1'b1) begin
       if ($isunknown(egress_keep)) fail("egress_keep unknown on a valid beat");
       for (int k = 0; k < 2; k++)
-        if (egress_keep[k] === 1'b1) check_spike(egress_data[32*k +: 32]);
+        if (egress_keep[k] === 1'b1) begin
+          check_spike(egress_data[32*k +: 32]);
+          spikes_taken++;
+        end
     end
     egress_hold   = core == CORE_UP && egress_valid === 1'b1 && egress_ready !== 1'b1;
     egress_data_q = egress_data;
@@ -1110,8 +1114,8 @@ module npe_cluster_tb;
     logic [31:0]     data;
     int unsigned     stalls_before, idles_before, stalls, idles;
     int unsigned     busiest, first_req, last_ack;
-    longint unsigned window_events;
-    real             updates_per_cycle, events_per_cycle, step_cycles;
+    longint unsigned window_events, spikes_before, spikes;
+    real             updates_per_cycle, events_per_cycle, step_cycles, firing_rate;
 
     bring_up();
     standard_setup(4'h3, 0);
@@ -1128,9 +1132,11 @@ module npe_cluster_tb;
         repeat (32) @(posedge clk);
         stalls_before = ingress_stalls;
         idles_before  = ingress_idles;
+        spikes_before = spikes_taken;
         for (int step = 0; step < WORKLOAD_STEPS; step++) run_step();
         stalls = ingress_stalls - stalls_before;
         idles  = ingress_idles - idles_before;
+        spikes = spikes_taken - spikes_before;
         traffic_on = 0;
       end
     join
@@ -1150,7 +1156,10 @@ module npe_cluster_tb;
     events_per_cycle  = real'(window_events) / real'(last_ack - first_req);
     step_cycles       = real'(req_edges[req_edges.size() - 1] - first_req)
                         / real'(req_edges.size() - 1);
+    firing_rate       = 100.0 * real'(spikes) / real'(TILES * TILE_NEURONS * WORKLOAD_STEPS);
     $display("FIGURE updates_per_cycle %0.3f", updates_per_cycle);
+    $display("FIGURE firing_rate_percent %0.3f", firing_rate);
+    $display("FIGURE spikes %0d", spikes);
     $display("FIGURE events_per_cycle %0.3f", events_per_cycle);
     $display("FIGURE step_cycles %0.1f", step_cycles);
     $display("FIGURE cycles %0d", last_ack - first_req);
