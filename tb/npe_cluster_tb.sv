@@ -1158,7 +1158,7 @@ module npe_cluster_tb;
                         / real'(req_edges.size() - 1);
     firing_rate       = 100.0 * real'(spikes) / real'(TILES * TILE_NEURONS * WORKLOAD_STEPS);
     $display("FIGURE updates_per_cycle %0.3f", updates_per_cycle);
-    $display("FIGURE firing_rate_percent %0.3f", firing_rate);
+    $display("FIGURE firing_rate %0.3f", firing_rate);
     $display("FIGURE spikes %0d", spikes);
     $display("FIGURE events_per_cycle %0.3f", events_per_cycle);
     $display("FIGURE step_cycles %0.1f", step_cycles);
@@ -2776,27 +2776,54 @@ module npe_cluster_tb;
   // A step lasts its index slots, two cycles each, and a fixed part from the request edge to the
   // lanes' first slot and from the last slot to the acknowledge edge. The fixed part was measured
   // once at LANES = 4 with lanes that never pause (547 - 2 x 256 edges), and it holds at every
-  // LANES.
-  localparam int STEP_OVERHEAD = 35;
-  localparam int PAUSE_CYCLES  = 300;
+  // LANES. step_ack also waits for the step's spikes, and it comes two edges after the last one
+  // leaves at the earliest, so a spike of one of the last indexes can make a step a little longer
+  // without any pause.
+  localparam int STEP_OVERHEAD   = 35;
+  localparam int SPIKE_ACK_EDGES = 2;
+  localparam int PAUSE_CYCLES    = 300;
 
-  int cadence_length;
+  typedef struct {
+    int length;
+    int growth;
+    int first_spike;
+    int last_spike;
+  } cadence_t;
 
-  task automatic cadence_step(input string what, input int tile, output int length,
-                              output int growth);
+  // One step with its length, the growth of the tile's UPDATE_CYCLES and the egress edges of its
+  // first and last spikes, counted from the request edge. The length must follow from the growth
+  // and the last spike.
+  task automatic cadence_step(input string what, input int tile, output cadence_t result);
     logic [31:0] first_count, last_count;
     logic        error;
+    int          request, expected;
+
     tile_peek(tile, UPDATE_CYCLES_ADDR, first_count, error);
     run_step();
-    length = int'(ack_edges[ack_edges.size() - 1] - req_edges[req_edges.size() - 1]);
     tile_peek(tile, UPDATE_CYCLES_ADDR, last_count, error);
-    growth = int'(last_count - first_count);
     model.update_cycles[tile] = last_count;
-    $display("lane_cadence: %s, %0d spikes, step of %0d edges, UPDATE_CYCLES grew by %0d", what,
-             spike_seen.num(), length, growth);
-    if (growth != length - STEP_OVERHEAD)
-      fail($sformatf("%s: UPDATE_CYCLES grew by %0d in a step of %0d edges, expected %0d", what,
-                     growth, length, length - STEP_OVERHEAD));
+
+    request            = int'(req_edges[req_edges.size() - 1]);
+    result.length      = int'(ack_edges[ack_edges.size() - 1]) - request;
+    result.growth      = int'(last_count - first_count);
+    result.first_spike = 0;
+    result.last_spike  = 0;
+    foreach (spike_edge[word]) begin
+      if (result.first_spike == 0 || int'(spike_edge[word]) - request < result.first_spike)
+        result.first_spike = int'(spike_edge[word]) - request;
+      if (int'(spike_edge[word]) - request > result.last_spike)
+        result.last_spike = int'(spike_edge[word]) - request;
+    end
+    $display("lane_cadence: %s, step of %0d edges, UPDATE_CYCLES grew by %0d, %0d spikes from edge %0d to %0d",
+             what, result.length, result.growth, spike_seen.num(), result.first_spike,
+             result.last_spike);
+
+    expected = result.growth + STEP_OVERHEAD;
+    if (spike_seen.num() != 0 && result.last_spike + SPIKE_ACK_EDGES > expected)
+      expected = result.last_spike + SPIKE_ACK_EDGES;
+    if (result.length != expected)
+      fail($sformatf("%s: step of %0d edges, expected %0d from an UPDATE_CYCLES growth of %0d and the last spike at edge %0d",
+                     what, result.length, expected, result.growth, result.last_spike));
   endtask
 
   // The step's spikes of one lane leave the egress two cycles apart for every index between them.
@@ -2847,50 +2874,58 @@ module npe_cluster_tb;
   endtask
 
   task automatic test_lane_cadence();
-    int length, growth;
+    cadence_t quiet, sparse, dense, paused;
 
     bring_up();
     light_setup(4'hD);
     $display("lane_cadence: LANES %0d, %0d index slots a lane", LANES, LANE_SLOTS);
 
     // no spike
-    cadence_step("no spike", 0, cadence_length, growth);
-    if (cadence_length != 2 * LANE_SLOTS + STEP_OVERHEAD)
+    cadence_step("no spike", 0, quiet);
+    if (quiet.length != 2 * LANE_SLOTS + STEP_OVERHEAD)
       fail($sformatf("step without spikes of %0d edges, expected %0d for %0d index slots",
-                     cadence_length, 2 * LANE_SLOTS + STEP_OVERHEAD, LANE_SLOTS));
-    if (growth != 2 * LANE_SLOTS)
-      fail($sformatf("UPDATE_CYCLES grew by %0d in a step without spikes, expected %0d", growth,
-                     2 * LANE_SLOTS));
+                     quiet.length, 2 * LANE_SLOTS + STEP_OVERHEAD, LANE_SLOTS));
+    if (quiet.growth != 2 * LANE_SLOTS)
+      fail($sformatf("UPDATE_CYCLES grew by %0d in a step without spikes, expected %0d",
+                     quiet.growth, 2 * LANE_SLOTS));
 
     // one spike every eight indexes of lane 0 in tile 0
     for (int index = 0; index < LANE_SLOTS; index += 8)
       state_write(0, index * LANES, make_state(millivolts(10.0), 0, 0, 0, 0));
-    cadence_step("every eighth index of one lane", 0, length, growth);
+    cadence_step("every eighth index of one lane", 0, sparse);
     cadence_spacing_check("every eighth index of one lane", 0, 0, 8);
-    if (length != cadence_length)
-      fail($sformatf("step with a spike every eight indexes of %0d edges, expected %0d", length,
-                     cadence_length));
+    if (sparse.length != quiet.length)
+      fail($sformatf("step with a spike every eight indexes of %0d edges, expected %0d",
+                     sparse.length, quiet.length));
 
     // every index of one lane in tile 1
     cadence_lane_fill(1);
-    cadence_step("every index of one lane", 1, length, growth);
+    cadence_step("every index of one lane", 1, dense);
     cadence_spacing_check("every index of one lane", 1, CADENCE_LANE, 1);
-    if (length != cadence_length)
-      fail($sformatf("step with a spike at every index of %0d edges, expected %0d", length,
-                     cadence_length));
+    if (dense.growth != 2 * LANE_SLOTS)
+      fail($sformatf("UPDATE_CYCLES grew by %0d with a spike at every index, expected %0d",
+                     dense.growth, 2 * LANE_SLOTS));
+    if (dense.first_spike != sparse.first_spike)
+      fail($sformatf("spike of index 0 at edge %0d with a spike at every index, %0d with one every eight",
+                     dense.first_spike, sparse.first_spike));
 
-    // the same with the egress stopped, so that the lanes pause
+    // The same with the egress stopped. The lanes pause, and UPDATE_CYCLES must count the pause,
+    // which delays the last index's spike against the step before.
     cadence_lane_fill(1);
     fork
-      cadence_step("every index of one lane, egress stopped", 1, length, growth);
+      cadence_step("every index of one lane, egress stopped", 1, paused);
       begin
         egress_ready_percent = 0;
         repeat (PAUSE_CYCLES) @(posedge clk);
         egress_ready_percent = 100;
       end
     join
-    if (length <= cadence_length)
-      fail($sformatf("lanes did not pause with the egress stopped: step of %0d edges", length));
+    if (paused.length <= dense.length)
+      fail($sformatf("lanes did not pause with the egress stopped: step of %0d edges", paused.length));
+    if (paused.growth != dense.growth + paused.last_spike - dense.last_spike)
+      fail($sformatf("UPDATE_CYCLES grew by %0d with the lanes paused for %0d cycles, expected %0d",
+                     paused.growth, paused.last_spike - dense.last_spike,
+                     dense.growth + paused.last_spike - dense.last_spike));
 
     tile_write(1, TREG_TABLE + 16'(16'h40 * CADENCE_LANE), table_entry(0));
     for (int tile = 0; tile < TILES; tile++) counters_check(tile);
