@@ -24,8 +24,9 @@ predict the read data, ``apb_pslverr`` and the effect of each access.
 The model makes three choices where the specification leaves room. Events of
 one beat reach a lane in slot order, and the runs never put one ring field
 twice into a beat, so ``RING_SAT`` does not depend on that order.
-``UPDATE_CYCLES`` grows by 512 a step, the length of an uncontended update
-at one index every two cycles. A core reset clears the parameter sets with
+``UPDATE_CYCLES`` grows by two cycles for every index slot of a lane in a
+step (512 at ``LANES = 4``, 410 at ``LANES = 5``), the length of an update
+in which the lanes never pause. A core reset clears the parameter sets with
 the other tile registers and keeps the state banks and tables.
 
 ``tb/npe_model_tb.sv`` tests the arithmetic on its own against hand-computed
@@ -72,9 +73,11 @@ for the running step, and arrives once  match; no spike outside a step
 predicted spike has left                ``step_req`` being sampled low
 Egress beat held while not taken        ``egress_valid``, keep and data stable
 Outputs quiet in core reset and         ``ingress_ready``, ``step_ack`` and
-clearing                                ``egress_valid`` low; ``ingress_ready``
-                                        returns no earlier than 256 cycles after
-                                        the reset ends
+clearing                                ``egress_valid`` low from the fourth
+                                        ``clk`` edge after ``rst_n`` falls, or
+                                        after time 0, and no beat taken there;
+                                        ``ingress_ready`` returns no earlier than
+                                        256 cycles after the reset ends
 ``apb_pready`` low during APB reset     From the fourth ``pclk`` edge of the reset
 ``apb_pready`` only in an access phase  Never high in a setup phase or with
                                         ``apb_psel`` low, and never unknown, while
@@ -91,7 +94,10 @@ Every miss is reported with ``$error``, and the last line of a run is
 ``BENCH PASS`` or ``BENCH FAIL``.
 
 A netlist may start with every register at any value, so the bench judges
-nothing before the resets have acted. Every run starts with both resets,
+nothing before the resets have acted, except the quiet outputs, which must
+hold from the fourth ``clk`` edge whatever the registers held. Every core
+reset that the bench applies to a running core falls between two ``clk``
+edges. Every run starts with both resets,
 ``presetn`` for at least four ``pclk`` edges as the specification requires.
 In the first eight cycles of a core reset a spike is counted only if it
 belongs to the running step, and the design's own assertions are switched on
@@ -265,9 +271,11 @@ access phase. The case 8 checks failed on scratch copies whose setup record
 was cleared in reset or whose reset was held three edges longer, the clearing
 refusals on a copy that took its ready flag from the core reset, and the end
 counts on a bench copy without the new counters. Case 7 is covered by the
-existing apb_reset checks. A second drop while the slave is still busy, an
-access phase without a setup phase while it is busy, and a drop in the cycle
-in which ``apb_pready`` is high are not tested.
+existing apb_reset checks and, for a master that leaves the bus as ``presetn``
+falls, by apb_ready_reset (section 3.6). A second drop while the slave is
+still busy and an access phase without a setup phase while it is busy are not
+tested. A drop in the cycle in which ``apb_pready`` is high is run only as the
+failing case of section 3.6.
 
 3.3 Checks of ECO 2
 -------------------
@@ -331,6 +339,89 @@ and it fails on the layout of release 2.0. The splice fails when a changed
 net does not form one piece of metal with its pins, and the ECO's final
 session fails on any wiring fault but the dead ends of the three stubs.
 
+3.6 Reset ports, lane cadence and the APB ready check
+-----------------------------------------------------
+
+Three tests check the reset of the ports (specification, section 7.1), the
+lane schedule (section 3.2) with ``UPDATE_CYCLES`` (section 10), and interface
+case 7. The sign-off command allows twelve runs, so each test joins an
+existing run, as the following table gives.
+
+=============== ====================================== ==========================================
+Test            Run                                    What it checks
+=============== ====================================== ==========================================
+reset_ports     ``core_reset,reset_ports``             Core resets with ``step_ack`` held high
+                                                       by ``step_req``, with a spike held at the
+                                                       egress by ``egress_ready`` low, and with
+                                                       a new beat offered in every cycle, each
+                                                       falling between two ``clk`` edges; the
+                                                       quiet outputs from the fourth edge; a
+                                                       bring-up and a step after them
+lane_cadence    ``latency,drops_restart,lane_cadence`` Steps with no spike, with a spike at
+                                                       every eighth index of lane 0 of tile 0,
+                                                       with every index of one lane of tile 1
+                                                       firing, and the last with
+                                                       ``egress_ready`` low for 300 cycles; step
+                                                       lengths, spike spacing and the growth of
+                                                       ``UPDATE_CYCLES``
+apb_ready_reset ``apb_reset,apb_ready_reset``          Reads of ``CTRL`` and ``STEP`` in which
+                                                       ``presetn`` falls 1.0 ns, less than a
+                                                       quarter of a ``pclk`` period, before the
+                                                       edge at which ``apb_pready`` rises, and
+                                                       the master drops ``apb_psel`` and
+                                                       ``apb_penable`` at once; a read after the
+                                                       reset
+=============== ====================================== ==========================================
+
+A lane runs ceil(1,024 / ``LANES``) index slots a step, at most 256, which
+gives 256 at ``LANES`` 2 to 4 and 205 at ``LANES = 5``. A step in which the
+lanes never pause lasts two edges a slot and 35 more from the request edge to
+the acknowledge edge, a fixed part measured once at ``LANES = 4`` (547 - 512
+edges) and expected at every setting. ``step_ack`` comes no earlier than two
+edges after the last spike leaves the egress, so a step whose last index
+fires can end on that spike. The bench therefore expects the larger of the
+``UPDATE_CYCLES`` growth plus 35 and the last spike's edge plus 2. Spikes of
+one lane must leave exactly two cycles apart for every index between them,
+the steps with one spike every eight indexes and with none must be equally
+long, and ``UPDATE_CYCLES`` must grow by two cycles a slot in every step but
+the one with the egress stopped. There it must also count the pause, which is
+the delay of the last index's spike against the same step without the stop.
+For the lane that fires at every index, tile 1 is filled with V just above
+threshold and an inhibitory conductance. The update pulls V below threshold in
+every lane but the firing one, whose table entry 0 is zero, so that its V
+stays where it is. Every neuron of these runs keeps a conductance that reads
+table entry 0 alone, so that entry and population 0 are all that the runs
+load.
+
+``make lane-cadence`` runs lane_cadence at ``LANES`` 2, 4 and 5, each on a
+copy of ``rtl/`` whose package alone has ``LANES`` changed, and fails if any
+run fails. ``make apb-ready-case`` runs apb_ready_reset with
+``+apb_ready_bad``, in which the master leaves the bus at the same moment
+with ``presetn`` high. It passes only if the run fails on the cluster's
+assertion that ``apb_pready`` is high only in an access phase.
+
+Every test fails on the RTL of commit 6bcb39c and passes on the RTL with the
+mends of the reset ports, the spike banks, ``UPDATE_CYCLES`` and the
+assertion. The following table compares them at ``LANES = 4`` unless given.
+
+=================================== ============================= =============================
+Check                               6bcb39c                       With the mends
+=================================== ============================= =============================
+Ports at edge +4 of a core reset    ``ingress_ready``,            All low, no beat taken
+                                    ``egress_valid`` and
+                                    ``step_ack`` high, a beat
+                                    taken
+Step without spikes                 547 edges, 649 at             547 edges, 445 at
+                                    ``LANES = 5``                 ``LANES = 5``
+Spike every eighth index            578 edges, spikes 17 cycles   547 edges, 16 cycles apart
+                                    apart
+Every index of one lane             672 edges, each group of      548 edges, 2 cycles apart
+                                    eight indexes in 20 cycles
+Egress stopped for 300 cycles       ``UPDATE_CYCLES`` +512 in     ``UPDATE_CYCLES`` +677 in
+                                    837 edges                     713 edges
+Reads cut by ``presetn``            Access-phase assertion fires  No assertion
+=================================== ============================= =============================
+
 
 4 Figures
 =========
@@ -344,13 +435,22 @@ Figure                  Definition
 ======================= =======================================================
 ``updates_per_cycle``   4,096 times the number of steps over the largest tile
                         ``UPDATE_CYCLES``, written to 0 before the first request
-                        and read after the last acknowledge
+                        and read after the last acknowledge. The count includes
+                        the cycles in which the lanes pause.
 ``events_per_cycle``    Events accepted from the first request edge up to the
                         last acknowledge edge, that edge excluded, over the
                         number of edges in between
 ``step_cycles``         Mean distance between consecutive request edges
 ``cycles``              Edges from the first request to the last acknowledge
+``firing_rate``         Spikes that left the egress from the first request edge
+                        to the last acknowledge edge over the neuron updates
+                        (4,096 times the number of steps), in percent
+``spikes``              The number of those spikes
 ======================= =======================================================
+
+With the RTL mends the workload gives 8.000 updates a cycle, since the lanes
+never pause with ``egress_ready`` high, and a firing rate of 7.300% with
+1,495 spikes in five steps.
 
 5 Latency
 =========
@@ -389,9 +489,9 @@ Model self-test              top ``npe_model_tb`` with ``rtl/npe_pkg.sv``,
 The testbench declares its own time unit and the RTL none, so the build is
 free of warnings when the simulator's default timescale is set to 1ns/1ps.
 Each of the twelve runs takes 2 to 5 s in the four-state simulator on one
-thread, compilation included. The largest runs, window_rules, saturation,
-hazards and basic, take 29,000 to 31,000 cycles against the watchdog's 60,000,
-and apb_protocol takes about 8,900.
+thread, compilation included. The largest runs, ``core_reset,reset_ports``,
+window_rules, saturation, hazards and basic, take 29,000 to 36,500 cycles
+against the watchdog's 60,000, and apb_protocol takes about 11,300.
 
 7 Surviving mutants
 ===================
