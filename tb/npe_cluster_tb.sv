@@ -1874,7 +1874,7 @@ module npe_cluster_tb;
   // apb_penable with it, so that the slave still shows apb_pready at that edge. A first read of
   // the same register gives the edge, since the crossing takes the same number of pclk edges for
   // the same clock phases. With +apb_ready_bad the master drops the bus at the same moment with
-  // presetn high, which breaks the protocol and must fire the slave's assertion.
+  // presetn high, which breaks the protocol and must fire the design's access-phase assertion.
   localparam real READY_LEAD_NS = 1.0;
 
   task automatic apb_ready_cut(input logic [15:0] addr, input string name, input bit bad);
@@ -1884,6 +1884,7 @@ module npe_cluster_tb;
     int          waits;
     realtime     fall_time, lead;
     bit          ready_seen;
+    string       cut;
 
     apb_access(0, addr, 32'h0, data, error, aborted);
     if (aborted || error !== 1'b0) fail($sformatf("%s read before the cut failed", name));
@@ -1911,9 +1912,10 @@ module npe_cluster_tb;
     ready_seen = apb_pready === 1'b1;
     apb_count++;
     apb_aborts++;
+    if (bad) cut = "apb_psel dropped with presetn high";
+    else     cut = "presetn and apb_psel fell";
     $display("apb_ready_reset: %s read, apb_pready after %0d wait states, %s %0.3f ns before that edge (quarter period %0.3f ns), apb_pready %b there",
-             name, waits, bad ? "apb_psel dropped with presetn high" : "presetn and apb_psel fell",
-             lead, PCLK_HALF_NS / 2.0, apb_pready);
+             name, waits, cut, lead, PCLK_HALF_NS / 2.0, apb_pready);
     if (lead <= 0.0 || lead > PCLK_HALF_NS / 2.0)
       fail($sformatf("%s read: presetn fell %0.3f ns before the edge, not within a quarter period",
                      name, lead));
