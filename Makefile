@@ -7,6 +7,7 @@ include tools/equiv.mk
 include tools/timing.mk
 include tools/sim.mk
 include tools/handoff.mk
+include tools/lanes.mk
 
 .PHONY: all check-floorplan check-floorplan-case early
 
@@ -123,12 +124,13 @@ signoff: tile-handoff cluster-handoff
 
 # The project's own checks of the release: hand-off folders with their spare lists, floorplan, flow,
 # cells, feed points, flat timing, clocks, clock budget, the tile views against flat timing, scan
-# shift and four-state simulations, and the IR split of the sign-off runs. Every one runs.
+# shift and four-state simulations, the IR split of the sign-off runs, and the bench's lane cadence
+# at LANES 2, 4 and 5 with the failing case of the APB ready assertion. Every one runs.
 release-checks: tile-handoff cluster-handoff
 	status=0; \
 	for target in handoff-folders check-floorplan check-flow check-cells check-power-sources flat-timing \
 	              check-clocks clock-budget boundary-timing tile-scan-sim cluster-scan-sim tile-four-state \
-	              cluster-four-state ir-split; do \
+	              cluster-four-state ir-split lane-cadence apb-ready-case; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -129,7 +129,12 @@ early() {
     check tile-early    signoff run signoff/tile.toml    --early build/tile/6_place.def    --out $out/tile-early
     check cluster-early signoff run signoff/cluster.toml --early build/cluster/6_place.def --out $out/cluster-early
 }
+rtl_cases() {
+    check lane-cadence   make lane-cadence
+    check apb-ready-case make apb-ready-case
+}
 background shift       shift_sim
+background rtl-cases   rtl_cases
 background equivalence equivalence
 background early       early
 
