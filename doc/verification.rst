@@ -305,39 +305,28 @@ to 40 ps or the spread of flops and SRAM clock pins exceeds 56 ps at SS
 failed with two leads out and 60.9 ps. Equivalence, LVS and the sign-off
 command's structural checks read the netlists with the spares in.
 
-3.5 Checks of release 2.1
--------------------------
+3.5 Drop count restart
+----------------------
 
-Release 2.1 is made by a metal-only ECO, so its bench is the bench above with
-the ECO's patch (``eco/drops_restart.patch``), run on the patched RTL, its
-synthesized netlist and the ECO's final netlist. The patch adds the test
-``drops_restart``. Ingress drops events in almost every cycle, three in four
-of them with delay 0, while software samples and restarts ``DROPS`` 150
-times and once more after the traffic. Software takes METAL from ``ID`` and
-restarts the count as its release allows, by the read alone from METAL 1 and
-by a read and a write of 0 before. The samples must add up to the drops that
-the bench counted, and their running sum may never exceed that count. The
-sign-off command allows twelve runs, so the test runs in the run
-``latency,drops_restart``, whose two tests follow one another. The patch
-also expects ``ID`` to read METAL 1, reads ``DROPS`` again after each of
-its reads in ``window_rules`` (a saturated count included) and in
-``apb_protocol`` (a read refused without a setup phase leaves the count, a
-read abandoned by a dropped ``apb_psel`` restarts it), and asserts in the
-core registers that DECODE lasts one cycle.
+The test ``drops_restart`` checks the restart of ``DROPS`` by a read
+(interface, section 3.1). Ingress drops events in almost every cycle, three
+in four of them with delay 0, while software samples and restarts ``DROPS``
+150 times and once more after the traffic. Software takes REV from ``ID``
+and restarts the count as its release allows, by the read alone from REV 1
+on and by a read and a write of 0 before. The samples must add up to the
+drops that the bench counted, and their running sum may never exceed that
+count. The test runs in the run ``latency,drops_restart,lane_cadence``. The
+bench also expects ``ID`` to read REV 2 (``+rev`` sets another), reads
+``DROPS`` again after each of its reads in ``window_rules`` (a saturated count
+included) and in ``apb_protocol`` (a read refused without a setup phase
+leaves the count, a read abandoned by a dropped ``apb_psel`` restarts it), and
+the core registers assert that DECODE lasts one cycle. An APB reset during a
+read of ``DROPS`` is not tested.
 
-``make eco-drops-case`` runs the test on the RTL of release 2.0 with the
-patched bench, where it must fail with drops lost, and on the patched RTL,
-where it must pass. On release 2.0 the 151 samples added up to 19,837 of
-39,384 drops, 19,547 lost between the reads and their writes of 0. An APB
-reset during a read of ``DROPS`` is not tested.
-
-``make eco-layers`` compares every net's wiring in the ECO's DEF with the start
-and fails on a change outside M1, V1, M2, V2 and M3; it fails when M3 and V2
-are left out (``make eco-layers-case``). The ECO's spare list fails unless it
-holds 526 cells, the plan's 540 less the 15 used plus the one cell cut out,
-and it fails on the layout of release 2.0. The splice fails when a changed
-net does not form one piece of metal with its pins, and the ECO's final
-session fails on any wiring fault but the dead ends of the three stubs.
+Release 2.1 made this change by a metal-only ECO and ran the test through
+the ECO's patch of the bench. Its failing case on the RTL of release 2.0
+(``make eco-drops-case``: 151 samples added up to 19,837 of 39,384 drops)
+and the ECO's layer and spare checks run at commit d7458c1.
 
 3.6 Reset ports, lane cadence and the APB ready check
 -----------------------------------------------------
