@@ -1574,10 +1574,20 @@ module npe_cluster_tb;
     wait_core_ready();
   endtask
 
+  // Waits up to STEP_TIMEOUT edges for step_ack or egress_valid to rise
+  task automatic await_port_high(input string port);
+    int waited = 0;
+    while (waited < STEP_TIMEOUT) begin
+      if (port == "step_ack" && step_ack === 1'b1) break;
+      if (port == "egress_valid" && egress_valid === 1'b1) break;
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic test_reset_ports();
     logic [63:0] firing;
     int unsigned accepted;
-    int          waited;
     bit          offered;
 
     firing = make_state(millivolts(10.0), 0, 0, 0, 0);
@@ -1586,11 +1596,7 @@ module npe_cluster_tb;
 
     // step_ack held high
     step_request();
-    waited = 0;
-    while (step_ack !== 1'b1 && waited < STEP_TIMEOUT) begin
-      @(posedge clk);
-      waited++;
-    end
+    await_port_high("step_ack");
     repeat (8) @(posedge clk);
     if (step_ack !== 1'b1 || step_req !== 1'b1) fail("step_ack not held high before the core reset");
     reset_ports_pulse("step_ack held with step_req high", offered);
@@ -1600,11 +1606,7 @@ module npe_cluster_tb;
     state_write(0, 6 * LANES + 1, firing);
     egress_ready_percent = 0;
     step_request();
-    waited = 0;
-    while (egress_valid !== 1'b1 && waited < STEP_TIMEOUT) begin
-      @(posedge clk);
-      waited++;
-    end
+    await_port_high("egress_valid");
     repeat (2 * LANE_SLOTS + 64) @(posedge clk);
     if (egress_valid !== 1'b1 || egress_ready !== 1'b0 || step_ack !== 1'b0)
       fail("no spike held at the egress before the core reset");
