@@ -547,7 +547,7 @@ both    ``busy`` of the datapath       The lane's gate enable also holds
                                        a busy pipeline.
 tile    Result term of the spike       A registered result is still counted in
         path's empty flag stuck at 1   its lane's in-flight count in that cycle,
-        (``npe_tile_spikes.sv``, 183)  so the other terms imply it.
+        (``npe_tile_spikes.sv``, 188)  so the other terms imply it.
 tile    The other three terms of that  The flag then misses spikes held in the
         flag stuck at 1                tile, but the barrier also waits for an
                                        empty egress. A spike held in a tile
