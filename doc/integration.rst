@@ -16,10 +16,11 @@ Release 1.3 is signed off: the sign-off command gave ``SIGNOFF PASS`` at every c
 build, with the release bars on the three of release 1.3, and every own check of the release passed.
 Section 8 lists what stays open and what was not checked.
 
-The head of the repository builds release 2.1, release 2.0 with a metal-only ECO on its routed
-cluster (section 13). Release 2.0 is signed off by its own release build, and its ports, pins,
-outlines, grid and port budgets are those of release 1.3; section 12 gives what changed at its
-hand-off and its own figures. Release 2.0 is built from commit d9b9c6b and release 1.3 from commit
+The head of the repository builds release 2.2, a new layout of both levels (section 14), whose
+ports, pins, outlines, grid and port budgets are those of releases 2.0 and 1.3. Release 2.1, release
+2.0 with a metal-only ECO on its routed cluster (section 13), is built from commit d7458c1 and was
+not signed off. Release 2.0 is signed off by its own release build; section 12 gives what changed at
+its hand-off and its own figures. Release 2.0 is built from commit d9b9c6b and release 1.3 from commit
 007d6a5, and the make targets that sections 2 to 11 name for release 1.3 are those of that commit.
 
 2 Hand-off views
@@ -401,3 +402,23 @@ reach the chip.
   ``NOR2x1`` or ``AOI22x1``, and group 19 across the spine has 1 ``INVx2`` left.
 - Three nets of release 2.0 that lost a pin keep their wiring above M3 as a stub beyond the cut
   (``net1507``, ``net3864``, ``_08374_``), which LVS and the extraction see as part of the net.
+
+14 Release 2.2
+==============
+
+Release 2.2 is a new layout of both levels, built by the head of the repository from RTL that
+contains the ``DROPS`` restart of release 2.1 and three mends. Its ports, pins, outlines, keep-out,
+grid, spare plan and port budgets are those of release 2.0. The following changes reach the chip.
+
+- ``ingress_ready``, ``step_ack`` and ``egress_valid`` are low from the fourth rising edge of ``clk``
+  after ``rst_n`` falls (section 6). In release 2.0 they could still be high at that edge, so that a
+  beat taken there was lost and a spike taken there left a unit in reset.
+- The lanes no longer pause while the egress takes every spike at once (specification, section 3.2).
+  Each tile's spike queue holds 12 spikes a lane in place of 8.
+- ``UPDATE_CYCLES`` counts every cycle from the first to the end of the last index slot of a step,
+  pauses included (interface, section 4), so ``updates_per_cycle`` shows a pause.
+- A read of ``DROPS`` returns the count and restarts it, as in release 2.1, and ``ID`` bits 7:4 hold
+  REV, the revision, which reads 2, so that ``ID`` reads 0x4E504324.
+- The spare lists of both folders are those of the new layout, with every spare of the plan
+  (448 in each tile, 540 in the spine), since no ECO has used any.
+
