@@ -493,11 +493,15 @@ levels with the present bench.
 ========= ========= =========== =====
 Level     Draw      Caught      Bar
 ========= ========= =========== =====
-cluster   all       29 of 30    26
+cluster   all       27 of 30    26
 cluster   control   18 of 20    14
 tile      all       29 of 30    26
 tile      control   16 of 20    14
 ========= ========= =========== =====
+
+These counts come from the whole sign-off runs of release 2.2's development
+build (runs/16). The draw depends on the netlist, so each new layout draws
+other mutants.
 
 The runs now catch the mutants that survived the earlier bench, as follows.
 
@@ -561,6 +565,31 @@ tile    Decode-phase enable of the     The registers then load in every cycle
         at 1 (``npe_tile_cfg.sv``,     with a new request, and the spine sends a
         244)                           tile no request before the response to
                                        the previous one.
+======= ============================== ==========================================
+
+Two mutants of the cluster's draw in release 2.2 survive for want of a test,
+and are open.
+
+======= ============================== ==========================================
+Level   Mutant                         Why it survives
+======= ============================== ==========================================
+cluster Bit 0 of a spike bank's next   The bank's next head is used only when the
+        head stuck at 0                output register takes from one bank in two
+        (``npe_tile_spikes.sv``, 89,   cycles in a row. With 12 rows a bank and a
+        tile 3)                        free egress that happens only under
+                                       back-pressure, and the runs that stop the
+                                       egress let several lanes fire, so the
+                                       lowest bank is taken first and a higher
+                                       lane is rarely drained back to back. A
+                                       run that drains one lane's full bank at a
+                                       time, in every tile, would reach it; it is
+                                       not written yet.
+cluster Bank bit of a waiting delayed  Not analysed. If the entry is the third or
+        write held at 1                fourth, no test can reach it, as for the
+        (``npe_delivery.sv``, 311,     fourth entry above; if it is the first or
+        tile 3, lane 0)                second, a ring word of bank 0 would be
+                                       written into bank 1 and the bench should
+                                       see it.
 ======= ============================== ==========================================
 
 8 Coverage
