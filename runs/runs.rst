@@ -329,6 +329,9 @@ routing, DRC the router's markers, and area the standard-cell area.
   the new SRAM clock chain sizing.
 - ``15_eco3_release_2_1.rst``: ECO 3, the metal-only fix of release 2.1 on
   the spares, and its release build.
+- ``16_release_2_2.rst``: release 2.2, a new layout of both levels with the
+  mends of the reset ports, the lane pauses and the APB assertion, and its
+  sign-off runs.
 - ``cluster-eco3.png``: the layout picture of the ECO's cluster, which the
   make target of the picture writes.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of
