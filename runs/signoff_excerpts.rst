@@ -2,7 +2,54 @@
 Sign-off report excerpts
 ==========================
 
-1 Cluster of release 2.1 (ECO 3), development build
+1 Cluster of release 2.2, development build
+===========================================
+
+The whole run of the sign-off command on the cluster of release 2.2 in its
+development build (``make signoff SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--record
+RELEASE_BARS=``; runs/16) took 75 minutes, DRC the longest. The lines below
+are its summary without the notes. The tile's run gave ``SIGNOFF PASS tile:
+28 passed``.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    6 of 6 items passed, 68 s
+    PASS  design       14 of 14 items passed, 122 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    8 of 8 items passed, 151 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  bench        16 of 16 items passed, 333 s
+    PASS  rtl          6 of 6 items passed, 856 s
+    PASS  parasitics   3 of 3 items passed, 952 s
+    PASS  electrical   13 of 13 items passed, 956 s
+    PASS  placement    4 of 4 items passed, 957 s
+    PASS  slack        36 of 36 items passed, 959 s
+    PASS  corners      11 of 11 items passed, 961 s
+    PASS  coverage     5 of 5 items passed, 962 s
+    PASS  grid         7 of 7 items passed, 1001 s
+    PASS  gatesim      24 of 24 items passed, 1024 s
+    PASS  macros       7 of 7 items passed, 1071 s
+    PASS  power        4 of 4 items passed, 1156 s
+    PASS  lvs          7 of 7 items passed, 1498 s
+    PASS  constrained  19 of 19 items passed, 1523 s
+    PASS  exceptions   3 of 3 items passed, 1523 s
+    PASS  clocks       16 of 16 items passed, 1524 s
+    PASS  sdc          21 of 21 items passed, 1524 s
+    PASS  ir           2 of 2 items passed, 1992 s
+    PASS  routing      6 of 6 items passed, 2579 s
+    PASS  mutants      2 of 2 items passed, 3354 s
+    PASS  drc          3 of 3 items passed, 4426 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+2 Cluster of release 2.1 (ECO 3), development build
 ===================================================
 
 The whole run of the sign-off command on ``cluster-eco3`` in the build of
@@ -48,7 +95,7 @@ The lines below are its summary without the notes.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS cluster-eco3: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-2 Tile, release build of 2.0
+3 Tile, release build of 2.0
 ============================
 
 The whole run of the sign-off command on ``tile`` in the release build of
@@ -89,7 +136,7 @@ its summary without the notes.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3 Cluster, release build of 2.0
+4 Cluster, release build of 2.0
 ===============================
 
 The whole run of the sign-off command on ``cluster`` in the release build of
@@ -131,7 +178,7 @@ its summary without the notes.
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-4 Tile, release build of 1.3
+5 Tile, release build of 1.3
 ============================
 
 The whole run of the sign-off command on ``tile-eco2`` in the release build of
@@ -177,7 +224,7 @@ below are its summary without the notes.
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS tile-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-5 Cluster, release build of 1.3
+6 Cluster, release build of 1.3
 ===============================
 
 The whole run of the sign-off command on ``cluster-eco2`` in the release build of
@@ -223,7 +270,7 @@ below are its summary without the notes.
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS cluster-eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-6 Tile, release build of 1.1
+7 Tile, release build of 1.1
 ============================
 
 The whole run of the sign-off command at the tile in the release build of
@@ -270,7 +317,7 @@ below are its summary without the notes.
     figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=75567 die_area_um2=43339 core_area_um2=38258 cell_area_um2=13019 wire_length_um=9.0444e+05 power_mw=151.13 period_ns=0.833 setup_slack_ns=0.0138 hold_slack_ns=0.009528 timed_endpoints=59730 exceptions=2 excepted_endpoints=0
     SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-7 Cluster, release build of 1.1
+8 Cluster, release build of 1.1
 ===============================
 
 The whole run at the cluster in the same build took about 70 minutes on
@@ -315,7 +362,7 @@ twelve cores, most of it in ``drc``.
     figures: bench_updates_per_cycle=8 bench_events_per_cycle=8 bench_step_cycles=606.5 bench_cycles=3056 synth_cells=28040 die_area_um2=2.0676e+05 core_area_um2=2.048e+05 cell_area_um2=5138.1 wire_length_um=3.7232e+05 power_mw=620.58 period_ns=0.833 setup_slack_ns=0.029723 hold_slack_ns=0.006654 timed_endpoints=28642 exceptions=18 excepted_endpoints=360 max_delays_ns=0.833
     SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-8 Tile, release build of 1.0
+9 Tile, release build of 1.0
 ============================
 
 The whole run of the sign-off command at the tile in the release build of
@@ -363,8 +410,8 @@ its summary without the notes.
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL tile (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-9 Cluster, release build of 1.0
-===============================
+10 Cluster, release build of 1.0
+================================
 
 The cluster's run in the same build took 108 minutes on six cores, most of
 them in the kit DRC deck.
@@ -408,7 +455,7 @@ them in the kit DRC deck.
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL cluster (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-10 Run 05: Tile, whole run
+11 Run 05: Tile, whole run
 ==========================
 
 The whole run of the sign-off command at the tile (``signoff run
@@ -476,7 +523,7 @@ DRC markers beyond a stock block's     288
 The timing of every path through a fakeram macro rests on its typical-only
 view, so the slack figures are estimates.
 
-11 Run 05: Tile, netlist simulation again
+12 Run 05: Tile, netlist simulation again
 =========================================
 
 After the bench was mended (commit d2993ac), the netlist simulation alone was
@@ -488,7 +535,7 @@ pending row, still listed then, failed.
     FAIL  gatesim      22 of 23 items passed, 1752 s
           fail pending/*: nothing fails under the pending row tile:gatesim: remove the row
 
-12 Run 05: Cluster, whole run
+13 Run 05: Cluster, whole run
 =============================
 
 The whole run at the cluster (``signoff run signoff/cluster.toml --record``)
