@@ -143,6 +143,10 @@ verification plan and the README.
 =============
 
 - The tests other than lane_cadence ran at ``LANES = 4`` only.
-- ``make drc-windows`` was not run on these layouts.
+- The sign-off DRC ran on 92 of the tile's 460 windows and 414 windows of
+  the cluster. ``make drc-windows`` on the development build's runs found
+  9 of the tile's 16 spare groups and 18 of the spine's 20 covered in part
+  or whole, two of the tile's four table macros in part (5% and 49%), and
+  1% of one table macro at the cluster. The rest was not checked by it.
 - The power-up part of the reset port check ran on the netlists only as
   part of the sign-off command's netlist simulation.
