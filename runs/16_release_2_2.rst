@@ -139,7 +139,26 @@ taken in two cycles in a row, and the bank bit of a waiting delayed write
 in tile 3, lane 0, not yet analysed. Both are listed as open in the
 verification plan and the README.
 
-6 Not checked
+6 Release build
+===============
+
+Commit 81a9097 was cloned into a new checkout whose ``build/`` is a link to
+an empty folder, and ``make signoff SIGNOFF_JOBS=12`` was run there once
+(00:35 to 02:51, 135 minutes, exit 0). It built both levels, ran the
+sign-off command on each with the release bars, tile first, and then every
+own check of ``make release-checks``, all of which passed.
+
+.. code-block:: text
+
+    SIGNOFF PASS tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record checks compared 20 and 21 figures with ``runs/signoff.csv`` and
+matched. The mutant draws and their verdicts were those of the development
+build, and the clock budget sheet that the build wrote equals the committed
+one.
+
+7 Not checked
 =============
 
 - The tests other than lane_cadence ran at ``LANES = 4`` only.

@@ -16,41 +16,46 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
+## Release 2.2
+
+Release 2.2 is the head of this repository and is **signed off**. It is a new layout of both
+levels, built from RTL that contains the `DROPS` restart of release 2.1 and
+three mends (runs/16_release_2_2.rst):
+
+- `ingress_ready`, `step_ack` and `egress_valid` are low from the fourth
+  rising edge of `clk` after `rst_n` falls, so no beat or spike is taken by
+  logic in reset (specification, section 7.1).
+- The lanes no longer pause while the egress takes every spike at once: a
+  tile's spike banks hold the lane's indexes in flight and four waiting
+  spikes (specification, section 3.2). The bench checks the cadence at
+  `LANES` 2, 4 and 5.
+- `UPDATE_CYCLES`, and with it `updates_per_cycle`, counts every cycle of
+  the update phase, pauses included (specification, section 10).
+- The APB slave's access-phase assertion admits interface case 7.
+- A read of `DROPS` returns the count and restarts it, and `ID` reads REV 2
+  in bits 7:4 (0x4E504324).
+
+Its code is commit 81a9097; the commits after it change documents and run
+records only. One `make signoff SIGNOFF_JOBS=12` of that
+commit in a clean checkout with an empty build folder (00:35 to 02:51, 135 minutes, exit 0)
+built both levels and gave `SIGNOFF PASS tile: 29 passed` and `SIGNOFF PASS
+cluster: 30 passed` with the release bars, each record check matching the
+development build's figures in `runs/signoff.csv`, and then ran every own
+check of `make release-checks`, all of which passed; its clock budget sheet equals the committed
+`runs/clock_budget.rst`. The figures below come
+from the development build of the same commit, whose record the release
+build matched.
+
 ## Release 2.1
 
-Release 2.1 is the head of this repository, code commit 6d3bfab. It is release 2.0 with a fix
-made in the metal layers alone on its routed cluster, ECO 3, which uses the
-spine's spare cells:
-
-- A read of `DROPS` returns the count of dropped events and restarts it in
-  one transfer, so no drop is lost or counted twice between samples, and
-  `ID` carries the metal revision METAL in bits 7:4, 1 in release 2.1
-  (interface, sections 3 and 3.1).
-- The fix takes 15 spares and cuts out one inverter, adds, moves and resizes
-  no cell, and changes wires and vias on M1, V1, M2, V2 and M3 alone, five
-  masks (specification, section 8.4; runs/15_eco3_release_2_1.rst). The
-  RTL and bench change is `eco/drops_restart.patch`, applied by make to a
-  copy; the frozen RTL and scripts of release 2.0 stay as they are.
-- The new bench test fails on the RTL of release 2.0 (19,547 of 39,384
-  drops lost) and passes on the patched RTL and both netlists.
-
-The sign-off command passes on the ECO's layout in its development build
-(commit 2a1edbd), in which its record was written: `SIGNOFF PASS
-cluster-eco3: 30 passed`, with the frozen check showing no change on the
-base layers or from V3 up, and every own check of the ECO passes there
-(runs/15_eco3_release_2_1.rst).
-
-Release 2.1 is **not signed off**. One `make signoff SIGNOFF_JOBS=12` of
-commit 2a1edbd in a clean checkout with an empty build folder (09:40 to
-11:18, 98 minutes) built both levels of 2.0 and the ECO and gave `SIGNOFF
-PASS tile: 29 passed` and `SIGNOFF PASS cluster: 30 passed` with the release
-bars. Its run of `cluster-eco3` failed, since the target built the ECO's
-hand-off folder but not the patched sources and their synthesis that the
-run reads: every check that reads them failed on the missing files, while
-those of the layout passed (frozen, slack, corners, clocks, electrical,
-routing, LVS and DRC), and the IR split of the own checks could not read
-that run. Commit 6d3bfab makes `make signoff` build them first. A clean
-`make signoff` of that commit has not been run; it is the next work.
+Release 2.1 is release 2.0 with ECO 3, a fix made in the metal layers alone
+on the spares of its routed cluster, which made the `DROPS` restart
+(runs/15_eco3_release_2_1.rst). It is **not signed off**: the ECO's
+development build gave `SIGNOFF PASS cluster-eco3: 30 passed`, but no clean
+`make signoff` of its last commit was run. Release 2.2 has the change in its
+RTL, so the ECO's stage, patch (`eco/drops_restart.patch`), scripts and
+sign-off configuration stay in the tree outside the build and CI; they run
+at commit d7458c1, whose `make signoff` judges release 2.1.
 
 ## Release 2.0
 
@@ -61,16 +66,18 @@ its code is commit 5b225a1, and one `make signoff SIGNOFF_JOBS=12` of that
 commit in a clean checkout gave `SIGNOFF PASS tile: 29 passed` and
 `SIGNOFF PASS cluster: 30 passed` with the release bars, every own check
 passing, in 83 minutes. `make signoff` at commit d9b9c6b judges release 2.0
-alone; the head builds the same levels of 2.0 and then the ECO.
+alone.
 
 ## Earlier releases
 
-Release 2.0 is described above. Releases 1.1 to 1.3 are built from commit 007d6a5 with `make signoff`,
+Releases 2.1 and 2.0 are described above. Releases 1.1 to 1.3 are built from commit 007d6a5 with `make signoff`,
 which builds the tile and cluster of 1.1, ECO 1 on the routed cluster and
 ECO 2 on the routed tile, and judges release 1.3.
 
 | Release | Content | Verdict | Record |
 |---|---|---|---|
+| 2.2, code 81a9097 | new layout of both levels: `DROPS` restart in the RTL, reset ports low from the fourth `clk` edge, no lane pauses with a free egress, `UPDATE_CYCLES` with pauses | **signed off**: one clean `make signoff`, `SIGNOFF PASS` tile 29 and cluster 30 with the release bars, every own check passed | runs/16_release_2_2.rst |
+| 2.1, `make signoff` at d7458c1 | 2.0 with ECO 3 on the spares of its routed cluster: `DROPS` restart, metal layers M1 to M3 alone | not signed off: the ECO's development build gave `SIGNOFF PASS cluster-eco3` 30, no clean release build of its last commit | runs/15_eco3_release_2_1.rst |
 | 2.0, code 5b225a1 (`make signoff` at d9b9c6b) | new layout of both levels with spares and the SRAM chain sizing | **signed off**: one clean `make signoff`, `SIGNOFF PASS` tile 29 and cluster 30 with the release bars, every own check passed | runs/14_release_2_0.rst |
 | 1.3, code 007d6a5 | 1.2 with ECO 2: three SRAM clock buffers at regular Vt on the routed tile | **signed off**: one clean `make signoff` gave `SIGNOFF PASS` at all five configurations, with the release bars on `cluster-eco1`, `tile-eco2` and `cluster-eco2`, and every own check passed; skew within a tile 54.4 to 54.6 ps | runs/13_release_1_3.rst, runs/clock_budget_1_3.rst |
 | 1.2, commit 8f0b24d | 1.1 with ECO 1 on the routed cluster | not signed off: the tile skew of 1.1 | runs/09_eco_apb.rst |
@@ -78,49 +85,46 @@ ECO 2 on the routed tile, and judges release 1.3.
 
 ## Targets and results
 
-Every target of the requirements is set against the figure of release 2.1.
-Its tile is that of release 2.0, and its figures are those of the
-development build of 2.0 (commit 5b225a1), which its release build matched.
-The cluster's figures are those of the ECO's layout in its development build
-(commit 2a1edbd), in which the ECO's record was written: sign-off figures
-from the whole run of `signoff/cluster-eco3.toml`, the others from the
-project's own checks on the same build (runs/15_eco3_release_2_1.rst). The
-figures of release 2.0's cluster are in runs/14_release_2_0.rst, those of
-release 1.3 in runs/13_release_1_3.rst. Every path
-through a fakeram macro, and the macros' power, rest on the kit's
-typical-only fakeram views, so those figures are estimates.
+Every target of the requirements is set against the figure of release 2.2,
+from its development build at commit 81a9097 (`make signoff
+SIGNOFF_FLAGS=--record RELEASE_BARS=`, runs/16_release_2_2.rst): sign-off
+figures from the whole runs of both levels, the others from the project's
+own checks on the same build. The figures of releases 2.1, 2.0 and 1.3 are
+in runs/15_eco3_release_2_1.rst, runs/14_release_2_0.rst and
+runs/13_release_1_3.rst. Every path through a fakeram macro, and the
+macros' power, rest on the kit's typical-only fakeram views, so those
+figures are estimates.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +20.6 ps | +25.0 ps (+43.6 ps in 2.0) | sign-off `slack` |
-| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +8.6 ps | +6.8 ps | sign-off `slack` |
-| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | functional: setup +13.9 ps (SS), hold +6.6 ps (FF); shift: setup +467.7 ps (SS), hold +6.6 ps (FF) | `make flat-timing` |
+| Setup at SS, 833 ps (25 ps uncertainty, 5% OCV) | WNS >= 0 | +9.8 ps | +38.3 ps | sign-off `slack` |
+| Hold at FF (8 ps uncertainty, 5% OCV) | WNS >= 0 | +7.4 ps | +10.0 ps | sign-off `slack` |
+| Flat timing across both levels, all paths | WNS >= 0 at SS and FF |  | functional: setup +2.8 ps (SS), hold +7.4 ps (FF); shift: setup +468.3 ps (SS), hold +7.4 ps (FF) | `make flat-timing` |
 | Port budgets: ingress 333 ps, egress 375 ps, step barrier 458 ps, APB 2.5 ns | met |  | met, in the cluster's setup and hold above | sign-off `slack`, `clocks` |
-| Skew within a tile | 60 ps (56 ps in the flow) | 55.5 to 55.7 ps (SS), 53.0 ps (FF); 55.6 ps in the final stage |  | `make check-clocks`, flat; final stage |
-| SRAM clock lead on the launching registers | 30 to 40 ps | 30.8 to 37.3 ps (SS) |  | final stage |
-| Skew across the hierarchy | 120 ps |  | 62.5 ps (SS), 69.3 ps (FF) | `make check-clocks`, flat |
-| Insertion from the cluster's clock pin | 650 ps |  | 445.6 ps (SS), 293.7 ps (FF) | `make check-clocks`, flat |
-| Hold buffers | under 7% of cell area | 1.14% (1.14% without spares) | 1.10% (1.11%) | `make check-cells` |
-| SLVT cells | at most 32% | 3.30% (3.32% without spares) | 0.35% (0.36%) | `make check-cells` |
-| Tile utilization, fixing the outline | 63% | 63.0% (scan netlist, no spares), 64.5% placed (64.4% without spares); 193.86 x 223.56 um |  | `make check-floorplan` |
+| Skew within a tile | 60 ps (56 ps in the flow) | 46.7 ps (SS), 44.8 ps (FF); 46.7 ps in the final stage |  | `make check-clocks`, flat; final stage |
+| SRAM clock lead on the launching registers | 30 to 40 ps | 31.3 to 37.4 ps (SS) |  | final stage |
+| Skew across the hierarchy | 120 ps |  | 56.6 ps (SS), 64.1 ps (FF) | `make check-clocks`, flat |
+| Insertion from the cluster's clock pin | 650 ps |  | 440.4 ps (SS), 284.5 ps (FF) | `make check-clocks`, flat |
+| Hold buffers | under 7% of cell area | 1.09% (1.09% without spares) | 1.03% (1.04%) | `make check-cells` |
+| SLVT cells | at most 32% | 4.15% (4.18% without spares) | 0.34% (0.34%) | `make check-cells` |
+| Tile utilization, fixing the outline | 63% | 63.2% (scan netlist, no spares), 64.6% placed (64.5% without spares); 193.86 x 223.56 um |  | `make check-floorplan` |
 | Channels between tiles | at most 12 um |  | 10.1 um | `make check-floorplan` |
 | Cluster aspect | at most 1.3 |  | 1.02 (449.9 x 459.5 um) | `make check-floorplan` |
-| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | 0.417% VDD, 0.414% VSS (share 0.5%) | 2.17% VDD, 2.36% VSS (share 2.5%); with the tile 2.58% and 2.77% | sign-off `ir`, `make ir-split` |
-| Updates and events a cycle | 8 and 8 | 8.000 and 8.000 |  | sign-off `bench`, `+test=workload` |
+| Static IR drop, 3% a rail (0.5% tile, 2.5% spine) | 3% a rail | 0.417% VDD, 0.414% VSS (share 0.5%) | 2.16% VDD, 2.35% VSS (share 2.5%); with the tile 2.58% and 2.77% | sign-off `ir`, `make ir-split` |
+| Updates and events a cycle, sustained workload with `egress_ready` high | 8 and 8 | 8.000 and 8.000, with 7.08% of updates firing; updates counted over every cycle of the update phase, pauses included |  | sign-off `bench`, `+test=workload` |
+| Lane cadence, one index every two cycles with a free egress | `LANES` 2 to 5 | 2, 4 and 5: one spike every 16 or 2 cycles as fired, step as without spikes |  | `make lane-cadence` |
 | Ingress to ring write, threshold to egress | 9 and 7 cycles | 8 and 6 cycles |  | RTL assertions in every bench run |
-| Cells as placed | about 276,000 and 64 macros | 85,558 and 16 macros (448 spares) | 375,324 and 64 macros (spine 33,092, with 526 spares left after ECO 3) | final stage, `make check-cells` |
-| Synthesized cells, buffers and ties aside | 62,000 tile, 28,000 spine (estimates) | 75,274 | 28,252 | sign-off `size` |
+| Cells as placed | about 276,000 and 64 macros | 86,284 and 16 macros (448 spares) | 378,071 and 64 macros (spine 32,935, 540 spares) | final stage, `make check-cells` |
+| Synthesized cells, buffers and ties aside | 62,000 tile, 28,000 spine (estimates) | 76,554 | 28,166 | sign-off `size` |
 | Kit DRC beyond a stock block's | 0 | 0 | 0 | sign-off `drc` |
 | LVS, equivalence with the RTL | pass | pass, pass | pass, pass | sign-off `lvs`, `equiv`, `rtl` |
-| Lines and branches covered | 90% | 100%, 100% | 99.86%, 99.65% (2 reasoned exclusions) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| Lines and branches covered | 90% | 100%, 100% | 99.86%, 99.65% (3 reasoned exclusions) | sign-off `coverage` |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 16 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
 | Bench on the synthesized and final netlists | pass | 24 of 24 runs | 24 of 24 runs | sign-off `gatesim` |
-| Scan shift through every chain | pass | 4 chains, 14,131 flops | 18 chains, 63,240 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
+| Scan shift through every chain | pass | 4 chains, 14,307 flops | 18 chains, 63,944 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
 | Control outputs known after reset | pass | pass | pass | `make tile-four-state`, `make cluster-four-state` |
-| Router markers | 0 | 0 | 0 (router DRC over the die after the ECO's splice) | final stage |
-| Power of the workload at TT |  | 151.6 mW | 622.7 mW | sign-off `power` |
-| ECO 3: cells added, removed, moved, resized; nets rerouted | 0; at most 35 (its own goals) |  | 0, 0, 0, 0; 35 | sign-off `goals`, `frozen` |
-| ECO 3: layers changed | base and V3 up unchanged |  | M1, V1, M2, V2, M3 (5 masks) | sign-off `frozen`, `make eco-layers` |
+| Router markers | 0 | 0 | 0 | final stage |
+| Power of the workload at TT |  | 151.3 mW | 621.2 mW | sign-off `power` |
 
 The figure definitions are in [doc/verification.rst](doc/verification.rst),
 and the clock budget per tile instance is in
@@ -130,50 +134,53 @@ and the clock budget per tile instance is in
 
 - Specification, interface, integration notes and the review tables,
   including the review of the spare cells and the SRAM clock chain sizing.
-- The whole RTL at full size, with `LANES = 4`, frozen, and ECO 1's APB
-  slave folded in as the interface's section 1.1 specifies; the tile
-  outline derived from the frozen scan netlist.
-- The reference model and the cluster testbench with ECO 1's access-phase
-  tests, passing on the RTL and on the synthesized and final netlists.
+- The whole RTL at full size, with `LANES = 4`: ECO 1's APB slave and
+  release 2.1's `DROPS` restart in the source, the reset ports low from the
+  fourth `clk` edge of a core reset, spike banks that let the lanes run
+  with a free egress at `LANES` 2 to 5, and `UPDATE_CYCLES` with the pauses;
+  the tile outline derived from the frozen scan netlist.
+- The reference model and the cluster testbench, with the tests
+  reset_ports, lane_cadence and apb_ready_reset, each failing on the RTL
+  before its mend, passing on the RTL and on the synthesized and final
+  netlists of both levels in the sign-off runs, and the access-phase
+  assertion's failing case (`make apb-ready-case`).
 - Both levels placed with their spare groups, clock trees built and routed
   with no router marker, GDS with the fakerams as black boxes, SPEF per
   corner, and the tile's LEF and Liberty per corner, each corner in a
   session of its own.
 - The tile's SRAM clock chains within their bounds after the final
-  extraction: leads 30.8 to 37.3 ps, spread 55.6 ps at SS against the
+  extraction: leads 31.3 to 37.4 ps, spread 46.7 ps at SS against the
   stage's 56 ps.
 - The hand-off folders of both levels with their spare lists.
 - The project's own checks: flat timing of every path in both modes, skew
   within a tile and across the hierarchy, insertion, clock budget, tile
   views against flat timing, hold cells, SLVT share, utilization, channels,
   feed points, spare lists, the scan shift and four-state netlist
-  simulations. Each fails on its committed bad input.
-- ECO 3 of release 2.1 on the spares of the routed cluster: `DROPS` read
-  and restart, the `ID` revision, 15 spares used, one inverter cut, changes
-  on M1 to M3 alone, the reviewed plan (doc/design_review.rst, section 4),
-  the bench patch with the new test failing on 2.0's RTL, the ECO's whole
-  sign-off run (`SIGNOFF PASS cluster-eco3: 30 passed`), eqcheck, every own
-  check, and the hand-off folder with the spare list after the fix.
+  simulations, the lane cadence at three `LANES` settings. Each fails on
+  its committed bad input or on the RTL before its mend.
 - Release 2.0 signed off by its release build with the release bars.
 - Releases 1.1 to 1.3 as above; release 1.3 signed off.
 
 ### Open
 
+- Two mutants of the cluster's draw survive for want of a test: bit 0 of a
+  spike bank's next head, which only a run that drains one lane's full bank
+  back to back in each tile would reach, and a delayed write's bank bit,
+  not yet analysed (doc/verification.rst, section 7). The mutant check
+  passes with 27 of 30 against its bar of 26.
 - The trial of ECO 1 made from spares alone, which the review of 2.0 asks
-  for, was not run; ECO 3 is the one fix made on the spares
-  (doc/design_review.rst, section 3).
+  for, was not run (doc/design_review.rst, section 3).
 - The sign-off command's DRC samples windows of the die. In the runs of
-  release 2.0 they covered 10 of the tile's 16 spare groups and 15 of the
-  spine's 20, in part or whole, one of the tile's four table macros in part
-  and, at the cluster, 1% of two of the sixteen (`make drc-windows`). In the
-  ECO's run they covered the 12 spares that it took from group 09 and 22 of
-  its 34 changed nets whole, 11 nets in part, and neither the 3 inverters it
-  took from group 19 nor that group's tie net (`make drc-windows-eco`). The
-  rest was not checked by the sign-off DRC; the router's DRC over the die
-  gave 0.
+  release 2.2's development build they covered 9 of the tile's 16 spare
+  groups and 18 of the spine's 20, in part or whole, two of the tile's four
+  table macros in part (5% and 49%) and, at the cluster, 1% of one of the
+  sixteen (`make drc-windows`). The rest was not checked by the sign-off
+  DRC; the router's DRC over the die gave 0.
 - An APB reset during a read of `DROPS` is not tested.
-- Three nets that the ECO cut keep stubs above M3, which the router's wiring
-  check lists as 16 dead ends (specification, section 8.4).
+- The bench's other tests run at `LANES = 4` only; lane_cadence alone runs
+  at 2 and 5.
+- The flat setup slack of the functional mode is +2.8 ps, in the tile's
+  neuron datapath, against +13.9 ps in release 2.0.
 - Every path through a fakeram and the macros' power rest on the kit's
   typical-only fakeram views, so those figures are estimates.
 
@@ -195,15 +202,15 @@ every result and is never committed.
 | `make tile-scan-sim`, `make cluster-scan-sim` | scan shift through every chain of the final netlists |
 | `make tile-four-state`, `make cluster-four-state` | control outputs known after reset, final netlists |
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
-| `make signoff` | judges release 2.1: both levels of 2.0 from a clean build and the ECO, the sign-off command with the release bars on the tile, on the cluster of 2.0 and on the ECO, then `make release-checks` and `make eco-release-checks`; `SIGNOFF_FLAGS=--record RELEASE_BARS=` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
-| `make release-checks` | the own checks of the release: hand-off folders with the spare lists, floorplan, flow, cells, feed points, flat timing, clocks, clock budget, tile views against flat timing, scan shift, four-state and the IR split |
-| `make eco-handoff` | ECO 3 on the routed cluster of 2.0 and its hand-off folder `build/handoff/cluster-eco3`, with the spare list after the fix |
-| `make eco-checks`, `make eco-release-checks` | the own checks on the ECO's layout; with the bench case on both RTLs, the changed layers and the IR split of its run |
-| `make eco-drops-case`, `make eco-layers`, `make drc-windows-eco` | the new bench test on the RTL of 2.0 (must fail) and 2.1; the ECO's wiring by layer; the ECO's items against the DRC windows |
+| `make signoff` | judges release 2.2: both levels from a clean build, the sign-off command with the release bars on the tile and then on the cluster, then `make release-checks`; `SIGNOFF_FLAGS=--record RELEASE_BARS=` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
+| `make release-checks` | the own checks of the release: hand-off folders with the spare lists, floorplan, flow, cells, feed points, flat timing, clocks, clock budget, tile views against flat timing, scan shift, four-state, the IR split, the lane cadence and the APB ready case |
+| `make lane-cadence` | the bench's lane cadence test on copies of the RTL at `LANES` 2, 4 and 5 |
+| `make apb-ready-case` | the bench with a master that leaves the bus before `apb_pready` without a reset; passes only if the access-phase assertion fires |
 | `make lead-probe` | the tile's SRAM clock leads by stage, at SS and FF |
 | `make ir-paths` | the static drop of the last whole runs split by layer along the worst path |
 
-Release 2.0 is built from commit d9b9c6b, whose `make signoff` judges it.
+Release 2.1 is built from commit d7458c1 and release 2.0 from commit
+d9b9c6b, whose `make signoff` judges each.
 Releases 1.1 to 1.3 are built from commit 007d6a5, whose `make signoff`
 builds the tile and cluster of 1.1, ECO 1 and ECO 2 and judges release 1.3.
 
@@ -226,8 +233,8 @@ versions and on which tool runs each step are in [tools/](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module a file, and `rtl/models/` with the macros' simulation models |
-| `eco/` | the RTL and bench patch of ECO 3, which make applies to a copy |
-| `designs/` | the design files of the tile's sign-off and of the ECO's, which names the patched copy |
+| `eco/` | the RTL and bench patch of ECO 3 (release 2.1), which its build at commit d7458c1 applies to a copy |
+| `designs/` | the design files of the tile's sign-off and of ECO 3's, which names the patched copy |
 | `model/`, `tb/` | the reference model, the cluster testbench, and in `tb/scan/` the netlist benches for scan shift and reset |
 | `flow/` | constraints by mode and the layout stages of both levels |
 | `signoff/` | sign-off configuration of both levels, the locked limits and the pending list |
