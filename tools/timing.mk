@@ -9,7 +9,8 @@
 FLAT_DIR      ?= $(BUILD)/flat
 FLAT_TILE_DIR ?= $(TILE_DIR)
 FLAT_CASE_DIR ?= $(BUILD)/flat-case
-PORT_LIMITS   := tests/cases/flat_tight_ports.toml
+PORT_LIMITS    = $(FLAT_CASE_DIR)/tight_ports.toml
+PORT_CASE_PS  := 5
 FLAT_CORNERS  := ss ff
 BUDGET_SHEET  ?= runs/clock_budget.rst
 
@@ -108,11 +109,15 @@ boundary-timing: $(FLAT_RESULTS) $(SHIFT_RESULTS) $(VIEW_RESULTS)
 # ===============================================================
 
 # The late branch to u_tile_se: spine-to-tile paths must miss hold, in either mode. Port paths must miss
-# a margin above their measured slack, with register paths inside theirs, and ports that count from the
+# a limit PORT_CASE_PS above their measured FF hold slack (written from the flat run's summary, so the
+# case follows the layout), with register paths inside theirs, and ports that count from the
 # register the constraints alone pick, a tile's, must fail.
 flat-timing-case: $(FLAT_CASE_DIR)/flat_ff_summary.txt $(FLAT_CASE_DIR)/flat_shift_ff_summary.txt $(FLAT_RESULTS)
 	$(call expect_failure,slack,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff --modes func,FAIL ff: hold WNS)
 	$(call expect_failure,slack_shift,$(FLAT_CHECK) slack $(FLAT_CASE_DIR) --corners ff --modes shift,FAIL ff shift: hold WNS)
+	mkdir -p $(FLAT_CASE_DIR)
+	awk -v m=$(PORT_CASE_PS) '$$1 == "hold_wns_ports" { n++; printf "port_slack_ps = %.1f\n", $$2 + m } \
+	     END { exit n != 1 }' $(FLAT_DIR)/flat_ff_summary.txt > $(PORT_LIMITS)
 	$(call expect_failure,slack_ports,$(FLAT_CHECK) slack $(FLAT_DIR) --modes func --limits $(PORT_LIMITS),FAIL ff: hold WNS of port paths)
 	! grep -q 'WNS of register paths' $(FLAT_CASE_DIR)/slack_ports.out
 	mkdir -p $(FLAT_CASE_DIR)/tile_reference
