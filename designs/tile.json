@@ -54,7 +54,7 @@
       "+test=core_reset,reset_ports",
       "+test=apb_reset,apb_ready_reset",
       "+test=apb_protocol",
-      "+test=backpressure",
+      "+test=backpressure,spike_drain",
       "+test=hazards",
       "+test=uneven_beats",
       "+test=window_rules",

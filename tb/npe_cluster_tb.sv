@@ -3075,6 +3075,89 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
+  // Run spike_drain
+  // ============================================================
+  // Lane l fires at the odd indexes of its own window of the index range, so the lanes of a tile
+  // fire in turn from lane 0 up and a bank's backlog never waits behind a lower lane's new spikes.
+  // Every row of every bank then holds odd indexes, whose bit 0 a wrong head would lose. Lane 0
+  // has the longest window, because the first spikes of a step leave one at a time while they
+  // fill the spine's buffers.
+  localparam int DRAIN_LEAD    = 80;
+  localparam int DRAIN_SPAN    = 56;
+  localparam int DRAIN_HOLD    = 64;
+  localparam int DRAIN_RELEASE = 6;
+  localparam int DRAIN_STRETCH = 2;
+
+  function automatic int drain_first(int lane);
+    return lane == 0 ? 0 : DRAIN_LEAD + DRAIN_SPAN * (lane - 1);
+  endfunction
+
+  function automatic int drain_last(int lane);
+    return lane == 0 ? DRAIN_LEAD - 1 : DRAIN_LEAD + DRAIN_SPAN * lane - 1;
+  endfunction
+
+  task automatic test_spike_drain();
+    logic [31:0] events [$];
+    logic [31:0] data;
+    logic        error;
+    bit          stepping;
+
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'hC1);
+
+    // tile t fires in the (t + 1)th step
+    for (int tile = 0; tile < TILES; tile++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        events.delete();
+        for (int index = drain_first(lane) + 1; index <= drain_last(lane); index += 2) begin
+          events.push_back(make_event(tile, index * LANES + lane, 0, tile + 1, 16'hFFFF));
+          if (events.size() == 8 || index + 2 > drain_last(lane)) begin
+            send_events(events);
+            events.delete();
+          end
+        end
+      end
+
+    // The egress stops long enough for the firing bank to fill and the lanes to pause, and then
+    // takes part of the backlog at one spike a cycle. Releases of 6, 8 and 10 cycles end the bursts
+    // at lengths that are no multiple of the 12 rows, so the bursts start at different rows and every
+    // row is taken right after the row before it.
+    for (int tile = 0; tile < TILES; tile++) begin
+      stepping = 1;
+      fork
+        begin
+          run_step();
+          stepping = 0;
+        end
+        for (int period = 0; stepping; period++) begin
+          egress_ready_percent = 0;
+          repeat (DRAIN_HOLD) @(posedge clk);
+          egress_ready_percent = 100;
+          repeat (DRAIN_RELEASE + DRAIN_STRETCH * (period % 3)) @(posedge clk);
+        end
+      join
+      $display("spike_drain: tile %0d, %0d spikes in a step of %0d cycles", tile, spike_seen.num(),
+               ack_edges[ack_edges.size() - 1] - req_edges[req_edges.size() - 1]);
+    end
+
+    // UPDATE_CYCLES counts the pauses, which the model does not know
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_peek(tile, UPDATE_CYCLES_ADDR, data, error);
+      if (error !== 1'b0 || data <= model.update_cycles[tile])
+        fail($sformatf("tile %0d UPDATE_CYCLES %0d, expected more than %0d after the pauses", tile,
+                       data, model.update_cycles[tile]));
+      model.update_cycles[tile] = data;
+      tile_read(tile, TREG_RING_SAT, data);
+      tile_read(tile, TREG_COND_SAT, data);
+      state_check(tile, drain_last(tile % LANES) * LANES + tile % LANES);
+    end
+  endtask
+
+  // ============================================================
   // Main
   // ============================================================
   initial begin : main
@@ -3113,6 +3196,7 @@ module npe_cluster_tb;
             "latency"       : test_latency();
             "drops_restart" : test_drops_restart();
             "lane_cadence"  : test_lane_cadence();
+            "spike_drain"   : test_spike_drain();
             default         : fail($sformatf("unknown run %s", name));
           endcase
         end
