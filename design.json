@@ -66,7 +66,7 @@
       "+test=apb_reset,apb_ready_reset",
       "+test=apb_protocol",
       "+test=backpressure,spike_drain",
-      "+test=hazards",
+      "+test=hazards,ring_wait",
       "+test=uneven_beats",
       "+test=window_rules",
       "+test=latency,drops_restart,lane_cadence"

@@ -3074,6 +3074,20 @@ module npe_cluster_tb;
                       (int'(model.step) + int'(drop_probes[i][EV_DELAY_LSB +: 3])) % SLOTS);
   endtask
 
+  // UPDATE_CYCLES counts the pauses, which the model does not know. It must reach the model's count,
+  // and exceed it where the lanes had to pause, and the model then takes the tile's count.
+  task automatic paused_counters_check(int tile, bit paused);
+    logic [31:0] data;
+    logic        error;
+    tile_peek(tile, UPDATE_CYCLES_ADDR, data, error);
+    if (error !== 1'b0 || data < model.update_cycles[tile] + paused)
+      fail($sformatf("tile %0d UPDATE_CYCLES %0d, expected at least %0d", tile, data,
+                     model.update_cycles[tile] + paused));
+    model.update_cycles[tile] = data;
+    tile_read(tile, TREG_RING_SAT, data);
+    tile_read(tile, TREG_COND_SAT, data);
+  endtask
+
   // ============================================================
   // Run spike_drain
   // ============================================================
@@ -3098,8 +3112,6 @@ module npe_cluster_tb;
 
   task automatic test_spike_drain();
     logic [31:0] events [$];
-    logic [31:0] data;
-    logic        error;
     bit          stepping;
 
     bring_up();
@@ -3144,16 +3156,71 @@ module npe_cluster_tb;
                ack_edges[ack_edges.size() - 1] - req_edges[req_edges.size() - 1]);
     end
 
-    // UPDATE_CYCLES counts the pauses, which the model does not know
     for (int tile = 0; tile < TILES; tile++) begin
-      tile_peek(tile, UPDATE_CYCLES_ADDR, data, error);
-      if (error !== 1'b0 || data <= model.update_cycles[tile])
-        fail($sformatf("tile %0d UPDATE_CYCLES %0d, expected more than %0d after the pauses", tile,
-                       data, model.update_cycles[tile]));
-      model.update_cycles[tile] = data;
-      tile_read(tile, TREG_RING_SAT, data);
-      tile_read(tile, TREG_COND_SAT, data);
+      paused_counters_check(tile, 1);
       state_check(tile, drain_last(tile % LANES) * LANES + tile % LANES);
+    end
+  endtask
+
+  // ============================================================
+  // Run ring_wait
+  // ============================================================
+  // Before each group of indexes a lane reads and clears the group's two ring words, which holds
+  // the bank for two cycles. A burst of three events a lane to three words of that bank, whose
+  // writes meet the fetch, leaves up to three writes waiting, and they leave one a cycle after it.
+  // The bursts move one cycle later every second group, so that one of them meets each fetch in
+  // every position. Each weight fires its neuron alone, so a lost write leaves a spike out and a
+  // write into the other bank adds spikes.
+  // The first burst is sent 28 cycles after the request, so that the sweep of 16 cycles covers every
+  // position of the writes against the fetch for both tile pairs. Starts from 24 to 32 do so.
+  localparam int WAIT_START = 28;
+  localparam int WAIT_BURST = 3;
+
+  // Lane event of a burst before group g, one of three different words of the group's bank
+  function automatic int wait_index(int group, int serial);
+    int rank;
+    rank = WAIT_BURST * (group / 2) + serial;
+    return 16 * (rank % 16) + 8 * (group % 2) + rank / 16;
+  endfunction
+
+  // One event a lane for each tile of a pair
+  function automatic logic [255:0] wait_beat(int pair, int group, int serial);
+    logic [255:0] data;
+    for (int k = 0; k < 8; k++)
+      data[32*k +: 32] = make_event(2 * pair + k / LANES, wait_index(group, serial) * LANES + k % LANES,
+                                    0, 1, 16'hFFFF);
+    return data;
+  endfunction
+
+  task automatic test_ring_wait();
+    int unsigned start;
+
+    bring_up();
+    load_table();
+    load_params(0);
+    fill_all(rest_state(0));
+    wait_fill();
+    apb_write_check(REG_CTRL, 32'hE1);
+
+    fork
+      run_step();
+      begin
+        do @(posedge clk); while (barrier != BAR_BUSY || !step_stamped);
+        start = req_edges[req_edges.size() - 1] + WAIT_START;
+        for (int group = 0; group < LANE_DEPTH / 8; group++) begin
+          while (cycle < start + 16 * group + group / 2) @(posedge clk);
+          for (int pair = 0; pair < 2; pair++)
+            for (int serial = 0; serial < WAIT_BURST; serial++)
+              send_beat(8'hFF, wait_beat(pair, group, serial));
+        end
+      end
+    join
+    run_step();
+
+    for (int tile = 0; tile < TILES; tile++) begin
+      paused_counters_check(tile, 0);
+      state_check(tile, wait_index(0, 0) * LANES);
+      state_check(tile, wait_index(LANE_DEPTH / 8 - 1, WAIT_BURST - 1) * LANES + LANES - 1);
     end
   endtask
 
@@ -3197,6 +3264,7 @@ module npe_cluster_tb;
             "drops_restart" : test_drops_restart();
             "lane_cadence"  : test_lane_cadence();
             "spike_drain"   : test_spike_drain();
+            "ring_wait"     : test_ring_wait();
             default         : fail($sformatf("unknown run %s", name));
           endcase
         end
