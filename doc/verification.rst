@@ -411,6 +411,79 @@ Egress stopped for 300 cycles       ``UPDATE_CYCLES`` +512 in     ``UPDATE_CYCLE
 Reads cut by ``presetn``            Access-phase assertion fires  No assertion
 =================================== ============================= =============================
 
+3.7 Spike bank drain and delayed ring writes
+--------------------------------------------
+
+Two tests check the drain of a spike bank at one spike a cycle (specification,
+section 3.2) and the ring writes that wait for a bank port (section 4.2). Each
+joins an existing run, as the following table gives.
+
+=========== ============================ ==========================================
+Test        Run                          What it checks
+=========== ============================ ==========================================
+spike_drain ``backpressure,spike_drain`` Four steps, in each of which one tile
+                                         fires 124 neurons, every lane at the odd
+                                         indexes of its own window. ``egress_ready``
+                                         is low for 64 cycles and high for 6, 8 and
+                                         10 cycles in turn, so the firing bank
+                                         fills, the lanes pause and part of the
+                                         backlog leaves back to back. Spikes,
+                                         ``UPDATE_CYCLES`` above the model's count
+                                         and one fired neuron a tile are checked.
+ring_wait   ``hazards,ring_wait``        In one step, bursts of three events a lane
+                                         to three words of the ring bank that the
+                                         lanes fetch next, in every lane of every
+                                         tile, and 1,536 spikes in the step after.
+                                         Spikes, counters and two neurons a tile
+                                         are checked.
+=========== ============================ ==========================================
+
+A bank's head for the cycle after a take is prepared from the row after the
+read pointer, and it is used only when the output register takes from the same
+bank in two cycles in a row. In spike_drain lane 0 fires at the odd indexes of
+0 to 79, and lanes 1 to 3 at those of 80 to 135, 136 to 191 and 192 to 247, so
+the lanes of a tile fire in turn from lane 0 up. A higher lane is never taken
+before a lower one, so no lane breaks the drain of another. Only odd indexes
+fire, so bit 0 of every head is 1. When every index of a lane fires, as in
+backpressure, each of the 12 rows holds indexes of one parity, and half of the
+rows are never drained with bit 0 set. The first eight or so spikes of a step
+leave one at a time while they fill the spine's buffers, so lane 0 has the
+longest window. A burst of exactly 12 takes would start the next burst at the
+same row, and the release lengths are chosen to avoid that. A full bank holds
+10 or 11 spikes, with the lanes paused, when the egress returns. With a count
+added to a scratch copy of the bench, every row of every bank of every tile was
+taken at least once in the cycle after the row before it with an odd index at
+its head, in the test alone and in its run.
+
+A lane fetches the two ring words of a group in two consecutive cycles, every
+16 cycles, from the bank that index bit 3 of the group selects. Three events to
+three words of that bank, read in consecutive cycles, are written in
+consecutive cycles. When the first write meets the first fetch cycle, the
+writes take the first three delayed-write entries and each waits at least one
+cycle after it is taken, behind the fetch or an older entry. ring_wait sends
+each burst to two tiles at once, one beat a cycle, to tiles 0 and 1 and then to
+tiles 2 and 3, and the bursts start one cycle later every second group. Over
+the 16 groups of a bank every position of the writes against the fetch is met
+in every lane. The first burst goes 28 cycles after the request edge. With a
+count in a scratch copy of the bench, starts from 24 to 32 made the first three
+entries of every lane of every tile hold a bank-0 write that waited. A stream
+of events at the full rate does not do so, because the reads and writes of one
+bank then alternate in threes, every fetch delays that pattern by two cycles,
+and the fetches meet it in the same position for the whole step. Every event
+carries a weight of 0xFFFF to a neuron of its own at rest, which fires it, so a
+lost write leaves a spike out. A write into the wrong bank also adds its word
+to the other bank, which the next events there saturate (``RING_SAT``).
+
+The following table gives the cycles and wall times of the new tests and their
+runs on four threads, compilation included.
+
+============================ =========== ========== =============
+Run                          Test cycles Run cycles Run wall time
+============================ =========== ========== =============
+``backpressure,spike_drain`` 12,989      25,934     1.4 to 2.0 s
+``hazards,ring_wait``        9,814       38,798     1.6 to 2.4 s
+============================ =========== ========== =============
+
 
 4 Figures
 =========
@@ -478,9 +551,10 @@ Model self-test              top ``npe_model_tb`` with ``rtl/npe_pkg.sv``,
 The testbench declares its own time unit and the RTL none, so the build is
 free of warnings when the simulator's default timescale is set to 1ns/1ps.
 Each of the twelve runs takes 2 to 5 s in the four-state simulator on one
-thread, compilation included. The largest runs, ``core_reset,reset_ports``,
-window_rules, saturation, hazards and basic, take 29,000 to 36,500 cycles
-against the watchdog's 60,000, and apb_protocol takes about 11,300.
+thread, compilation included. The largest runs, ``hazards,ring_wait``,
+``core_reset,reset_ports``, window_rules, saturation, basic and
+``backpressure,spike_drain``, take 25,900 to 38,800 cycles against the
+watchdog's 60,000, and apb_protocol takes about 11,300.
 
 7 Surviving mutants
 ===================
@@ -500,8 +574,9 @@ tile      control   16 of 20    14
 ========= ========= =========== =====
 
 These counts come from the whole sign-off runs of release 2.2's development
-build (runs/16). The draw depends on the netlist, so each new layout draws
-other mutants.
+build (runs/16), before spike_drain and ring_wait were added, and have not
+been measured with them. The draw depends on the netlist, so each new layout
+draws other mutants.
 
 The runs now catch the mutants that survived the earlier bench, as follows.
 
@@ -518,6 +593,11 @@ tile    Lane queue entry count bit 1 stuck at 0 in an entry     uneven_beats
         enable
 tile    Reset of the inhibitory clamp flag held active          saturation
 tile    Bit 7 of the refractory output stuck at 0               saturation
+cluster Bit 0 of a spike bank's next head stuck at 0            spike_drain
+        (``npe_tile_spikes.sv``, 89, tile 3)
+cluster Bank bit of a waiting delayed write held at 1 in the    ring_wait
+        first, second or third entry (``npe_delivery.sv``, 311,
+        tile 3, lane 0)
 ======= ====================================================== ============
 
 The mutants below survive. None of them changes an output under any sequence
@@ -565,32 +645,48 @@ tile    Decode-phase enable of the     The registers then load in every cycle
         at 1 (``npe_tile_cfg.sv``,     with a new request, and the spine sends a
         244)                           tile no request before the response to
                                        the previous one.
+cluster Bank bit of the fourth         The fourth entry is never taken, as for
+        delayed-write entry held at 1  its load enable above, and the entry
+        (``npe_delivery.sv``, 311)     was valid in no lane in the twelve runs.
 ======= ============================== ==========================================
 
-Two mutants of the cluster's draw in release 2.2 survive for want of a test,
-and are open.
+The two mutants of the cluster's draw in release 2.2 that survived for want of
+a test were rebuilt on copies of ``rtl/`` in the build folder and run in
+spike_drain and ring_wait alone, in their runs and in the old runs alone. A
+copy has the fault in every tile and lane, or only in the instance of the
+draw, selected by the instance path. The draw gives the file and line but not
+the row and lane, or the entry, so a copy was built for each. The unchanged
+RTL passes every run.
 
-======= ============================== ==========================================
-Level   Mutant                         Why it survives
-======= ============================== ==========================================
-cluster Bit 0 of a spike bank's next   The bank's next head is used only when the
-        head stuck at 0                output register takes from one bank in two
-        (``npe_tile_spikes.sv``, 89,   cycles in a row. With 12 rows a bank and a
-        tile 3)                        free egress that happens only under
-                                       back-pressure, and the runs that stop the
-                                       egress let several lanes fire, so the
-                                       lowest bank is taken first and a higher
-                                       lane is rarely drained back to back. A
-                                       run that drains one lane's full bank at a
-                                       time, in every tile, would reach it; it is
-                                       not written yet.
-cluster Bank bit of a waiting delayed  Not analysed. If the entry is the third or
-        write held at 1                fourth, no test can reach it, as for the
-        (``npe_delivery.sv``, 311,     fourth entry above; if it is the first or
-        tile 3, lane 0)                second, a ring word of bank 0 would be
-                                       written into bank 1 and the bench should
-                                       see it.
-======= ============================== ==========================================
+In the following table a spike bank copy loses bit 0 of a bank's next head,
+and a delivery copy sends a waiting write of bank 0 into bank 1.
+
+============================= ============= ============= =============
+Fault                         Instances     Old run       New test
+============================= ============= ============= =============
+Head, every row of one lane   every tile    4 of 4 fail   4 of 4 fail
+Head, every row of one lane   tile 3        4 of 4 fail   4 of 4 fail
+Head, one row of one lane     tile 3        24 of 48 fail 48 of 48 fail
+Delivery, every entry         every lane    passes        fails
+Delivery, every entry         tile 3 lane 0 passes        fails
+Delivery, entry 0, 1 or 2     every lane    3 of 3 pass   3 of 3 fail
+Delivery, entry 0, 1 or 2     tile 3 lane 0 3 of 3 pass   3 of 3 fail
+Delivery, entry 3             every lane    passes        passes
+Delivery, entry 3             tile 3 lane 0 passes        passes
+============================= ============= ============= =============
+
+The old run of the spike bank copies is backpressure, which fails the copies
+of one row at the odd rows alone, and that of the delivery copies is hazards.
+A fault at one row fails spike_drain with an unexpected spike of the neuron
+one index below a fired one, and the fired neuron's spike missing. A fault in
+the delivery copies fails ring_wait with missing spikes and a ``RING_SAT``
+count above the model's. The entry-3 copies pass every one of the twelve runs.
+If the draw's mutant sits in entry 3 it stays a survivor, and it can never
+change an output.
+
+The sign-off mutant check was not run with the new tests, so the catch
+counts of the draw are not known for them. The copies were run at
+``LANES = 4`` on the RTL alone, and neither test was run on a netlist.
 
 8 Coverage
 ==========

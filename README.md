@@ -163,11 +163,12 @@ and the clock budget per tile instance is in
 
 ### Open
 
-- Two mutants of the cluster's draw survive for want of a test: bit 0 of a
-  spike bank's next head, which only a run that drains one lane's full bank
-  back to back in each tile would reach, and a delayed write's bank bit,
-  not yet analysed (doc/verification.rst, section 7). The mutant check
-  passes with 27 of 30 against its bar of 26.
+- The two mutants of the cluster's draw that survived for want of a test,
+  bit 0 of a spike bank's next head and a waiting delayed write's bank bit,
+  now fail the tests spike_drain and ring_wait on copies of the RTL, except
+  the bank bit in the fourth entry, which is never taken (doc/verification.rst,
+  sections 3.7 and 7). The mutant check, which passed with 27 of 30 against
+  its bar of 26, has not been run with the new tests.
 - The trial of ECO 1 made from spares alone, which the review of 2.0 asks
   for, was not run (doc/design_review.rst, section 3).
 - The sign-off command's DRC samples windows of the die. In the runs of
