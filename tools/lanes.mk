@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# lanes.mk : bench runs at other LANES settings and APB case
+# lanes.mk : bench runs on RTL copies and the APB case
 # ---------------------------------------------------------------
 
 # ===============================================================
@@ -56,3 +56,50 @@ apb-ready-case:
 	    +test=apb_ready_reset +apb_ready_bad > $(APB_CASE_DIR)/sim.log 2>&1; \
 	    status=$$?; grep -E 'apb_ready_reset:|ERROR|BENCH' $(APB_CASE_DIR)/sim.log; \
 	    test $$status -ne 0 && grep -q 'apb_pready outside an access phase' $(APB_CASE_DIR)/sim.log
+
+# ===============================================================
+# Mutant cases
+# ===============================================================
+
+# Copies of rtl/ with the two survivors of release 2.2's draw in every tile and lane: bit 0 of a
+# spike bank's next head lost for one lane, and a waiting delayed write of one entry sent to bank 1.
+# spike_drain and ring_wait must fail on every copy. Entry 3 is left out, since it is never taken.
+MUTANT_DIR     := $(BUILD)/mutant-cases
+HEAD_LANES     := 0 1 2 3
+RING_ENTRIES   := 0 1 2
+HEAD_TARGETS   := $(addprefix spike-head-case-,$(HEAD_LANES))
+RING_TARGETS   := $(addprefix ring-bank-case-,$(RING_ENTRIES))
+mutant_copy     = $(patsubst rtl/%,$(MUTANT_DIR)/$(1)/rtl/%,$(2))
+
+.PHONY: mutant-cases $(HEAD_TARGETS) $(RING_TARGETS)
+
+mutant-cases:
+	status=0; \
+	for target in $(HEAD_TARGETS) $(RING_TARGETS); do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+$(HEAD_TARGETS): spike-head-case-%:
+	rm -rf $(MUTANT_DIR)/head_$*
+	mkdir -p $(MUTANT_DIR)/head_$*
+	cp -r rtl $(MUTANT_DIR)/head_$*/rtl
+	sed -i 's/^\( *\)\(head_after = head_after | memory\[l\]\[r\];\)$$/\1\2\n\1if (l == $*) head_after[0] = 0;/' \
+	    $(MUTANT_DIR)/head_$*/rtl/npe_tile_spikes.sv
+	grep -q '^ *if (l == $*) head_after\[0\] = 0;$$' $(MUTANT_DIR)/head_$*/rtl/npe_tile_spikes.sv
+	$(BENCH_SIM) $(call mutant_copy,head_$*,$(wildcard rtl/models/*.sv)) $(wildcard tb/cells/*.sv) \
+	    $(call mutant_copy,head_$*,$(RTL_FILES)) $(BENCH_FILES) +test=spike_drain > $(MUTANT_DIR)/head_$*/sim.log 2>&1; \
+	    status=$$?; grep -E 'ERROR|BENCH' $(MUTANT_DIR)/head_$*/sim.log | head -8; \
+	    test $$status -ne 0 && grep -q 'unexpected spike' $(MUTANT_DIR)/head_$*/sim.log
+
+$(RING_TARGETS): ring-bank-case-%:
+	rm -rf $(MUTANT_DIR)/ring_$*
+	mkdir -p $(MUTANT_DIR)/ring_$*
+	cp -r rtl $(MUTANT_DIR)/ring_$*/rtl
+	sed -i 's/\(pending_bank_next\[j\] *= allocate\[j\] ? write_key_q\[8\] : \)pending_key_q\[j\]\[8\];/\1pending_key_q[j][8] | (j == $*);/' \
+	    $(MUTANT_DIR)/ring_$*/rtl/npe_delivery.sv
+	grep -q 'pending_key_q\[j\]\[8\] | (j == $*);' $(MUTANT_DIR)/ring_$*/rtl/npe_delivery.sv
+	$(BENCH_SIM) $(call mutant_copy,ring_$*,$(wildcard rtl/models/*.sv)) $(wildcard tb/cells/*.sv) \
+	    $(call mutant_copy,ring_$*,$(RTL_FILES)) $(BENCH_FILES) +test=ring_wait > $(MUTANT_DIR)/ring_$*/sim.log 2>&1; \
+	    status=$$?; grep -E 'ERROR|BENCH' $(MUTANT_DIR)/ring_$*/sim.log | head -8; \
+	    test $$status -ne 0 && grep -q 'spikes missing' $(MUTANT_DIR)/ring_$*/sim.log
