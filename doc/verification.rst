@@ -684,6 +684,10 @@ count above the model's. The entry-3 copies pass every one of the twelve runs.
 If the draw's mutant sits in entry 3 it stays a survivor, and it can never
 change an output.
 
+``make mutant-cases`` builds the copies with the fault in every tile and lane,
+one for each lane and one for each of entries 0 to 2, runs the new test on each
+and fails unless every run fails on its missed spikes.
+
 The sign-off mutant check was not run with the new tests, so the catch
 counts of the draw are not known for them. The copies were run at
 ``LANES = 4`` on the RTL alone, and neither test was run on a netlist.
