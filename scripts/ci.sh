@@ -132,6 +132,7 @@ early() {
 rtl_cases() {
     check lane-cadence   make lane-cadence
     check apb-ready-case make apb-ready-case
+    check mutant-cases   make mutant-cases
 }
 background shift       shift_sim
 background rtl-cases   rtl_cases
