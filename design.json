@@ -63,7 +63,7 @@
       "+test=saturation",
       "+test=late_events",
       "+test=core_reset,reset_ports",
-      "+test=apb_reset,apb_ready_reset",
+      "+test=apb_reset,apb_ready_reset,apb_reset_drops",
       "+test=apb_protocol",
       "+test=backpressure,spike_drain",
       "+test=hazards,ring_wait",

@@ -1946,6 +1946,132 @@ module npe_cluster_tb;
   endtask
 
   // ============================================================
+  // Run apb_reset_drops
+  // ============================================================
+  // Interface case 7 on a read of DROPS. presetn falls at a falling pclk edge a given number of
+  // edges after the one that drives the setup phase. The master takes the reset at its next falling
+  // edge, leaves the bus there and stays idle until presetn rises. At edge 0 the slave still takes
+  // the transfer, but the reset reaches clk before the request does.
+  localparam int CUT_DROPS_BEFORE = 11;
+  localparam int CUT_DROPS_AFTER  = 5;
+
+  // Events with delay 0, eight a beat, all dropped by ingress
+  task automatic drop_events(int count);
+    logic [255:0] data;
+    logic [7:0]   keep;
+    for (int first = 0; first < count; first += 8) begin
+      data = '0;
+      keep = '0;
+      for (int k = 0; k < 8 && first + k < count; k++) begin
+        data[32*k +: 32] = make_event((first + k) % TILES, first + k, 0, 0, 16'h1);
+        keep[k]          = 1'b1;
+      end
+      send_beat(keep, data);
+    end
+  endtask
+
+  // Returns at the falling edge at which the master leaves the bus, with completed set if the
+  // monitor saw apb_pready before presetn fell.
+  task automatic drops_read_cut(input int cut_edge, output bit completed);
+    int unsigned aborts, completions;
+    aborts      = apb_aborts;
+    completions = apb_completions;
+    apb_release = 0;
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = REG_DROPS;
+    apb_pwdata  = 32'h0;
+    if (cut_edge == 0) presetn = 1'b0;
+    for (int k = 1; k <= cut_edge + 1; k++) begin
+      @(negedge pclk);
+      if (apb_completions != completions || k == cut_edge + 1) begin
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        presetn     = 1'b0;
+        break;
+      end
+      if (k == 1) apb_wait_edges = 0;
+      apb_penable = 1'b1;
+      if (k == cut_edge) presetn = 1'b0;
+    end
+    completed = apb_completions != completions;
+    apb_count++;
+    if (!completed && apb_aborts == aborts) apb_aborts++;
+  endtask
+
+  // The core takes the read at the same point of every transfer, so the offsets at which it is not
+  // taken come first. A whole count after a taken offset means a read that was done and whose drops
+  // were counted again.
+  task automatic test_apb_reset_drops();
+    logic [31:0]     value;
+    logic            error;
+    bit              aborted, completed, taken_before;
+    int              waits, not_taken, taken;
+    longint unsigned seen_at_cut, whole, since_cut;
+    string           outcome;
+
+    // wait states of a read from idle, as the cut reads start
+    bring_up();
+    repeat (4) @(posedge pclk);
+    apb_read_check(REG_DROPS, value);
+    waits        = int'(apb_last_waits);
+    not_taken    = 0;
+    taken        = 0;
+    taken_before = 0;
+
+    // presetn from the setup phase to the last wait state of the first read. The clocks drift
+    // against each other, so a later read may be one edge quicker and is still in flight there.
+    for (int cut_edge = 0; cut_edge <= waits; cut_edge++) begin
+      drop_events(CUT_DROPS_BEFORE + cut_edge);
+      repeat (4) @(posedge clk);
+      drops_read_cut(cut_edge, completed);
+      seen_at_cut = model.drops_seen;
+      if (completed)
+        fail($sformatf("DROPS read completed before presetn fell at edge %0d", cut_edge));
+
+      // drops while the APB side is in reset, then the bus back up
+      drop_events(CUT_DROPS_AFTER);
+      repeat (4) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      apb_access(0, REG_DROPS, 32'h0, value, error, aborted);
+      whole       = longint'(model.drops);
+      since_cut   = model.drops_seen - seen_at_cut;
+      model.drops = '0;
+      if (aborted || error !== 1'b0) begin
+        fail($sformatf("DROPS read after the APB reset at edge %0d failed", cut_edge));
+        continue;
+      end
+
+      if (value == whole) begin
+        outcome = "not taken";
+        not_taken++;
+        if (taken_before)
+          fail($sformatf("DROPS %0d after the APB reset at edge %0d is the whole count, but an earlier edge had the read taken, so its drops were counted twice",
+                         value, cut_edge));
+      end else if (value == since_cut) begin
+        outcome = "taken, value lost";
+        taken++;
+        taken_before = 1;
+      end else begin
+        outcome = "neither";
+        fail($sformatf("DROPS %0d after the APB reset at edge %0d, expected %0d (read not taken) or %0d (read taken)",
+                       value, cut_edge, whole, since_cut));
+      end
+      $display("apb_reset_drops: presetn fell at edge %0d, DROPS %0d after the reset (whole count %0d, since the cut %0d), read %s",
+               cut_edge, value, whole, since_cut, outcome);
+    end
+
+    $display("apb_reset_drops: %0d offsets, first read %0d wait states, read not taken at %0d, taken at %0d",
+             waits + 1, waits, not_taken, taken);
+    if (not_taken == 0 || taken == 0)
+      fail("the sweep of presetn did not reach both outcomes of the DROPS read");
+    spine_check();
+  endtask
+
+  // ============================================================
   // Run apb_protocol
   // ============================================================
   // Every access that reaches clk waits at least for the two synchronizer edges of the
@@ -3255,6 +3381,7 @@ module npe_cluster_tb;
             "reset_ports"   : test_reset_ports();
             "apb_reset"     : test_apb_reset();
             "apb_ready_reset" : test_apb_ready_reset();
+            "apb_reset_drops" : test_apb_reset_drops();
             "apb_protocol"  : test_apb_protocol();
             "backpressure"  : test_backpressure();
             "hazards"       : test_hazards();
