@@ -484,6 +484,80 @@ Run                          Test cycles Run cycles Run wall time
 ``hazards,ring_wait``        9,814       38,798     1.6 to 2.4 s
 ============================ =========== ========== =============
 
+3.8 APB reset in a read of DROPS
+--------------------------------
+
+The test apb_reset_drops checks interface case 7 on a read of ``DROPS``, where
+the count restarts only if ``clk`` took the read before its own reset, and the
+value is then lost with the abandoned transfer (interface, section 3.1). It
+joins the run ``apb_reset,apb_ready_reset``, which becomes
+``apb_reset,apb_ready_reset,apb_reset_drops``, so the runs stay at twelve.
+
+After a bring-up the test reads ``DROPS`` once from idle, which gives the
+wait states of a read (3 with the runs' seed). It then cuts one read at each
+offset from 0 to that number. Ingress first drops 11 events plus the offset,
+all with delay 0, and the read of ``DROPS`` is set up four cycles after the
+last of them. ``presetn`` falls the offset's number of falling ``pclk`` edges
+after the setup phase is driven, at offset 0 together with it, and stays low
+for five ``pclk`` cycles. The master takes the reset at its next falling edge,
+leaves the bus there and stays idle until ``presetn`` rises. Meanwhile ingress
+drops five more events. ``DROPS`` is then read normally.
+The sweep ends at the last wait state of the first read, because the clocks
+drift against each other and a later read may be one edge quicker.
+
+The test checks the following.
+
+=================================== ================================================
+Check                               Condition
+=================================== ================================================
+Value after the reset               The whole count (read not taken) or the drops
+                                    since the cut (read taken, value lost), nothing
+                                    else
+No drop counted twice               A whole count never follows an offset at which
+                                    the read was taken, since the core takes the
+                                    read at the same point of every transfer
+Both outcomes                       At least one offset of each, or the test fails
+Read after the reset                Completed without ``apb_pslverr``
+APB counts                          The cut read counts as a transfer and an
+                                    abandoned one, and the end-of-run balance holds
+Spine registers                     ``CTRL``, ``STEP`` and ``DROPS`` as the model
+                                    predicts after the sweep
+=================================== ================================================
+
+At offset 0 the slave still takes the transfer at the end of its setup phase,
+since its reset synchronizer has not yet acted, but ``presetn`` reaches the
+``clk`` side through its own two flops before the request does, so the read
+is not taken. From offset 1 the core has taken the read before ``presetn``
+falls. The following table gives the outcome of each offset.
+
+====== ===================== =========== ================= =========
+Offset DROPS after the reset Whole count Drops since cut   Read
+====== ===================== =========== ================= =========
+0      16                    16          5                 not taken
+1      5                     17          5                 taken
+2      5                     18          5                 taken
+3      5                     19          5                 taken
+====== ===================== =========== ================= =========
+
+The same outcomes were seen with ``+seed`` 2, 137, 250, 333, 500, 617, 750,
+901 and 999, which move the phase of ``pclk``. Two copies of the RTL fail the
+test, and neither is kept. In the first a read of ``DROPS`` leaves the
+count, as in release 2.0.
+From offset 1 the read after the reset returns every drop so far (33, 51 and
+70 against 17 or 5, 18 or 5 and 19 or 5), no offset has the read taken, and
+the final ``DROPS`` read gives 0x46 against 0. The second restarts the count
+once more when the APB reset reaches ``clk`` after a read of ``DROPS``. There
+offset 0 also returns 5 of 16, so no offset leaves the read untaken.
+
+The following table gives the cycles and wall time of the test and its run
+on four threads, compilation included.
+
+============================================= =========== ========== =============
+Run                                           Test cycles Run cycles Run wall time
+============================================= =========== ========== =============
+``apb_reset,apb_ready_reset,apb_reset_drops`` 846         17,819     1.3 to 1.5 s
+============================================= =========== ========== =============
+
 
 4 Figures
 =========

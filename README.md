@@ -177,7 +177,10 @@ and the clock budget per tile instance is in
   table macros in part (5% and 49%) and, at the cluster, 1% of one of the
   sixteen (`make drc-windows`). The rest was not checked by the sign-off
   DRC; the router's DRC over the die gave 0.
-- An APB reset during a read of `DROPS` is not tested.
+- The test apb_reset_drops drops `presetn` in a read of `DROPS` at four
+  offsets and passes, with the read not taken at the setup phase and taken,
+  its value lost, at the three later offsets (Darmstadtium-NPE cluster
+  verification, section 3.8).
 - The bench's other tests run at `LANES = 4` only; lane_cadence alone runs
   at 2 and 5.
 - The flat setup slack of the functional mode is +2.8 ps, in the tile's
