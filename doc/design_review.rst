@@ -369,7 +369,8 @@ final form. The findings E1 to E12 and their fixes follow.
        ``apb_psel``) and the ``ID`` check. The sign-off runs the bench on the
        patched RTL, its synthesized netlist and the ECO's netlist, with
        equivalence, mutants and coverage. An APB reset during a read of
-       ``DROPS`` is not tested.
+       ``DROPS`` was not tested in release 2.1. The bench of release 2.2
+       tests it in ``apb_reset_drops``.
      - the ECO's sign-off configuration; CI
    * - E8
      - A debugger or driver that reads ``DROPS`` twice, or takes the

@@ -116,8 +116,9 @@ The testbench checks at every rising edge of ``pclk`` in every run that
 bus. At the end of each run the
 setup phases must equal the transfers and dropped transfers, and the
 completions with the abandoned transfers must equal the transfers and the
-refused access phases. The runs apb_protocol and apb_reset cover cases 1 to 8
-(Darmstadtium-NPE cluster verification, sections 3 and 3.2).
+refused access phases. The runs apb_protocol and apb_reset cover cases 1 to 8,
+and the test apb_reset_drops covers case 7 in a read of ``DROPS``
+(Darmstadtium-NPE cluster verification, sections 3, 3.2 and 3.8).
 
 2 Tile ports
 ============

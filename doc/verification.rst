@@ -321,7 +321,7 @@ bench also expects ``ID`` to read REV 2 (``+rev`` sets another), reads
 included) and in ``apb_protocol`` (a read refused without a setup phase
 leaves the count, a read abandoned by a dropped ``apb_psel`` restarts it), and
 the core registers assert that DECODE lasts one cycle. An APB reset during a
-read of ``DROPS`` is not tested.
+read of ``DROPS`` is tested by ``apb_reset_drops`` (section 3.8).
 
 Release 2.1 made this change by a metal-only ECO and ran the test through
 the ECO's patch of the bench. Its failing case on the RTL of release 2.0
@@ -676,17 +676,23 @@ cluster Bank bit of a waiting delayed write held at 1 in the    ring_wait
 
 The mutants below survive. None of them changes an output under any sequence
 that the bench, or the spine around a tile, can apply, so no test reaches
-them.
+them. The reasons are argued from the RTL, and for the delayed-write entries
+also from a count in the bench. None of them is a formal proof.
 
 ======= ============================== ==========================================
 Level   Mutant                         Why no test reaches it
 ======= ============================== ==========================================
 cluster Load enable of the fourth      A lane holds a bank port for two
         delayed-write entry inverted   consecutive cycles, its excitatory and
-        (``npe_delivery.sv``, 345)     inhibitory fetch, and the delayed writes
-                                       drain one a cycle, so at most two entries
-                                       are valid at once. The fourth is taken
-                                       only when the other three are valid.
+        (``npe_delivery.sv``, 345)     inhibitory fetch, a bank with delayed
+                                       writes takes no read, and an APB ring
+                                       access stops issue before it takes the
+                                       port. At most the three updates that read
+                                       a bank just before its fetch then wait,
+                                       so at most three entries are valid at
+                                       once (ring_wait reaches three). The
+                                       fourth is taken only when the other three
+                                       are valid.
 cluster Forwarding from a delayed      The event then waits for the bank port,
         write stuck off                since a bank with delayed writes takes no
         (``npe_delivery.sv``, 149)     read, and reads the written word. The sum
@@ -720,8 +726,9 @@ tile    Decode-phase enable of the     The registers then load in every cycle
         244)                           tile no request before the response to
                                        the previous one.
 cluster Bank bit of the fourth         The fourth entry is never taken, as for
-        delayed-write entry held at 1  its load enable above, and the entry
-        (``npe_delivery.sv``, 311)     was valid in no lane in the twelve runs.
+        delayed-write entry held at 1  its load enable above. A count in the
+        (``npe_delivery.sv``, 311)     bench found it valid in no lane in the
+                                       twelve runs.
 ======= ============================== ==========================================
 
 The two mutants of the cluster's draw in release 2.2 that survived for want of
