@@ -23,6 +23,10 @@ module npe_cluster_tb;
   localparam int  RUN_CYCLES     = 60000;
   localparam int  DROPS_SAMPLES  = 150;
 
+  // Neurons a tile holds. Below LANES = 4 the lanes run out of index slots before the
+  // event format runs out of neuron numbers, and the rest are dropped.
+  localparam int  TILE_USED      = LANE_SLOTS * LANES < TILE_NEURONS ? LANE_SLOTS * LANES : TILE_NEURONS;
+
   typedef enum int {BAR_IDLE, BAR_BUSY, BAR_ACKED} barrier_t;
   typedef enum int {CORE_DOWN, CORE_CLEARING, CORE_UP} core_t;
 
@@ -1152,11 +1156,11 @@ module npe_cluster_tb;
     first_req     = req_edges[0];
     last_ack      = ack_edges[ack_edges.size() - 1];
     window_events = events_at_ack[events_at_ack.size() - 1] - events_at_req[0];
-    updates_per_cycle = real'(TILES * TILE_NEURONS * WORKLOAD_STEPS) / real'(busiest);
+    updates_per_cycle = real'(TILES * TILE_USED * WORKLOAD_STEPS) / real'(busiest);
     events_per_cycle  = real'(window_events) / real'(last_ack - first_req);
     step_cycles       = real'(req_edges[req_edges.size() - 1] - first_req)
                         / real'(req_edges.size() - 1);
-    firing_rate       = 100.0 * real'(spikes) / real'(TILES * TILE_NEURONS * WORKLOAD_STEPS);
+    firing_rate       = 100.0 * real'(spikes) / real'(TILES * TILE_USED * WORKLOAD_STEPS);
     $display("FIGURE updates_per_cycle %0.3f", updates_per_cycle);
     $display("FIGURE firing_rate %0.3f", firing_rate);
     $display("FIGURE spikes %0d", spikes);
@@ -1730,7 +1734,7 @@ module npe_cluster_tb;
     int          idle_waits, late_waits;
     logic [15:0] entry;
 
-    entry = TREG_TABLE + 16'h40 * 2 + 16'd50;
+    entry = TREG_TABLE + 16'(16'h40 * (2 % LANES) + 50);
     window_point(1, 0, entry);
     for (int delay = 0; delay < 4; delay++) begin
       value = 32'h0C00_0000 + 32'(2 * delay);
@@ -2864,24 +2868,26 @@ module npe_cluster_tb;
 
     // single spikes at known indexes
     send_events('{marker_event(0, 0), marker_event(0, 1 * LANES), marker_event(0, 8 * LANES),
-                  marker_event(1, 37 * LANES + 1), marker_event(2, 37 * LANES + 2),
-                  marker_event(3, 255 * LANES + 3)});
+                  marker_event(1, 37 * LANES + 1), marker_event(2, 37 * LANES + 2 % LANES),
+                  marker_event(3, TILE_USED - 1)});
     repeat (16) @(posedge clk);
     step_req_next = 1'b1;
     repeat (STEP_REQ_TO_STAMP - 1) @(posedge clk);
     send_events('{marker_event(1, 120 * LANES + 1)});
     if (beat_wait != 0) fail("beat at the last old-step edge not accepted at once");
-    send_events('{marker_event(2, 121 * LANES + 2)});
+    send_events('{marker_event(2, 121 * LANES + 2 % LANES)});
     if (beat_wait != 0) fail("beat at the stamping edge not accepted at once");
     step_complete(STEP_TIMEOUT);
 
     spacing_check("index 0 to 1 of one lane", spike_word(0, 0), spike_word(0, 1 * LANES), 2);
     spacing_check("index 0 to 8 across a ring group", spike_word(0, 0), spike_word(0, 8 * LANES), 16);
-    spacing_check("index 37 of two tiles", spike_word(1, 37 * LANES + 1), spike_word(2, 37 * LANES + 2), 0);
-    spacing_check("index 0 to 255", spike_word(0, 0), spike_word(3, 255 * LANES + 3), 510);
+    spacing_check("index 37 of two tiles", spike_word(1, 37 * LANES + 1),
+                  spike_word(2, 37 * LANES + 2 % LANES), 0);
+    spacing_check($sformatf("index 0 to %0d", LANE_SLOTS - 1), spike_word(0, 0), spike_word(3, TILE_USED - 1),
+                  2 * (LANE_SLOTS - 1));
     spacing_check("event accepted at the last old-step edge", spike_word(0, 0),
                   spike_word(1, 120 * LANES + 1), 240);
-    if (spike_edge.exists(spike_word(2, 121 * LANES + 2)))
+    if (spike_edge.exists(spike_word(2, 121 * LANES + 2 % LANES)))
       fail("event accepted at the stamping edge acted in the old step");
     first_spike = spike_edge.exists(spike_word(0, 0)) ? spike_edge[spike_word(0, 0)] : 0;
     if (ack_edges[ack_edges.size() - 1] <= last_spike_edge)
@@ -2894,10 +2900,10 @@ module npe_cluster_tb;
 
     // the event stamped with the new step acts one step later
     run_step();
-    if (!spike_edge.exists(spike_word(2, 121 * LANES + 2)))
+    if (!spike_edge.exists(spike_word(2, 121 * LANES + 2 % LANES)))
       fail("event accepted at the stamping edge did not act in the next step");
     state_check(1, 120 * LANES + 1);
-    state_check(2, 121 * LANES + 2);
+    state_check(2, 121 * LANES + 2 % LANES);
   endtask
 
   // ============================================================
