@@ -9,17 +9,31 @@
 LANES_SETTINGS := 2 4 5
 LANES_DIR      := $(BUILD)/lanes
 LANES_TARGETS  := $(addprefix lane-cadence-,$(LANES_SETTINGS))
+LANES_COPIES   := $(addprefix lanes-copy-,$(LANES_SETTINGS))
 lanes_copy      = $(patsubst rtl/%,$(LANES_DIR)/LANES_$(1)/rtl/%,$(2))
 
 BENCH_FILES    := model/npe_model.sv tb/npe_cluster_tb.sv
 BENCH_SIM       = $(SIM) sim --top npe_cluster_tb --timescale 1ns/1ps --threads 4 --build-threads 4
 
 # ===============================================================
-# Lane cadence
+# RTL copies
 # ===============================================================
 
 # Each setting runs on its own copy of rtl/, in whose package alone LANES is changed. The copy is
 # checked for the new value, so that a package line that no longer matches the edit fails here.
+.PHONY: $(LANES_COPIES)
+
+$(LANES_COPIES): lanes-copy-%:
+	rm -rf $(LANES_DIR)/LANES_$*
+	mkdir -p $(LANES_DIR)/LANES_$*
+	cp -r rtl $(LANES_DIR)/LANES_$*/rtl
+	sed -i 's/^\( *localparam int LANES *=\) *[0-9][0-9]*;/\1 $*;/' $(LANES_DIR)/LANES_$*/rtl/npe_pkg.sv
+	grep -q '^ *localparam int LANES *= $*;' $(LANES_DIR)/LANES_$*/rtl/npe_pkg.sv
+
+# ===============================================================
+# Lane cadence
+# ===============================================================
+
 .PHONY: lane-cadence $(LANES_TARGETS)
 
 lane-cadence:
@@ -29,16 +43,38 @@ lane-cadence:
 	done; \
 	exit $$status
 
-$(LANES_TARGETS): lane-cadence-%:
-	rm -rf $(LANES_DIR)/LANES_$*
-	mkdir -p $(LANES_DIR)/LANES_$*
-	cp -r rtl $(LANES_DIR)/LANES_$*/rtl
-	sed -i 's/^\( *localparam int LANES *=\) *[0-9][0-9]*;/\1 $*;/' $(LANES_DIR)/LANES_$*/rtl/npe_pkg.sv
-	grep -q '^ *localparam int LANES *= $*;' $(LANES_DIR)/LANES_$*/rtl/npe_pkg.sv
+$(LANES_TARGETS): lane-cadence-%: lanes-copy-%
 	$(BENCH_SIM) $(call lanes_copy,$*,$(wildcard rtl/models/*.sv)) $(wildcard tb/cells/*.sv) \
 	    $(call lanes_copy,$*,$(RTL_FILES)) $(BENCH_FILES) +test=lane_cadence > $(LANES_DIR)/LANES_$*/sim.log 2>&1; \
 	    status=$$?; grep -E 'lane_cadence:|ERROR|BENCH' $(LANES_DIR)/LANES_$*/sim.log; \
 	    test $$status -eq 0 && grep -q 'BENCH PASS' $(LANES_DIR)/LANES_$*/sim.log
+
+# ===============================================================
+# Every run at other settings
+# ===============================================================
+
+# The runs of design.json at each setting, three poppy runs side by side on two threads each.
+# xargs ends with a nonzero status when any run fails, and the target fails with it.
+BENCH_SETTINGS := 2 5
+BENCH_PAIR_SIM  = $(SIM) sim --top npe_cluster_tb --timescale 1ns/1ps --threads 2 --build-threads 2
+
+.PHONY: lanes-bench
+
+lanes-bench: $(addprefix lanes-copy-,$(BENCH_SETTINGS))
+	for lanes in $(BENCH_SETTINGS); do mkdir -p $(LANES_DIR)/LANES_$$lanes/bench; done
+	python3 -c 'import json, sys; \
+	    runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+	    [print(lanes, run.split("=", 1)[1].replace(",", "_"), run) for lanes in sys.argv[1:] for run in runs]' \
+	    $(BENCH_SETTINGS) | \
+	xargs -P 3 -L 1 sh -c ' \
+	    log=$(LANES_DIR)/LANES_$$1/bench/$$2.log; \
+	    $(BENCH_PAIR_SIM) $(call lanes_copy,$$1,$(wildcard rtl/models/*.sv)) $(wildcard tb/cells/*.sv) \
+	        $(call lanes_copy,$$1,$(RTL_FILES)) $(BENCH_FILES) $$3 > $$log 2>&1; \
+	    status=$$?; \
+	    cycles=$$(sed -n "s/^run .*: \([0-9]*\) cycles, .*, \([0-9]*\) errors$$/\1 cycles, \2 errors/p" $$log); \
+	    if test $$status -eq 0 && grep -q "BENCH PASS" $$log; then verdict=pass; else verdict=FAIL; fi; \
+	    printf "LANES %s  %-48s %-4s  %s\n" $$1 $$3 $$verdict "$${cycles:-no summary, exit $$status}"; \
+	    test $$verdict = pass' sh
 
 # ===============================================================
 # Failing case
