@@ -559,6 +559,50 @@ Run                                           Test cycles Run cycles Run wall ti
 ============================================= =========== ========== =============
 
 
+3.9 Other LANES settings
+------------------------
+
+Every run of the bench passes at ``LANES`` 2, 4 and 5. ``make lanes-bench``
+runs the twelve runs at 2 and 5, three side by side, on the copies of
+``rtl/`` that ``make lane-cadence`` makes, and fails if any run fails. The
+checks below take their targets and expected values from ``LANES`` by the
+rules of the specification (section 2.1). Neuron n lies in lane n mod
+``LANES`` at index n div ``LANES``, a lane runs ceil(1,024 / ``LANES``) index
+slots up to 256, and a tile holds the smaller of 1,024 and ``LANES`` times
+the slots. An access to a lane that does not exist is unmapped, so the tile
+answers with an error and the APB access ends with ``apb_pslverr``
+(Darmstadtium-NPE interface, sections 3 and 4).
+
+The following table gives each check that depends on ``LANES``, with the
+values that the runs used.
+
+============================================= ============================ ========= ========= =========
+Check                                         Rule                         LANES 2   LANES 4   LANES 5
+============================================= ============================ ========= ========= =========
+latency, last index (tile 3's highest neuron) slots - 1                    255 (511) 255       204
+                                                                                     (1,023)   (1,023)
+latency, index 0 to the last index            2 (slots - 1) cycles         510       510       408
+latency and apb_reset late setups, lane 2     2 mod ``LANES``              0         2         2
+workload figures, neurons a tile holds        the smaller of 1,024 and     512       1,024     1,024
+                                              ``LANES`` x slots
+lane_cadence, step without spikes             2 x slots + 35 edges         547       547       445
+============================================= ============================ ========= ========= =========
+
+At ``LANES = 4`` every check keeps its events and expected values, and the
+twelve runs print the same lines as before the change. Before it, the late
+setups of apb_reset wrote the table of lane 2 at ``LANES = 2``, so every
+write ended with ``apb_pslverr``, and latency expected the spike of lane 3 at
+index 255 at both other settings. The spacing from index 0 to the last index
+is now 510 cycles at ``LANES = 2`` and 408 at ``LANES = 5``, as expected. The
+workload gives 4.000 updates a cycle at ``LANES = 2`` and 9.990 at
+``LANES = 5``.
+
+The other tests give their neurons as numbers or as an index times ``LANES``
+plus a lane. At ``LANES`` 2 and 5 such a neuron can lie in another lane or
+index than at ``LANES = 4``, past the last index slot of its lane or beyond
+the neurons of the tile. The model predicts those cases too, so the runs
+pass, but they do not check the same words as at ``LANES = 4``.
+
 4 Figures
 =========
 
@@ -569,10 +613,12 @@ acknowledge edge the one that first samples ``step_ack`` high.
 ======================= =======================================================
 Figure                  Definition
 ======================= =======================================================
-``updates_per_cycle``   4,096 times the number of steps over the largest tile
-                        ``UPDATE_CYCLES``, written to 0 before the first request
-                        and read after the last acknowledge. The count includes
-                        the cycles in which the lanes pause.
+``updates_per_cycle``   The neurons of the cluster (4,096 at ``LANES`` 4 and
+                        5, 2,048 at ``LANES = 2``) times the number of steps
+                        over the largest tile ``UPDATE_CYCLES``, written to 0
+                        before the first request and read after the last
+                        acknowledge. The count includes the cycles in which
+                        the lanes pause.
 ``events_per_cycle``    Events accepted from the first request edge up to the
                         last acknowledge edge, that edge excluded, over the
                         number of edges in between
@@ -580,7 +626,8 @@ Figure                  Definition
 ``cycles``              Edges from the first request to the last acknowledge
 ``firing_rate``         Spikes that left the egress from the first request edge
                         to the last acknowledge edge over the neuron updates
-                        (4,096 times the number of steps), in percent
+                        (the neurons of the cluster times the number of
+                        steps), in percent
 ``spikes``              The number of those spikes
 ======================= =======================================================
 

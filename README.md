@@ -181,8 +181,10 @@ and the clock budget per tile instance is in
   offsets and passes, with the read not taken at the setup phase and taken,
   its value lost, at the three later offsets (Darmstadtium-NPE cluster
   verification, section 3.8).
-- The bench's other tests run at `LANES = 4` only; lane_cadence alone runs
-  at 2 and 5.
+- Every run of the bench passes at `LANES` 2, 4 and 5, with the latency
+  test's last index and spacing, its second lane, apb_reset's late-setup
+  table and the workload's neuron count taken from `LANES` (Darmstadtium-NPE
+  cluster verification, section 3.9).
 - The flat setup slack of the functional mode is +2.8 ps, in the tile's
   neuron datapath, against +13.9 ps in release 2.0.
 - Every path through a fakeram and the macros' power rest on the kit's
@@ -209,6 +211,7 @@ every result and is never committed.
 | `make signoff` | judges release 2.2: both levels from a clean build, the sign-off command with the release bars on the tile and then on the cluster, then `make release-checks`; `SIGNOFF_FLAGS=--record RELEASE_BARS=` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
 | `make release-checks` | the own checks of the release: hand-off folders with the spare lists, floorplan, flow, cells, feed points, flat timing, clocks, clock budget, tile views against flat timing, scan shift, four-state, the IR split, the lane cadence and the APB ready case |
 | `make lane-cadence` | the bench's lane cadence test on copies of the RTL at `LANES` 2, 4 and 5 |
+| `make lanes-bench` | every run of the bench on copies of the RTL at `LANES` 2 and 5 |
 | `make apb-ready-case` | the bench with a master that leaves the bus before `apb_pready` without a reset; passes only if the access-phase assertion fires |
 | `make lead-probe` | the tile's SRAM clock leads by stage, at SS and FF |
 | `make ir-paths` | the static drop of the last whole runs split by layer along the worst path |
