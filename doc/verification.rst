@@ -717,8 +717,8 @@ tile    Bit 7 of the refractory output stuck at 0               saturation
 cluster Bit 0 of a spike bank's next head stuck at 0            spike_drain
         (``npe_tile_spikes.sv``, 89, tile 3)
 cluster Bank bit of a waiting delayed write held at 1 in the    ring_wait
-        first, second or third entry (``npe_delivery.sv``, 311,
-        tile 3, lane 0)
+        first, second or third entry (``npe_delivery.sv``,
+        311, tile 3, lane 0)
 ======= ====================================================== ============
 
 The mutants below survive. None of them changes an output under any sequence
