@@ -125,13 +125,13 @@ signoff: tile-handoff cluster-handoff
 # The project's own checks of the release: hand-off folders with their spare lists, floorplan, flow,
 # cells, feed points, flat timing, clocks, clock budget, the tile views against flat timing, scan
 # shift and four-state simulations, the IR split of the sign-off runs, and the bench's lane cadence
-# at LANES 2, 4 and 5 with the failing case of the APB ready assertion, and the mutant cases.
-# Every one runs.
+# at LANES 2, 4 and 5, every bench run at LANES 2 and 5, the failing case of the APB ready
+# assertion and the mutant cases. Every one runs.
 release-checks: tile-handoff cluster-handoff
 	status=0; \
 	for target in handoff-folders check-floorplan check-flow check-cells check-power-sources flat-timing \
 	              check-clocks clock-budget boundary-timing tile-scan-sim cluster-scan-sim tile-four-state \
-	              cluster-four-state ir-split lane-cadence apb-ready-case mutant-cases; do \
+	              cluster-four-state ir-split lane-cadence lanes-bench apb-ready-case mutant-cases; do \
 	    $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

@@ -131,6 +131,7 @@ early() {
 }
 rtl_cases() {
     check lane-cadence   make lane-cadence
+    check lanes-bench    make lanes-bench
     check apb-ready-case make apb-ready-case
     check mutant-cases   make mutant-cases
 }

@@ -183,8 +183,10 @@ and the clock budget per tile instance is in
   verification, section 3.8).
 - Every run of the bench passes at `LANES` 2, 4 and 5, with the latency
   test's last index and spacing, its second lane, apb_reset's late-setup
-  table and the workload's neuron count taken from `LANES` (Darmstadtium-NPE
-  cluster verification, section 3.9).
+  table and the workload's neuron count taken from `LANES`. Several other
+  tests still name fixed lanes and indexes, so at `LANES` 2 and 5 they reach
+  fewer lanes or indexes than at 4 (Darmstadtium-NPE cluster verification,
+  section 3.9).
 - The flat setup slack of the functional mode is +2.8 ps, in the tile's
   neuron datapath, against +13.9 ps in release 2.0.
 - Every path through a fakeram and the macros' power rest on the kit's
@@ -209,7 +211,7 @@ every result and is never committed.
 | `make tile-four-state`, `make cluster-four-state` | control outputs known after reset, final netlists |
 | `make ir-split` | the IR drop of tile and spine added per rail, from the whole sign-off runs |
 | `make signoff` | judges release 2.2: both levels from a clean build, the sign-off command with the release bars on the tile and then on the cluster, then `make release-checks`; `SIGNOFF_FLAGS=--record RELEASE_BARS=` records the figures, and without it each run compares its figures with `runs/signoff.csv` |
-| `make release-checks` | the own checks of the release: hand-off folders with the spare lists, floorplan, flow, cells, feed points, flat timing, clocks, clock budget, tile views against flat timing, scan shift, four-state, the IR split, the lane cadence and the APB ready case |
+| `make release-checks` | the own checks of the release: hand-off folders with the spare lists, floorplan, flow, cells, feed points, flat timing, clocks, clock budget, tile views against flat timing, scan shift, four-state, the IR split, the lane cadence, every bench run at `LANES` 2 and 5, the APB ready case and the mutant cases |
 | `make lane-cadence` | the bench's lane cadence test on copies of the RTL at `LANES` 2, 4 and 5 |
 | `make lanes-bench` | every run of the bench on copies of the RTL at `LANES` 2 and 5 |
 | `make apb-ready-case` | the bench with a master that leaves the bus before `apb_pready` without a reset; passes only if the access-phase assertion fires |
