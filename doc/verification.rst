@@ -688,16 +688,16 @@ levels with the present bench.
 ========= ========= =========== =====
 Level     Draw      Caught      Bar
 ========= ========= =========== =====
-cluster   all       27 of 30    26
+cluster   all       29 of 30    26
 cluster   control   18 of 20    14
 tile      all       29 of 30    26
 tile      control   16 of 20    14
 ========= ========= =========== =====
 
-These counts come from the whole sign-off runs of release 2.2's development
-build (runs/16), before spike_drain and ring_wait were added, and have not
-been measured with them. The draw depends on the netlist, so each new layout
-draws other mutants.
+These counts come from the whole sign-off runs of the release build with
+spike_drain, ring_wait and apb_reset_drops (runs/17). Before those tests the
+cluster caught 27 of 30 and 18 of 20 in the same draw (runs/16). The draw
+depends on the netlist, so each new layout draws other mutants.
 
 The runs now catch the mutants that survived the earlier bench, as follows.
 
@@ -816,9 +816,12 @@ change an output.
 one for each lane and one for each of entries 0 to 2, runs the new test on each
 and fails unless every run fails on its missed spikes.
 
-The sign-off mutant check was not run with the new tests, so the catch
-counts of the draw are not known for them. The copies were run at
-``LANES = 4`` on the RTL alone, and neither test was run on a netlist.
+In the sign-off mutant check of the release build, ring_wait catches the
+draw's delayed-write mutant and spike_drain its spike bank mutant. Of the
+survivors of the draw over all modules, only the fourth entry's load enable
+is left. The
+copies were run at ``LANES = 4`` on the RTL alone. The sign-off gatesim check
+runs both tests on the synthesized and final netlists of both levels.
 
 8 Coverage
 ==========
@@ -837,8 +840,10 @@ tile      100 %            100 %            ``signoff run signoff/tile.toml``,
                                             release build
 ========= ================ ================ ======================================
 
-At the cluster level 1,367 of 1,369 lines and 562 of 564 branches are
-covered, and at the tile level all 841 lines and 351 branches.
+At the cluster level 1,382 of 1,384 lines and 568 of 570 branches are
+covered, and at the tile level all 841 lines and 351 branches. These counts
+come from the release build of the bench with spike_drain, ring_wait and
+apb_reset_drops (runs/17).
 
 Two exclusions in ``signoff/cluster_common.toml`` take out the three unused codes of
 the barrier's state register and the wait of the APB slave's ``DRAIN`` state.

@@ -332,6 +332,9 @@ routing, DRC the router's markers, and area the standard-cell area.
 - ``16_release_2_2.rst``: release 2.2, a new layout of both levels with the
   mends of the reset ports, the lane pauses and the APB assertion, and its
   sign-off runs.
+- ``17_bench_2_2.rst``: the CI failure of release 2.2's landing, the new
+  tests and bench runs at other ``LANES`` settings, and the sign-off of both
+  levels repeated on that bench.
 - ``cluster-eco3.png``: the layout picture of the ECO's cluster, which the
   make target of the picture writes.
 - ``clock_budget.rst``, ``clock_budget_1_3.rst``: the clock budget sheets of

@@ -2,6 +2,10 @@
 Sign-off report excerpts
 ==========================
 
+The summary of the cluster's run in the release build of commit 1697774,
+which repeated release 2.2's sign-off with the new tests, is in runs/17,
+section 4.
+
 1 Cluster of release 2.2, development build
 ===========================================
 

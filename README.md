@@ -46,6 +46,18 @@ check of `make release-checks`, all of which passed; its clock budget sheet equa
 from the development build of the same commit, whose record the release
 build matched.
 
+After that sign-off the bench gained the tests spike_drain, ring_wait and
+apb_reset_drops, every run now passes at `LANES` 2, 4 and 5, and a failing
+case of the flat timing check follows the layout (runs/17_bench_2_2.rst).
+The RTL and layout are unchanged. One `make signoff SIGNOFF_JOBS=12` of
+commit 1697774 in a clean checkout with an empty build folder (04:41 to
+07:07, 146 minutes, exit 0)
+rebuilt both levels to the same figures and gave `SIGNOFF PASS tile: 29
+passed` and `SIGNOFF PASS cluster: 30 passed` with the release bars, each
+record check matching, and then ran every own check of `make
+release-checks`, all of which passed. The mutant and coverage figures below
+come from that run.
+
 ## Release 2.1
 
 Release 2.1 is release 2.0 with ECO 3, a fix made in the metal layers alone
@@ -76,7 +88,7 @@ ECO 2 on the routed tile, and judges release 1.3.
 
 | Release | Content | Verdict | Record |
 |---|---|---|---|
-| 2.2, code 81a9097 | new layout of both levels: `DROPS` restart in the RTL, reset ports low from the fourth `clk` edge, no lane pauses with a free egress, `UPDATE_CYCLES` with pauses | **signed off**: one clean `make signoff`, `SIGNOFF PASS` tile 29 and cluster 30 with the release bars, every own check passed | runs/16_release_2_2.rst |
+| 2.2, code 81a9097, bench 1697774 | new layout of both levels: `DROPS` restart in the RTL, reset ports low from the fourth `clk` edge, no lane pauses with a free egress, `UPDATE_CYCLES` with pauses | **signed off**: one clean `make signoff` of 81a9097 and one of 1697774 with the new tests, each `SIGNOFF PASS` tile 29 and cluster 30 with the release bars, every own check passed | runs/16_release_2_2.rst, runs/17_bench_2_2.rst |
 | 2.1, `make signoff` at d7458c1 | 2.0 with ECO 3 on the spares of its routed cluster: `DROPS` restart, metal layers M1 to M3 alone | not signed off: the ECO's development build gave `SIGNOFF PASS cluster-eco3` 30, no clean release build of its last commit | runs/15_eco3_release_2_1.rst |
 | 2.0, code 5b225a1 (`make signoff` at d9b9c6b) | new layout of both levels with spares and the SRAM chain sizing | **signed off**: one clean `make signoff`, `SIGNOFF PASS` tile 29 and cluster 30 with the release bars, every own check passed | runs/14_release_2_0.rst |
 | 1.3, code 007d6a5 | 1.2 with ECO 2: three SRAM clock buffers at regular Vt on the routed tile | **signed off**: one clean `make signoff` gave `SIGNOFF PASS` at all five configurations, with the release bars on `cluster-eco1`, `tile-eco2` and `cluster-eco2`, and every own check passed; skew within a tile 54.4 to 54.6 ps | runs/13_release_1_3.rst, runs/clock_budget_1_3.rst |
@@ -118,8 +130,8 @@ figures are estimates.
 | Synthesized cells, buffers and ties aside | 62,000 tile, 28,000 spine (estimates) | 76,554 | 28,166 | sign-off `size` |
 | Kit DRC beyond a stock block's | 0 | 0 | 0 | sign-off `drc` |
 | LVS, equivalence with the RTL | pass | pass, pass | pass, pass | sign-off `lvs`, `equiv`, `rtl` |
-| Lines and branches covered | 90% | 100%, 100% | 99.86%, 99.65% (3 reasoned exclusions) | sign-off `coverage` |
-| Mutants caught, all and control | 85% and 70% | 29 of 30, 16 of 20 | 27 of 30, 18 of 20 | sign-off `mutants` |
+| Lines and branches covered | 90% | 100%, 100% | 99.86%, 99.65% (3 reasoned exclusions) | sign-off `coverage`, release build of 1697774 |
+| Mutants caught, all and control | 85% and 70% | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | sign-off `mutants`, release build of 1697774 |
 | Bench on the synthesized and final netlists | pass | 24 of 24 runs | 24 of 24 runs | sign-off `gatesim` |
 | Scan shift through every chain | pass | 4 chains, 14,307 flops | 18 chains, 63,944 flops | `make tile-scan-sim`, `make cluster-scan-sim` |
 | Control outputs known after reset | pass | pass | pass | `make tile-four-state`, `make cluster-four-state` |
@@ -144,6 +156,11 @@ and the clock budget per tile instance is in
   before its mend, passing on the RTL and on the synthesized and final
   netlists of both levels in the sign-off runs, and the access-phase
   assertion's failing case (`make apb-ready-case`).
+- The tests spike_drain and ring_wait, which catch the two mutants of the
+  cluster's draw that survived for want of a test, on the draw and on seven
+  copies of the RTL (`make mutant-cases`), and apb_reset_drops, an APB
+  reset in a read of `DROPS`. Every run passes at `LANES` 2, 4 and 5
+  (`make lanes-bench`).
 - Both levels placed with their spare groups, clock trees built and routed
   with no router marker, GDS with the fakerams as black boxes, SPEF per
   corner, and the tile's LEF and Liberty per corner, each corner in a
@@ -157,18 +174,15 @@ and the clock budget per tile instance is in
   views against flat timing, hold cells, SLVT share, utilization, channels,
   feed points, spare lists, the scan shift and four-state netlist
   simulations, the lane cadence at three `LANES` settings. Each fails on
-  its committed bad input or on the RTL before its mend.
+  its bad input or on the RTL before its mend.
 - Release 2.0 signed off by its release build with the release bars.
 - Releases 1.1 to 1.3 as above; release 1.3 signed off.
 
 ### Open
 
-- The two mutants of the cluster's draw that survived for want of a test,
-  bit 0 of a spike bank's next head and a waiting delayed write's bank bit,
-  now fail the tests spike_drain and ring_wait on copies of the RTL, except
-  the bank bit in the fourth entry, which is never taken (doc/verification.rst,
-  sections 3.7 and 7). The mutant check, which passed with 27 of 30 against
-  its bar of 26, has not been run with the new tests.
+- The mutants that survive the draws are argued, not proved, to change no
+  output (doc/verification.rst, section 7). The fourth delayed-write entry
+  was valid in no run, so a fault in it has no test.
 - The trial of ECO 1 made from spares alone, which the review of 2.0 asks
   for, was not run (doc/design_review.rst, section 3).
 - The sign-off command's DRC samples windows of the die. In the runs of
@@ -177,16 +191,12 @@ and the clock budget per tile instance is in
   table macros in part (5% and 49%) and, at the cluster, 1% of one of the
   sixteen (`make drc-windows`). The rest was not checked by the sign-off
   DRC; the router's DRC over the die gave 0.
-- The test apb_reset_drops drops `presetn` in a read of `DROPS` at four
-  offsets and passes, with the read not taken at the setup phase and taken,
-  its value lost, at the three later offsets (Darmstadtium-NPE cluster
-  verification, section 3.8).
-- Every run of the bench passes at `LANES` 2, 4 and 5, with the latency
-  test's last index and spacing, its second lane, apb_reset's late-setup
-  table and the workload's neuron count taken from `LANES`. Several other
-  tests still name fixed lanes and indexes, so at `LANES` 2 and 5 they reach
-  fewer lanes or indexes than at 4 (Darmstadtium-NPE cluster verification,
-  section 3.9).
+- apb_reset_drops cuts a read of `DROPS` at falling `pclk` edges only, so
+  the exact edge at which the core takes the read is not located
+  (Darmstadtium-NPE cluster verification, section 3.8).
+- Several tests still name fixed lanes and indexes, so at `LANES` 2 and 5
+  they reach fewer lanes or indexes than at 4, although every run passes
+  there (Darmstadtium-NPE cluster verification, section 3.9).
 - The flat setup slack of the functional mode is +2.8 ps, in the tile's
   neuron datapath, against +13.9 ps in release 2.0.
 - Every path through a fakeram and the macros' power rest on the kit's
